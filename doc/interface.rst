@@ -1,0 +1,479 @@
+==========================================
+Arusha-OPM operand memory: interface
+==========================================
+
+1 Overview
+==========
+
+Arusha-OPM is the operand memory of one vector core. It holds one transform
+of up to 2,048 complex points of 64 bits (32-bit I in bits 31:0, 32-bit Q in
+bits 63:32) and walks the radix-2, 3, 4 and 5 stages of that transform once
+started. Every cycle of a stage it hands one operand set of up to 16 points to
+the butterfly lanes and takes one write-back beat of 16 results from them.
+The load-store unit fills and empties the memory through a 512-bit port, and a
+register port on its own clock carries configuration, commands and status.
+
+This document specifies what is seen at the ports and in the registers. It is
+the reference for the testbench and the reference model. The structure behind
+it is described in the specification.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+The block has the following ports. Bit 0 is the least significant bit of every
+vector. Lane l of a 1,024-bit bus occupies bits 64l+63 to 64l.
+
+============== ===== ====== ========= =================================================
+Port           Dir   Width  Clock     Function
+============== ===== ====== ========= =================================================
+clk            in    1      .         core clock, 1.0 GHz
+reg_clk        in    1      .         register-port clock, 100 MHz, asynchronous to clk
+rst_n          in    1      async     core reset, active low
+reg_rst_n      in    1      async     register-port reset, active low
+opd_req_valid  in    1      clk       lanes request an operand set
+opd_req_ready  out   1      clk       block accepts the request
+opd_valid      out   1      clk       operand set valid, 5 cycles after acceptance
+opd_data       out   1024   clk       operands in lane order
+opd_lanes      out   16     clk       lanes that carry a point
+opd_stage      out   4      clk       stage number of the set, from 0
+opd_radix      out   3      clk       radix of the stage (2, 3, 4 or 5)
+opd_bfly       out   88     clk       natural index of element 0 of each butterfly
+wb_valid       in    1      clk       write-back beat valid
+wb_data        in    1024   clk       results in lane order
+wb_ready       out   1      clk       block takes the beat
+ls_req_valid   in    1      clk       load/unload request valid
+ls_req_write   in    1      clk       1 for a load, 0 for an unload
+ls_req_addr    in    8      clk       beat address (points 8a to 8a+7)
+ls_req_data    in    512    clk       load data, point 8a+e in bits 64e+63 to 64e
+ls_req_ready   out   1      clk       block accepts the request
+ls_rsp_valid   out   1      clk       unload response valid
+ls_rsp_data    out   512    clk       unload data, same layout as ls_req_data
+ls_rsp_ready   in    1      clk       load-store unit takes the response
+reg_req        in    1      reg_clk   register access request
+reg_write      in    1      reg_clk   1 for a write
+reg_addr       in    6      reg_clk   register word address
+reg_wdata      in    32     reg_clk   write data
+reg_ack        out   1      reg_clk   access complete, one cycle
+reg_rdata      out   32     reg_clk   read data, valid with reg_ack
+scan_en        in    1      .         scan shift enable, 0 in functional use
+scan_in        in    16     .         scan chain inputs
+scan_out       out   16     .         scan chain outputs
+============== ===== ====== ========= =================================================
+
+All outputs come straight from flip-flops. The ready outputs (``opd_req_ready``,
+``wb_ready``, ``ls_req_ready``) are 0 while the core is in reset, and
+``reg_ack`` is 0 while the register side is in reset.
+
+2.2 Handshakes
+--------------
+
+A valid/ready transfer takes place at a rising edge of ``clk`` where valid and
+ready are both 1. The sender must hold valid and its data stable until the
+transfer takes place and must not wait for ready before raising valid. The
+block never waits for valid before raising ready.
+
+The operand interface has no ready on the data side. A request accepted at
+edge t is answered by ``opd_valid`` = 1 in the cycle that the lanes sample at
+edge t+5, with ``opd_data`` and the sideband valid in that cycle only. The
+lanes request only when they can take the answer.
+
+The register port uses a request/acknowledge handshake on ``reg_clk``. The
+requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+``reg_wdata`` stable and holds them until it samples ``reg_ack`` = 1. The
+block raises ``reg_ack`` for exactly one cycle per request, with ``reg_rdata``
+valid in that cycle for a read (0 for a write). At the edge where the
+requester samples ``reg_ack`` = 1 the block ignores ``reg_req``. The requester
+then lowers ``reg_req`` or keeps it high with the fields of its next request,
+which the block samples from the following edge on. A read, or a write to any
+register but COMMAND, is acknowledged within 3 ``reg_clk`` cycles of
+``reg_req`` being first sampled. A COMMAND write is acknowledged within 12
+``reg_clk`` cycles while the core is out of reset.
+
+3 Transform walk
+================
+
+3.1 Sizes and digits
+--------------------
+
+A transform is selected by CONFIG.SIZE. A point's natural index n is split
+into mixed-radix digits, least significant first, as the table below gives
+for each size. Index n is n = p + 2^q·m, where p holds the power-of-two
+digits (q bits) and m the odd-radix digits.
+
+====== ==== ===================================== ============= =============
+SIZE   N    radices of d0, d1, ...                q             m
+====== ==== ===================================== ============= =============
+0      2048 4, 4, 4, 4, 4, 2                      11            0
+1      1536 4, 4, 4, 4, 2, 3                      9             d5 (0 to 2)
+2      1200 4, 4, 3, 5, 5                         4             d2 + 3·d3 + 15·d4
+====== ==== ===================================== ============= =============
+
+For 2,048 and 1,536 points the radix-4 digits are bit pairs of p (d0 = p[1:0]
+up to d4 = p[9:8]) and the radix-2 digit is the top bit of p. For 1,200
+points d0 = p[1:0] and d1 = p[3:2]. SIZE = 3 is reserved.
+
+3.2 Bank and row of a point
+---------------------------
+
+Each point lives in one bank (0 to 15) and one row (0 to 127). The bank comes
+from the power-of-two field P(p), a 4-bit value written as a pair (X, Y) of
+GF(4) elements with bank bits 1:0 = X and 3:2 = Y. GF(4) uses the elements 0,
+1, ω = 2 and ω² = 3 with ω² = ω + 1. Each radix-4 digit d_i adds
+(a_i·d_i, b_i·d_i) to the pair, by XOR, with the coefficients below, and a
+radix-2 digit of value 1 flips bank bit 0.
+
+===== ======= =========
+Digit (a, b)  Note
+===== ======= =========
+d0    (1, 0)  X gets d0
+d1    (0, 1)  Y gets d1
+d2    (1, 1)
+d3    (1, ω)
+d4    (1, ω²) 2,048 only
+===== ======= =========
+
+Any two radix-4 digits have independent coefficient pairs, so a set that runs
+two radix-4 digits over all 16 values lands in 16 banks. The bank and row of
+point n are then:
+
+====== ============================================== ==========================
+N      bank                                           row
+====== ============================================== ==========================
+2048   P(p)                                           p[10:4]
+1536   (P(p) + m) mod 16                              p[8:4] + 32·m
+1200   P(p) XOR F(m), F = (5·d2 + 3·d3 + 3·d4) mod 15 m
+====== ============================================== ==========================
+
+For 1,536 points the odd digit is added modulo 16 and not XORed, because no
+XOR map can place five radix-3 butterflies in 15 distinct banks. A butterfly
+with field value c occupies banks c, c+1 and c+2 (mod 16), and five of them
+with field values b, b+3, b+6, b+9 and b+12 fill 15 banks. Every point of
+every supported size has its own bank and row, and the rows stay below 128.
+
+3.3 Stages
+----------
+
+The stages run from the most significant digit down to d0. A stage on digit k
+with radix r applies butterflies of r points that differ only in d_k. Element
+e of a butterfly is its point with d_k = e. A set holds several butterflies in
+slots, and lane s·r + e carries element e of slot s. Lanes beyond the set's
+last slot carry no point (``opd_lanes`` bit 0).
+
+Each stage enumerates its sets by a group counter. The counter's digits are
+the digits not used inside the set, in the order that the tables below give,
+most significant first, and the counter counts up from 0. The set of group g
+is formed from the group digits and its slot digit.
+
+For 2,048 points (6 stages, 128 sets each):
+
+===== ======== ===== ================ ==================== ================
+Stage Digit k  Radix Slot             Group digits (MSB..) Sets
+===== ======== ===== ================ ==================== ================
+0     d5       2     p[3:1] (8 slots) d4, d3, d2, p[0]     128
+1     d4       4     d0               d3, d2, d1, d5       128
+2     d3       4     d4               d2, d1, d0, d5       128
+3     d2       4     d3               d1, d0, d5, d4       128
+4     d1       4     d2               d0, d5, d4, d3       128
+5     d0       4     d1               d5, d4, d3, d2       128
+===== ======== ===== ================ ==================== ================
+
+For 1,536 points (6 stages):
+
+===== ======== ===== ================ ==================== ================
+Stage Digit k  Radix Slot             Group digits (MSB..) Sets
+===== ======== ===== ================ ==================== ================
+0     d5       3     table (5 slots)  see below            103
+1     d4       2     p[3:1] (8 slots) d3, d2, p[0], d5     96
+2     d3       4     d0               d2, d1, d5, d4       96
+3     d2       4     d3               d1, d0, d5, d4       96
+4     d1       4     d2               d0, d5, d4, d3       96
+5     d0       4     d1               d5, d4, d3, d2       96
+===== ======== ===== ================ ==================== ================
+
+For 1,200 points (5 stages):
+
+===== ======== ===== ================ ==================== ================
+Stage Digit k  Radix Slot             Group digits (MSB..) Sets
+===== ======== ===== ================ ==================== ================
+0     d4       5     d2 (3 slots)     d0, d1, d3           80
+1     d3       5     d2 (3 slots)     d0, d1, d4           80
+2     d2       3     d3 (5 slots)     d4, d0, d1           80
+3     d1       4     d0               d2, d4, d3           75
+4     d0       4     d1               d2, d3, d4           75
+===== ======== ===== ================ ==================== ================
+
+In a radix-2 stage, slot s sets p[3:1] = s. The 1,536-point radix-3 stage is
+grouped by field value. A butterfly is identified by p (9 bits) and its field
+value is c = P(p). Sixteen member counters, one per field value, start at 0.
+Set j (0 to 101) has base b = j mod 16 for j < 96 and b = j − 95 for
+96 ≤ j ≤ 101. Its slot s (0 to 4) takes field value c = (b + 3s) mod 16 and
+member u = counter[c], which then counts up. The butterfly of slot s has
+p[8:4] = u and p[3:0] = c XOR P(u·16). Set 102 has two slots, with field
+values 0 and 3, taken the same way. Each field value then has exactly 32
+members.
+
+The group orders are chosen so that the first 20 sets of a stage touch no
+row that the last 20 sets of the stage before touch. With the lanes' round trip
+at its maximum, no stage boundary then costs a stall. A reference model
+enumerates every stage of every size and checks the sets.
+
+The following examples fix the reading of the tables. Each set lists its
+points in lane order.
+
+====== ===== ===== =================================================================
+N      Stage Set   Points of lanes 0, 1, 2, ...
+====== ===== ===== =================================================================
+2048   0     1     1, 1025, 3, 1027, 5, 1029, ... 15, 1039
+2048   1     1     1024, 1280, 1536, 1792, 1025, 1281, ... 1027, 1283, 1539, 1795
+1536   0     0     0, 512, 1024, 3, 515, 1027, 6, ... 12, 524, 1036
+1536   0     96    493, 1005, 1517, 488, 1000, 1512, 491, ... 481, 993, 1505
+1536   0     102   505, 1017, 1529, 506, 1018, 1530
+1200   2     7     13, 29, 45, 61, 77, 93, ... 237
+====== ===== ===== =================================================================
+
+Bank and row of a few points:
+
+====== ======================================================================
+N      point (bank, row)
+====== ======================================================================
+2048   100 (7, 6), 1027 (2, 64), 2047 (13, 127)
+1536   17 (4, 1), 515 (4, 32), 1100 (7, 68), 1535 (8, 95)
+1200   16 (5, 1), 49 (2, 3), 777 (5, 48), 1199 (11, 74)
+====== ======================================================================
+
+3.4 Operand set outputs
+-----------------------
+
+In the cycle with ``opd_valid`` = 1 the outputs are:
+
+=========== ================================================================
+Output      Content
+=========== ================================================================
+opd_data    lane l holds the point of lane l, as last written
+opd_lanes   bit l is 1 when lane l carries a point
+opd_stage   stage number
+opd_radix   radix of the stage
+opd_bfly    bits 11s+10 to 11s hold n of element 0 of slot s, 0 for no slot
+=========== ================================================================
+
+Lanes without a point carry 0 in ``opd_data``. ``opd_bfly`` lets the lanes
+select twiddles for every butterfly, whether the set's butterflies are
+consecutive or taken from the grouping table.
+
+3.5 Write-back
+--------------
+
+Write-back beats return in request order, one per accepted request. Beat k
+belongs to the k-th accepted set. Lane l of the beat is written to the point
+that lane l of the set carried, for every lane with ``opd_lanes`` bit 1.
+Other lanes are ignored.
+
+The lanes return each beat with ``wb_valid`` within 8 cycles of sampling the
+set's ``opd_valid``, at the edges t+6 to t+13 for a set accepted at t. Later
+beats are still written correctly, but the tracker then fills and
+``opd_req_ready`` drops. ``wb_ready`` is 1 whenever the core is out of reset.
+
+A beat that arrives while no accepted set is waiting for its write-back is
+taken and discarded, with no bank write, and sets STATUS.WB_ERROR.
+
+3.6 Requests and hazards
+------------------------
+
+``opd_req_ready`` is 1 in a cycle when a transform is running, the next set is
+known, and accepting it cannot read a row before its pending write. It is 0
+while:
+
+- no transform is running, or all sets of the transform have been accepted;
+- any point of the next set is in a set whose write-back has not yet been
+  written to the bank;
+- 18 sets are awaiting their bank write;
+- the next set reads a row of a load that has been accepted but not written.
+
+A read of a row therefore always returns the row as written by every earlier
+accepted set. The first ready after a set's write edge comes one cycle later,
+because ready comes from a flip-flop. Sets within a stage never share a point.
+
+A transform ends when its last set's write-back has been written. STATUS.DONE
+is then set, and DONE is never seen while a write is pending.
+
+4 Load/unload port
+==================
+
+4.1 Transfers
+-------------
+
+A load writes the 8 points of beat a (natural indices 8a to 8a+7) and an
+unload reads them. The 8 points of a beat are always in 8 distinct banks.
+Addresses at or above N/8 for the configured size are taken and do nothing
+(a load writes nothing, an unload returns 0). The block takes at most one
+request every two cycles.
+
+Requests are served in acceptance order, one at a time. An unload's response
+carries the 8 points in ``ls_rsp_data``, and responses return in request
+order. The block holds up to five responses, counting those being read, and
+issues an unload to the banks only when a response place is free, so a low
+``ls_rsp_ready`` never loses a beat. The load-store unit may hold
+``ls_rsp_ready`` low for any time. It must not make ``ls_rsp_ready`` depend on
+``ls_req_ready``.
+
+4.2 Outcomes against the lanes
+------------------------------
+
+The lanes have priority. An unload is issued in a cycle in which no operand
+set is accepted, and a load in a cycle in which no write-back beat writes the
+banks. While a transform runs with the lanes requesting every cycle, a request
+can therefore wait until the transform ends.
+
+Both kinds wait while any point of their beat is in a set awaiting its bank
+write. A load then also holds back every operand set that reads one of its
+points, from the second cycle after its acceptance until it is written. The
+outcomes are:
+
+======================================== =====================================
+Case                                     Outcome
+======================================== =====================================
+unload, no transform running             current contents of the 8 points
+load, no transform running               points written before any later
+                                         access sees them
+unload during a transform                contents after the write-back of every
+                                         set accepted before the unload was
+                                         issued. Which sets those are depends on
+                                         the lanes' traffic, so the order is free.
+load during a transform                  written after the write-back of every
+                                         set accepted before the load was
+                                         issued. A set accepted two or more
+                                         cycles after the load reads the loaded
+                                         value. Relative to sets accepted in
+                                         the cycle of the load or the next, the
+                                         order is free.
+load, then unload of the same beat       the unload returns the loaded data
+unload, then load of the same beat       the unload returns the data from before
+                                         the load
+======================================== =====================================
+
+5 Register port
+===============
+
+5.1 Register map
+----------------
+
+The registers are 32 bits wide and addressed by word. Addresses not listed
+read 0, and writes to them are acknowledged and ignored.
+
+======= ========= ====== ==================================================
+Address Name      Access Function
+======= ========= ====== ==================================================
+0x00    ID        RO     0x4F50_1001 (block code, 16 banks, revision 1)
+0x01    CONFIG    RW     SIZE in bits 1:0, other bits read 0
+0x02    COMMAND   WO     bit 0 START, bit 1 CLEAR, reads 0
+0x03    STATUS    RO     status word, below
+======= ========= ====== ==================================================
+
+CONFIG resets to 0 (2,048 points) on ``reg_rst_n``. The core copies SIZE when
+it executes START, so a CONFIG write during a transform applies to the next
+one.
+
+5.2 STATUS
+----------
+
+The STATUS register has the following fields.
+
+===== ============ ==============================================================
+Bits  Field        Meaning
+===== ============ ==============================================================
+0     BUSY         a transform is running, or the word is stale
+1     DONE         the last START has completed, and no write is pending
+2     WB_ERROR     sticky: a write-back beat arrived with no set awaiting it
+3     CMD_ERROR    sticky: a START was ignored (transform running, or SIZE = 3)
+4     CMD_DROPPED  sticky: a command was discarded because the core was reset
+5     STARTED      the last command that the core executed was START
+6     HAZARD_FLAG  reserved, reads 0
+7     STALE        no status word has arrived since the last command or reset
+8     CORE_RESET   the core is in reset
+11:9  reserved     0
+15:12 STAGE        stage number of the running or last transform
+31:16 reserved     0
+===== ============ ==============================================================
+
+While STALE is 1, BUSY reads 1 and DONE reads 0, so a read right after a
+command never returns the state from before it. BUSY, DONE, WB_ERROR,
+CMD_ERROR, STARTED and STAGE come from the core through the status
+synchronizer and are refreshed at least once every 8 ``reg_clk`` cycles. CMD_DROPPED,
+STALE and CORE_RESET are kept on the register side.
+
+5.3 Commands
+------------
+
+A COMMAND write is acknowledged once the core has executed the command. With
+both bits set, CLEAR acts first.
+
+========= ================================================================
+Command   Effect in the core
+========= ================================================================
+START     copies SIZE, clears DONE, starts the walk at stage 0. Ignored,
+          with CMD_ERROR set, while a transform runs or with SIZE = 3.
+CLEAR     clears WB_ERROR, CMD_ERROR, DONE and CMD_DROPPED
+========= ================================================================
+
+Every executed command sets STALE until a status word sampled after its
+execution arrives. STARTED is 1 after an executed START and 0 after an
+executed CLEAR without START, and 0 after ``rst_n``.
+
+A command write is not acknowledged while the core is in reset. A command
+that the core has not executed when ``rst_n`` is asserted is discarded: the
+write is acknowledged once the core leaves reset, CMD_DROPPED is set, and the
+command is never executed. Each command therefore runs once or not at all.
+
+6 Resets
+========
+
+6.1 Lengths
+-----------
+
+Each reset is asserted and released asynchronously at its port and
+synchronized into both clock domains. The minimum lengths are:
+
+=========== ==================================================
+Reset       Minimum length
+=========== ==================================================
+rst_n       32 ``clk`` cycles and 3 ``reg_clk`` cycles
+reg_rst_n   3 ``reg_clk`` cycles
+=========== ==================================================
+
+Each reset passes a three-stage synchronizer in each domain. In the reset's
+own domain the ready outputs are 0 from the third edge after the reset is
+first sampled low, and the rest of the logic takes its reset values at the
+fourth. The first access may be made in the first cycle after a reset ends.
+It is held off by the ready outputs (or a withheld ``reg_ack``) until the
+synchronized reset has released the logic, at most 5 cycles of the reset's
+own clock.
+
+6.2 Core reset alone
+--------------------
+
+``rst_n`` clears the core: the walk, the tracker, every pipeline, the
+load/unload request and its response places, the core's flags (DONE, WB_ERROR,
+CMD_ERROR, STARTED) and the core's end of both handshakes. The bank contents
+are not cleared. The ready outputs drop one ``clk`` cycle before the rest of
+the core is reset, so no transfer is taken on the edge that applies the reset.
+``opd_valid`` and ``ls_rsp_valid`` are 0 from the fourth edge of the reset.
+The register side stays out of reset: CONFIG keeps its value, STATUS.CORE_RESET
+reads 1, and a pending command is discarded as in section 5.3.
+
+The neighbors' ports must be reset with ``rst_n``. A write-back beat that a
+lane still holds across the reset is discarded with WB_ERROR set.
+
+6.3 Register-port reset alone
+-----------------------------
+
+``reg_rst_n`` clears the register side: CONFIG, CMD_DROPPED, the captured
+status word and the register side's end of both handshakes, and it returns the
+core's end of both handshakes to idle. It does not stop a running transform.
+After it, STATUS reads STALE until a status word arrives, and STARTED in that
+word tells whether the last START was executed. A command write that was
+interrupted by ``reg_rst_n`` was executed if and only if the core had taken it
+before the reset reached the core. Software that needs to know reads STATUS
+once STALE is 0.

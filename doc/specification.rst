@@ -1,0 +1,328 @@
+==============================================
+Arusha-OPM operand memory: specification
+==============================================
+
+1 Design
+========
+
+Arusha-OPM is the FFT operand memory of one vector core of the DSP. It holds
+one transform of up to 2,048 complex points in 16 banks and walks the
+transform's mixed radix-2, 3, 4 and 5 stages once started. Each cycle of a
+stage it reads one operand set of up to 16 points, puts it into lane order for
+the butterfly lanes and writes their 16 results back in place. The load-store
+unit fills and empties the memory through a 512-bit port, and a register port
+on its own 100 MHz clock carries configuration, commands and status. The
+block is flat, in ASAP7, with the core clock at 1.0 GHz at the SS corner
+(0.63 V, 100 C).
+
+What is seen at the ports is specified in the interface document, which also
+gives the bank map and the stage walk. This document gives the structure,
+pipeline, clocking, floorplan and budgets. The top module and the sign-off
+level are both ``opm``.
+
+2 Units
+=======
+
+The block has the following modules, one per file.
+
+================= ================================================================
+Module            Function
+================= ================================================================
+opm               top level, port registers for scan and clock entry
+opm_pkg           sizes, widths and the map's constants
+opm_addr_gen      walks the stages and registers the next two sets in bank order
+opm_hazard        tracker of sets in flight, per-bank compare, ``opd_req_ready``
+opm_ctrl          commands, stage sequencing, done, flags, port arbitration
+opm_lane_port     operand output register, write-back input register, ``wb_ready``
+opm_read_xbar     16x16 crossbar of 64 bits, bank order to lane order, and its register
+opm_write_xbar    16x16 crossbar of 64 bits, lane order to bank order
+opm_bank          one bank: row register, write-data register and the macro
+opm_ls_port       load/unload request register, beat map, response places
+opm_reg_port      registers, command handshake (register side), status capture
+opm_cmd_sync      command handshake and status synchronizer, core side
+opm_sync          two-stage synchronizer wrapper
+opm_reset_sync    three-stage reset synchronizer wrapper
+opm_clock_gate    clock gate wrapper around ICGx1_ASAP7_75t_L
+fakeregfile_128x64 (model) behavioral model of the bank macro for simulation
+================= ================================================================
+
+``BANKS`` in ``opm_pkg`` is the bank count. The crossbars, tracker and port
+mapping follow it. Only 16 is implemented, because the first synthesis came
+out near the 52,000-cell estimate (section 11) and the map of section 3 of
+the interface document is written for 16 banks.
+
+3 Pipeline
+==========
+
+3.1 Read path
+-------------
+
+Edges are counted from the edge t that accepts a request (``opd_req_valid``
+and ``opd_req_ready`` both 1). The read latency L is 5.
+
+===== ============================= =============================================
+Edge  Register rank                 Content
+===== ============================= =============================================
+t−1   next-set register (addr gen)  set in bank order: per bank row, lane, valid
+t     issue register (hazard)       the accepted set enters the tracker, rows
+                                    leave toward the banks
+t+1   row register beside each bank ``raddr``, ``ren``
+t+2   macro (``rclk``)              read data valid 218 ps after the edge
+t+3   crossbar register (hub)       read crossbar output in lane order
+t+4   operand output register       ``opd_*`` outputs, west edge
+t+5   lanes sample ``opd_valid``
+===== ============================= =============================================
+
+The lane-order select of the read crossbar (the bank of each lane) and the
+sideband travel beside the rows, so the crossbar select is registered when
+the data arrives at t+3. Unloads use the same path, with lanes 0 to 7 of the
+crossbar register going to the response places instead of the output
+register.
+
+3.2 Write path
+--------------
+
+The write-back beat of a set is taken at edge w. The write crossbar selects,
+for each bank, the lane that the set's entry gives.
+
+===== ============================= =============================================
+Edge  Register rank                 Content
+===== ============================= =============================================
+w     write-back input register     ``wb_data`` in lane order, west edge
+w+1   write-data register per bank  ``wdata``, ``waddr``, ``wen``
+w+2   macro (``wclk``)              the row is written, the entry is released
+===== ============================= =============================================
+
+A load takes the write crossbar's lanes 0 to 7 in a cycle in which the
+write-back input register holds no beat. Its data goes from the load/unload
+request register through the write crossbar into the write-data registers and
+is written one edge later.
+
+3.3 Round trip and tracker depth
+--------------------------------
+
+A set accepted at t is sampled by the lanes at t+5. The lanes return its beat
+within 8 cycles, so the beat is taken at t+13 at the latest and written at
+t+15 = t + L + 8 + 2, where the entry is released. The ready flop's input at
+edge E allows an acceptance at E+1. After E the sets accepted at E−14 to E
+are in flight, because the set of E−15 is released at E, and the set accepted
+at E+1 makes 16 entries. The tracker holds DEPTH = 18 sets, which leaves two
+entries of margin, so a round trip of up to 10 cycles still costs no stall.
+
+A 2,048-point radix-4 stage is 128 sets. With no stall its first request is
+accepted at t0, its last at t0+127, and the last ``opd_valid`` is sampled at
+t0+132, so the stage figure is 133 cycles against the limit of 135. The stage
+orders of the interface document leave no stall at any boundary between
+radix-4 stages while the round trip stays within 10 cycles. At L = 7 the
+figure would be 135 with no stall left, so the latency is fixed at 5.
+
+4 Address generator
+===================
+
+The generator walks the stages of the configured size as the interface
+document's tables give. It produces one set per cycle when advanced and holds
+two sets: the next set (offered to the tracker) and the set after it, both in
+bank order. Each is formed in two pipeline steps that run ahead of use:
+
+1. Lane step. For each of the 16 lanes the digits of the lane's point are
+   formed from the group counter, the slot and the element, and the bank and
+   row are computed by the map (16 copies of the map logic, selected by
+   size). The natural index of each slot's element 0 is formed for
+   ``opd_bfly``.
+2. Transpose. For each bank the lane that lands in it is found by comparing
+   the 16 lane banks with the bank number (one-hot), and the row is selected
+   with the same one-hot. The result per bank is row (7 bits), lane (4 bits)
+   and valid.
+
+The 1,536-point radix-3 stage keeps 16 member counters of 5 bits and the set
+counter, as the interface document describes. A stage ends after its last
+set, and the next stage starts with group 0. The generator signals the last
+set of the transform.
+
+5 Hazard tracker
+================
+
+The tracker is a FIFO of DEPTH = 18 entries in acceptance order. An entry
+holds, for each bank, the row, the lane and a valid bit (16 x 12 bits), and
+the set's lane mask. The entry at the head gives the write crossbar's select
+when the set's write-back beat arrives, and it is released at the write edge.
+
+``opd_req_ready`` comes from a flip-flop. Its input is computed at each edge
+for the set that will be offered in the next cycle. That is the set after
+next if the edge accepts a set, and the next set if it does not. The compare
+is per bank, 16 banks by 18 entries of 7 row bits. Because both sets already
+stand in flip-flops in bank order, the compare starts at flip-flops, so the
+ready flop's input path is budgeted at 700 ps at SS. That leaves room for the
+gate that ECO A adds. The input is 0 if:
+
+- the set hits a row of an entry that is not released at this edge, or the
+  set accepted at this edge (stage boundary);
+- the tracker would hold 18 entries after this edge;
+- the set hits a row of a pending load (section 6);
+- the walk has no further set, no transform runs, or the core is in reset.
+
+A registered hazard-hold flop beside the ready flop records in each cycle
+whether the tracker held a request that the lanes made (``opd_req_valid`` = 1
+and ready 0 because of a row hit). It feeds nothing in the base revision and
+is kept by a keep attribute for ECO B.
+
+A write-back beat is matched to the oldest set whose beat has not yet
+arrived. A counter of such sets detects a beat with none and raises
+WB_ERROR.
+
+6 Load/unload port
+==================
+
+The request register at the south edge takes one request when
+``ls_req_ready`` is 1 and holds it until it is issued. ``ls_req_ready`` is the
+output of a flip-flop whose input is 1 when the register will be empty after
+the edge and the core is out of reset. A taken request becomes eligible one
+cycle later, which makes its ordering against operand sets exact (interface
+section 4.2).
+
+The beat map gives, for points 8a to 8a+7, the bank and the row. The 8 banks
+are distinct and the row is the same for the 8 points in every size. An
+unload is issued at an edge at which no operand set is accepted, none of its
+8 rows is in flight, and a response place is free. It then takes the read
+path (section 3.1) and its data is written into a response place at t+4.
+There are five places, a FIFO whose head drives ``ls_rsp_valid`` and
+``ls_rsp_data``. A place is reserved when the unload is issued.
+
+A load is issued at an edge at which the write-back input register holds no
+beat, none of its rows is in flight, and no operand or unload read of its row
+reaches the macro at the next edge. It is then in the write-data registers at
+that edge and written at the next. While a load is eligible and not yet
+written, the tracker holds back every set that reads one of its rows.
+
+Requests are served strictly in order, so a load never overtakes an earlier
+unload of its beat and an unload never returns data older than an earlier
+load.
+
+7 Register port and crossings
+=============================
+
+7.1 Register side
+-----------------
+
+``opm_reg_port`` registers each request, decodes the address and answers
+reads and non-command writes at the second edge. A COMMAND write starts the
+command handshake and is answered when the handshake completes, or when a
+core reset discards it.
+
+7.2 Command handshake
+---------------------
+
+The command (START, CLEAR) and the configuration (SIZE) cross from
+``reg_clk`` to ``clk`` by a four-phase request/acknowledge handshake. The
+register side raises its request with the command and SIZE in holding
+flip-flops that do not change while the request is up. The core sees the
+request through a two-stage synchronizer, executes the command at that edge,
+toggles its command sequence bit and raises its acknowledge. The register side
+sees the acknowledge through a two-stage synchronizer, lowers its request,
+answers the register write, and waits for the acknowledge to fall before the
+next command. After its own reset the core takes no command until it has seen
+the request low, so a request that was already up before the reset is never
+executed twice.
+
+7.3 Status synchronizer
+-----------------------
+
+A status word goes from ``clk`` to ``reg_clk`` by a second four-phase
+handshake. The core samples the word into a holding register and raises its
+request. The register side captures the word when its synchronized copy of
+the request is high, raises its acknowledge and waits for the request to fall.
+One round takes about 6 ``reg_clk`` cycles. The word carries BUSY, DONE,
+WB_ERROR, CMD_ERROR, STARTED, STAGE, the command sequence bit and the
+reserved HAZARD_FLAG bit. The holding and capture flip-flops of the reserved
+bit are kept with a tied input so that ECO B can re-drive them.
+
+The register side compares the word's sequence bit with the sequence of its
+last executed command. Until a word with the matching bit arrives, and after
+``reg_rst_n`` until the first word, STATUS.STALE is 1.
+
+7.4 Crossings
+-------------
+
+The crossings are listed below. No other signal crosses between the clocks.
+
+======================== =========== =========== =================================
+Signal                   From        To          Scheme
+======================== =========== =========== =================================
+command request          reg_clk     clk         two-stage synchronizer
+command, SIZE            reg_clk     clk         held while the request is up
+command acknowledge      clk         reg_clk     two-stage synchronizer
+status request           clk         reg_clk     two-stage synchronizer
+status word              clk         reg_clk     held while the request is up
+status acknowledge       reg_clk     clk         two-stage synchronizer
+rst_n                    pin         both        three-stage reset synchronizer
+reg_rst_n                pin         both        three-stage reset synchronizer
+======================== =========== =========== =================================
+
+7.5 Resets
+----------
+
+No ASAP7 scan flip-flop has an asynchronous reset, so each reset is sampled by
+a three-stage synchronizer in each domain and acts as a synchronous reset.
+The first stage drives only the second. The ready flip-flops are cleared from
+the second stage, one cycle ahead of the rest of the logic, which is reset
+from the third. Their input also requires the third stage to be released, so
+ready never rises while the logic behind it is in reset. Every clock gate is
+held open while its domain is in reset, so gated flip-flops are cleared too.
+
+The minimum lengths of the interface document follow from the slowest clock
+that each reset must reach. ``rst_n`` must be sampled low by ``reg_clk`` so
+that the register side discards a pending command, which a low of two
+``reg_clk`` periods guarantees despite a metastable first sample. With one
+period of margin that is 3 ``reg_clk`` cycles. In ``clk`` the same low covers
+the 32 cycles that clear the tracker's 18 entries and the 15-edge write path
+of the last set. ``reg_rst_n`` needs 3 ``reg_clk`` cycles by the same
+argument, which is 30 ``clk`` cycles, far above the 4 that the core side
+needs.
+
+8 Clocking and test
+===================
+
+8.1 Clocks and modes
+--------------------
+
+Two clocks are defined, ``clk`` (1.0 ns) and ``reg_clk`` (10 ns), asynchronous
+to each other. The modes are ``func`` and ``shift``. In ``shift`` both clocks
+run at 10 ns, ``scan_en`` is 1 by case analysis, and every port budget is 50%
+of the period. The bank macros' ``rclk`` and ``wclk`` take ``clk`` and hang on
+the register tree.
+
+8.2 Clock gating
+----------------
+
+Clock gates are instantiated in the RTL behind ``opm_clock_gate``. There is
+at least one per 64-bit lane register (operand output, write-back input,
+crossbar register) and per bank register group (row register, write-data
+register), one per tracker entry and one per response place. A gate is
+enabled when its register loads, when the domain is in reset, or when
+``scan_en`` is 1 (the cell's SE pin).
+
+8.3 Scan
+--------
+
+Every flip-flop is a scan flip-flop (``SDFHx*``, which has only QN, so chains
+invert). There are 16 chains, 15 on ``clk`` and one on ``reg_clk``, so no
+chain crosses a domain, and no chain ends on a synchronizer's first stage.
+The flip-flops are swapped after the floorplan and stitched by location after
+a first global placement. ``scan_in`` and ``scan_out`` stand in the RTL, with
+``scan_out`` tied low until the chains are stitched.
+
+9 Floorplan
+===========
+
+To be completed from the first synthesis: outline, regions, pin counts per
+edge and utilization.
+
+10 Budgets
+==========
+
+To be completed with the constraints.
+
+11 Size
+=======
+
+To be completed from the first synthesis, with the count by unit.
