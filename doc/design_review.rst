@@ -1,0 +1,91 @@
+=========================================
+Arusha-OPM operand memory: design review
+=========================================
+
+1 Scope
+=======
+
+The plan was read against the requirements before design work, in three
+independent passes: ordinary operation, limits and mode changes, and budgets.
+A second set of cases was worked through later against the plan and the
+requirements. Each finding below was shown with a concrete failing case, and
+the plan was changed as the fix says. The last column names the test or run
+that covers the finding. Where a run has not been made yet, the column says so.
+
+2 Findings of the first review
+==============================
+
+The findings of the first review are listed below.
+
+==== ========= ============================================= ================================================ ==========================================
+No.  Severity  Failing case                                  Fix                                              Covered by
+==== ========= ============================================= ================================================ ==========================================
+R1   serious   2,048 points, first radix-4 set: GF(4) terms  each radix-4 digit gets its own pair of GF(4)    bench run ``test=map`` (enumeration of
+               XOR into 2 bits, so 16 points fall in banks   coefficients from the projective line, and the   every size and stage)
+               0 to 3                                        bank is the pair of sums
+R2   serious   an unload takes a free read slot and reads a  unload and load beats pass the tracker's         bench run ``test=loadunload``
+               row on the edge where its write-back lands    compare, a load is delayed on a same-edge read,  (offsets across a stage boundary)
+                                                             a set waits for a pending load of its row
+R3   serious   a status read one cycle after START still     command sequence bit in the status word,         bench run ``test=registers`` (reads in the
+               shows DONE from the transform before          STALE until a word sampled after the command     ten reg_clk cycles after START and CLEAR)
+R4   serious   a depth of 16 looks full once the ready       L fixed at 5, DEPTH = 18 derived from L with     bench run ``test=workload``, figure
+               register and the release edge count, so a     two entries of margin                            ``radix4_stage_cycles``
+               radix-4 stage takes 140 cycles
+R5   moderate  responses in the non-stalling read pipeline   five response places, an unload issued only      bench run ``test=loadunload``
+               are lost when ``ls_rsp_ready`` falls          with a place reserved                            (``ls_rsp_ready`` toggled at random)
+R6   serious   a reset of one domain in mid-handshake        both ends of both handshakes return to idle,     bench runs ``test=reg_reset`` and
+               replays a command or accepts one in reset     the core waits for the request to fall, command  ``test=resets_random``
+                                                             writes are not acknowledged in core reset
+R7   serious   ports take a transfer on the edge that        ready flops cleared one cycle ahead, neighbors   bench run ``test=core_reset``
+               applies the core reset                        reset with ``rst_n``, orphan write-back beats
+                                                             discarded with WB_ERROR
+R8   serious   a constant reserved status bit is removed by  hazard-hold flop and the reserved bit's          ECO B script on the routed base (not run
+               synthesis, so ECO B needs several new flops   holding and capture flops kept in the base       yet)
+R9   moderate  at 12 banks the stage figure is 176 against   the limit is re-issued if the count calls for    first synthesis count by unit
+               135 and 7 row bits cover 128 of 192 rows      12 banks, row fields sized from the bank depth
+R10  moderate  a 170 um outline cannot start at 46%          outline from the itemized area, set by the       floorplan utilization of the L
+                                                             first synthesis
+R11  serious   crossbars, tracker, generator and control in  only the crossbars and their register in the     per-region density at placement, the
+               the hub reach 78% density                     hub, no region above 60%                         congestion map
+R12  serious   southeast bank wires, load/unload bits and    load/unload pins on the south edge under the     global-route overflow across the western
+               east-band signals exceed the tracks across    hub only                                         macro column
+               the western macro column
+R13  serious   lane-to-bank reorder, 256 compares and a wide the set is registered in bank order, the         placed timing of the ready flop's input
+               OR leave ECO A's gate about −5 ps             compare starts at flip-flops, 700 ps budget      path, reported on its own
+==== ========= ============================================= ================================================ ==========================================
+
+3 Findings of the second review
+===============================
+
+The second set of cases is listed below.
+
+==== ========= ============================================= ================================================ ==========================================
+No.  Severity  Failing case                                  Fix                                              Covered by
+==== ========= ============================================= ================================================ ==========================================
+S1   serious   1,536 points have no radix-5 digit, so an XOR the odd digit of 1,536 points is added modulo    bench run ``test=map``, set counts 103 for
+               map puts a radix-3 butterfly in three banks   16. Five butterflies with field values b, b+3,   the radix-3 stage
+               of one coset of four, and at most four        b+6, b+9, b+12 fill 15 banks, grouped by 16
+               butterflies fit a set                         member counters (102 sets of five, one of two)
+S2   serious   a table-grouped set is not a run of           ``opd_group`` replaced by ``opd_bfly``, the      bench checks ``opd_bfly`` of every set, and
+               consecutive butterflies, so lanes given only  natural index of element 0 of every butterfly    the lanes model's results depend on it
+               the first one fetch wrong twiddles
+S3   serious   the ready flops, driven by the metastable     three-stage reset synchronizers. Ready flops     bench run ``test=core_reset``, sign-off
+               first synchronizer stage, can rise while the  clear from the second stage, the logic from the  ``crossings``
+               core is still in reset                        third, the first drives only the second
+S4   serious   a load of beat b written before an earlier    requests served strictly in acceptance order,    bench run ``test=loadunload`` (unload then
+               unload of b has read it, or before a pending  and loads wait for rows in flight like unloads   load of one beat, against a transform)
+               write-back of its row
+S5   moderate  after ``reg_rst_n`` a START that the core     STARTED flag held in the core, cleared only by   bench run ``test=reg_reset``
+               executed is reported as not executed, so      ``rst_n`` or the next command. The register side
+               software starts again                         shows STALE until a new word arrives
+==== ========= ============================================= ================================================ ==========================================
+
+4 Checked and found sound
+=========================
+
+The readings found the following sound: L = 5 by edge count, a read of a
+just-written row returning new data, back-to-back requests within a stage,
+the stage boundaries of each size with no stall (worked through by an
+enumeration of every boundary with 20 sets in flight), the 1,200-point map,
+pins per edge, macro fit in each quadrant and the scan plan with synchronous
+resets.
