@@ -1,0 +1,433 @@
+// ============================================================================
+// opm_addr_gen.sv
+// Stage walk, bank map and next two sets
+// ============================================================================
+
+module opm_addr_gen
+  import opm_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  reset_n,
+  input  logic                                  scan_en,
+
+  input  logic                                  start,
+  input  logic [1:0]                            size,
+  input  logic                                  advance,
+
+  output logic                                  next_valid,
+  output logic                                  next_last,
+  output logic [BANKS-1:0]                      next_bank_valid,
+  output logic [BANKS-1:0][ROW_WIDTH-1:0]       next_row,
+  output logic [BANKS-1:0][LANE_WIDTH-1:0]      next_lane,
+  output logic [LANES-1:0][BANK_WIDTH-1:0]      next_select,
+  output logic [LANES-1:0]                      next_lanes,
+  output logic [STAGE_WIDTH-1:0]                next_stage,
+  output logic [RADIX_WIDTH-1:0]                next_radix,
+  output logic [SLOTS-1:0][INDEX_WIDTH-1:0]     next_bfly,
+
+  output logic                                  after_valid,
+  output logic [BANKS-1:0]                      after_bank_valid,
+  output logic [BANKS-1:0][ROW_WIDTH-1:0]       after_row
+);
+
+  // ==========================================================================
+  // Stage tables
+  // ==========================================================================
+
+  localparam logic [2:0] NONE = 3'd7;
+  localparam logic [2:0] P0   = 3'd6;
+
+  localparam logic [1:0] SLOT_DIGIT  = 2'd0;
+  localparam logic [1:0] SLOT_BINARY = 2'd1;
+  localparam logic [1:0] SLOT_TABLE  = 2'd2;
+
+  typedef struct packed {
+    logic [2:0]      radix;
+    logic [2:0]      digit;
+    logic [1:0]      slot_kind;
+    logic [2:0]      slot_digit;
+    logic [3:0]      slots;
+    logic [3:0][2:0] group;
+    logic [6:0]      last_set;
+    logic            last_stage;
+  } stage_entry_t;
+
+  function automatic stage_entry_t stage_entry(input logic [1:0] size_sel, input logic [2:0] stage_sel);
+    stage_entry_t entry;
+    entry = '0;
+    case ({size_sel, stage_sel})
+      {SIZE_2048, 3'd0}: entry = '{3'd2, 3'd5, SLOT_BINARY, NONE, 4'd8, {3'd4, 3'd3, 3'd2, P0}, 7'd127, 1'b0};
+      {SIZE_2048, 3'd1}: entry = '{3'd4, 3'd4, SLOT_DIGIT, 3'd0, 4'd4, {3'd3, 3'd2, 3'd1, 3'd5}, 7'd127, 1'b0};
+      {SIZE_2048, 3'd2}: entry = '{3'd4, 3'd3, SLOT_DIGIT, 3'd4, 4'd4, {3'd2, 3'd1, 3'd0, 3'd5}, 7'd127, 1'b0};
+      {SIZE_2048, 3'd3}: entry = '{3'd4, 3'd2, SLOT_DIGIT, 3'd3, 4'd4, {3'd1, 3'd0, 3'd5, 3'd4}, 7'd127, 1'b0};
+      {SIZE_2048, 3'd4}: entry = '{3'd4, 3'd1, SLOT_DIGIT, 3'd2, 4'd4, {3'd0, 3'd5, 3'd4, 3'd3}, 7'd127, 1'b0};
+      {SIZE_2048, 3'd5}: entry = '{3'd4, 3'd0, SLOT_DIGIT, 3'd1, 4'd4, {3'd5, 3'd4, 3'd3, 3'd2}, 7'd127, 1'b1};
+      {SIZE_1536, 3'd0}: entry = '{3'd3, 3'd5, SLOT_TABLE, NONE, 4'd5, {NONE, NONE, NONE, NONE}, 7'd102, 1'b0};
+      {SIZE_1536, 3'd1}: entry = '{3'd2, 3'd4, SLOT_BINARY, NONE, 4'd8, {3'd3, 3'd2, P0, 3'd5}, 7'd95, 1'b0};
+      {SIZE_1536, 3'd2}: entry = '{3'd4, 3'd3, SLOT_DIGIT, 3'd0, 4'd4, {3'd2, 3'd1, 3'd5, 3'd4}, 7'd95, 1'b0};
+      {SIZE_1536, 3'd3}: entry = '{3'd4, 3'd2, SLOT_DIGIT, 3'd3, 4'd4, {3'd1, 3'd0, 3'd5, 3'd4}, 7'd95, 1'b0};
+      {SIZE_1536, 3'd4}: entry = '{3'd4, 3'd1, SLOT_DIGIT, 3'd2, 4'd4, {3'd0, 3'd5, 3'd4, 3'd3}, 7'd95, 1'b0};
+      {SIZE_1536, 3'd5}: entry = '{3'd4, 3'd0, SLOT_DIGIT, 3'd1, 4'd4, {3'd5, 3'd4, 3'd3, 3'd2}, 7'd95, 1'b1};
+      {SIZE_1200, 3'd0}: entry = '{3'd5, 3'd4, SLOT_DIGIT, 3'd2, 4'd3, {NONE, 3'd0, 3'd1, 3'd3}, 7'd79, 1'b0};
+      {SIZE_1200, 3'd1}: entry = '{3'd5, 3'd3, SLOT_DIGIT, 3'd2, 4'd3, {NONE, 3'd0, 3'd1, 3'd4}, 7'd79, 1'b0};
+      {SIZE_1200, 3'd2}: entry = '{3'd3, 3'd2, SLOT_DIGIT, 3'd3, 4'd5, {NONE, 3'd4, 3'd0, 3'd1}, 7'd79, 1'b0};
+      {SIZE_1200, 3'd3}: entry = '{3'd4, 3'd1, SLOT_DIGIT, 3'd0, 4'd4, {NONE, 3'd2, 3'd4, 3'd3}, 7'd74, 1'b0};
+      {SIZE_1200, 3'd4}: entry = '{3'd4, 3'd0, SLOT_DIGIT, 3'd1, 4'd4, {NONE, 3'd2, 3'd3, 3'd4}, 7'd74, 1'b1};
+      default:           entry = '0;
+    endcase
+    return entry;
+  endfunction
+
+  // Largest value of a digit, or of the binary group digit p[0].
+  function automatic logic [2:0] digit_top(input logic [1:0] size_sel, input logic [2:0] index);
+    logic [2:0] top;
+    top = 3'd3;
+    if (index == P0)
+      top = 3'd1;
+    else if (size_sel == SIZE_2048 && index == 3'd5)
+      top = 3'd1;
+    else if (size_sel == SIZE_1536 && index == 3'd4)
+      top = 3'd1;
+    else if (size_sel == SIZE_1536 && index == 3'd5)
+      top = 3'd2;
+    else if (size_sel == SIZE_1200 && index == 3'd2)
+      top = 3'd2;
+    else if (size_sel == SIZE_1200 && index >= 3'd3)
+      top = 3'd4;
+    return top;
+  endfunction
+
+  // slot and element of a lane
+  function automatic logic [2:0] lane_slot(input int lane, input logic [2:0] radix);
+    case (radix)
+      3'd2:    return 3'(lane / 2);
+      3'd3:    return 3'(lane / 3);
+      3'd4:    return 3'(lane / 4);
+      default: return 3'(lane / 5);
+    endcase
+  endfunction
+
+  function automatic logic [2:0] lane_element(input int lane, input logic [2:0] radix);
+    case (radix)
+      3'd2:    return 3'(lane % 2);
+      3'd3:    return 3'(lane % 3);
+      3'd4:    return 3'(lane % 4);
+      default: return 3'(lane % 5);
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Walk state
+  // ==========================================================================
+
+  logic                  walk_active_q;
+  logic [1:0]            size_q;
+  logic [2:0]            stage_q;
+  logic [6:0]            set_q;
+  logic [5:0][2:0]       position_q;
+  logic [15:0][4:0]      member_q;
+
+  stage_entry_t          entry;
+  logic                  walk_step;
+  logic                  stage_end;
+  logic [5:0][2:0]       position_next;
+  logic                  carry;
+  logic [2:0]            group_index;
+  logic [2:0]            group_value;
+
+  assign entry     = stage_entry(size_q, stage_q);
+  assign stage_end = (set_q == entry.last_set);
+
+  // group counter, least significant digit first
+  always_comb begin
+    position_next = position_q;
+    carry         = 1'b1;
+    group_index   = NONE;
+    group_value   = '0;
+    for (int i = 0; i < 4; i++) begin
+      group_index = entry.group[i];
+      if (group_index != NONE) begin
+        group_value = (group_index == P0) ? position_q[0] : position_q[group_index];
+        if (carry) begin
+          if (group_value == digit_top(size_q, group_index)) begin
+            group_value = 3'd0;
+          end else begin
+            group_value = group_value + 3'd1;
+            carry       = 1'b0;
+          end
+        end
+        if (group_index == P0)
+          position_next[0] = group_value;
+        else
+          position_next[group_index] = group_value;
+      end
+    end
+  end
+
+  // radix-3 table of 1,536 points
+  logic [3:0]            table_base;
+  logic [4:0][3:0]       table_field;
+  logic [4:0][4:0]       table_member;
+  logic [4:0][8:0]       table_point;
+  logic [15:0]           member_step;
+
+  assign table_base = (set_q < 7'd96) ? set_q[3:0] : (set_q == 7'd102) ? 4'd0 : 4'(set_q - 7'd95);
+
+  always_comb begin
+    member_step = '0;
+    for (int s = 0; s < 5; s++) begin
+      table_field[s]  = table_base + 4'(3 * s);
+      table_member[s] = member_q[table_field[s]];
+      table_point[s]  = {table_member[s], table_field[s] ^ power_field({2'b00, table_member[s], 4'b0000}, 1'b1)};
+      if (s < 2 || set_q != 7'd102)
+        member_step[table_field[s]] = 1'b1;
+    end
+  end
+
+  // walk registers
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      walk_active_q <= 1'b0;
+      size_q        <= SIZE_2048;
+      stage_q       <= '0;
+      set_q         <= '0;
+      position_q    <= '0;
+      member_q      <= '0;
+    end else if (start) begin
+      walk_active_q <= 1'b1;
+      size_q        <= size;
+      stage_q       <= '0;
+      set_q         <= '0;
+      position_q    <= '0;
+      member_q      <= '0;
+    end else if (walk_step) begin
+      if (stage_end) begin
+        walk_active_q <= !entry.last_stage;
+        stage_q       <= stage_q + 3'd1;
+        set_q         <= '0;
+        position_q    <= '0;
+        member_q      <= '0;
+      end else begin
+        set_q         <= set_q + 7'd1;
+        position_q    <= position_next;
+        if (entry.slot_kind == SLOT_TABLE) begin
+          for (int c = 0; c < 16; c++) begin
+            if (member_step[c])
+              member_q[c] <= member_q[c] + 5'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Lane step
+  // ==========================================================================
+
+  logic [LANES-1:0]                  lane_point_valid;
+  logic [LANES-1:0][BANK_WIDTH-1:0]  lane_bank;
+  logic [LANES-1:0][ROW_WIDTH-1:0]   lane_row;
+  logic [LANES-1:0][INDEX_WIDTH-1:0] lane_index;
+  logic [SLOTS-1:0][INDEX_WIDTH-1:0] slot_index;
+
+  logic [2:0]                        slot;
+  logic [2:0]                        element;
+  logic [5:0][2:0]                   digit;
+  logic [10:0]                       point;
+  logic [6:0]                        odd;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      slot    = lane_slot(l, entry.radix);
+      element = lane_element(l, entry.radix);
+      lane_point_valid[l] = (4'(slot) < entry.slots) && !(entry.slot_kind == SLOT_TABLE && set_q == 7'd102 && l >= 6);
+
+      // digits of the lane's point
+      digit = position_q;
+      case (entry.slot_kind)
+        SLOT_BINARY: begin
+          digit[0] = {1'b0, slot[0], position_q[0][0]};
+          digit[1] = {1'b0, slot[2:1]};
+        end
+        SLOT_DIGIT: begin
+          digit[entry.slot_digit] = slot;
+        end
+        default: begin
+        end
+      endcase
+      digit[entry.digit] = element;
+
+      // bank, row and natural index by size
+      point = '0;
+      odd   = '0;
+      lane_bank[l]  = '0;
+      lane_row[l]   = '0;
+      lane_index[l] = '0;
+      case (size_q)
+        SIZE_1536: begin
+          if (entry.slot_kind == SLOT_TABLE)
+            point = {2'b00, table_point[slot]};
+          else
+            point = {2'b00, digit[4][0], digit[3][1:0], digit[2][1:0], digit[1][1:0], digit[0][1:0]};
+          odd           = {5'd0, digit[5][1:0]};
+          lane_bank[l]  = power_field(point, 1'b1) + 4'(odd);
+          lane_row[l]   = {odd[1:0], point[8:4]};
+          lane_index[l] = {odd[1:0], point[8:0]};
+        end
+        SIZE_1200: begin
+          point         = {7'd0, digit[1][1:0], digit[0][1:0]};
+          odd           = 7'(digit[2]) + 7'(digit[3]) * 7'd3 + 7'(digit[4]) * 7'd15;
+          lane_bank[l]  = point[3:0] ^ odd_field(digit[2][1:0], digit[3], digit[4]);
+          lane_row[l]   = odd;
+          lane_index[l] = {odd, point[3:0]};
+        end
+        default: begin
+          point         = {digit[5][0], digit[4][1:0], digit[3][1:0], digit[2][1:0], digit[1][1:0], digit[0][1:0]};
+          lane_bank[l]  = power_field(point, 1'b0);
+          lane_row[l]   = point[10:4];
+          lane_index[l] = point;
+        end
+      endcase
+    end
+
+    // element 0 of each slot
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_index[s] = '0;
+      if (s < int'(entry.slots) && !(entry.slot_kind == SLOT_TABLE && set_q == 7'd102 && s >= 2))
+        case (entry.radix)
+          3'd2:    slot_index[s] = lane_index[2 * s];
+          3'd3:    slot_index[s] = lane_index[(3 * s) % LANES];
+          3'd4:    slot_index[s] = lane_index[(4 * s) % LANES];
+          default: slot_index[s] = lane_index[(5 * s) % LANES];
+        endcase
+    end
+  end
+
+  // ==========================================================================
+  // Set registers
+  // ==========================================================================
+
+  logic                                  lane_valid_q;
+  logic                                  lane_last_q;
+  logic [LANES-1:0]                      lane_point_valid_q;
+  logic [LANES-1:0][BANK_WIDTH-1:0]      lane_bank_q;
+  logic [LANES-1:0][ROW_WIDTH-1:0]       lane_row_q;
+  logic [STAGE_WIDTH-1:0]                lane_stage_q;
+  logic [RADIX_WIDTH-1:0]                lane_radix_q;
+  logic [SLOTS-1:0][INDEX_WIDTH-1:0]     lane_bfly_q;
+
+  logic                                  after_last_q;
+  logic [BANKS-1:0][LANE_WIDTH-1:0]      after_lane_q;
+  logic [LANES-1:0][BANK_WIDTH-1:0]      after_select_q;
+  logic [LANES-1:0]                      after_lanes_q;
+  logic [STAGE_WIDTH-1:0]                after_stage_q;
+  logic [RADIX_WIDTH-1:0]                after_radix_q;
+  logic [SLOTS-1:0][INDEX_WIDTH-1:0]     after_bfly_q;
+
+  logic                                  next_load;
+  logic                                  after_load;
+  logic                                  lane_load;
+  logic                                  next_gated_clk;
+  logic                                  after_gated_clk;
+  logic                                  lane_gated_clk;
+
+  assign next_load  = advance || !next_valid;
+  assign after_load = next_load || !after_valid;
+  assign lane_load  = after_load || !lane_valid_q;
+  assign walk_step  = lane_load && walk_active_q && !start;
+
+  // set valids
+  always_ff @(posedge clk) begin
+    if (!reset_n || start) begin
+      lane_valid_q <= 1'b0;
+      after_valid  <= 1'b0;
+      next_valid   <= 1'b0;
+    end else begin
+      if (lane_load)
+        lane_valid_q <= walk_active_q;
+      if (after_load)
+        after_valid <= lane_valid_q;
+      if (next_load)
+        next_valid <= after_valid;
+    end
+  end
+
+  // lane step register
+  opm_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (walk_step || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (lane_gated_clk)
+  );
+
+  always_ff @(posedge lane_gated_clk) begin
+    lane_last_q        <= stage_end && entry.last_stage;
+    lane_point_valid_q <= lane_point_valid;
+    lane_bank_q        <= lane_bank;
+    lane_row_q         <= lane_row;
+    lane_stage_q       <= STAGE_WIDTH'(stage_q);
+    lane_radix_q       <= entry.radix;
+    lane_bfly_q        <= slot_index;
+  end
+
+  // transpose to bank order
+  logic [BANKS-1:0]                      bank_valid;
+  logic [BANKS-1:0][ROW_WIDTH-1:0]       bank_row;
+  logic [BANKS-1:0][LANE_WIDTH-1:0]      bank_lane;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_valid[b] = 1'b0;
+      bank_row[b]   = '0;
+      bank_lane[b]  = '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_point_valid_q[l] && lane_bank_q[l] == BANK_WIDTH'(b)) begin
+          bank_valid[b] = 1'b1;
+          bank_row[b]   = bank_row[b] | lane_row_q[l];
+          bank_lane[b]  = bank_lane[b] | LANE_WIDTH'(l);
+        end
+      end
+    end
+  end
+
+  // set after next
+  opm_clock_gate u_after_gate (
+    .clk         (clk),
+    .enable      (after_load || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (after_gated_clk)
+  );
+
+  always_ff @(posedge after_gated_clk) begin
+    after_last_q     <= lane_last_q;
+    after_bank_valid <= bank_valid;
+    after_row        <= bank_row;
+    after_lane_q     <= bank_lane;
+    after_select_q   <= lane_bank_q;
+    after_lanes_q    <= lane_point_valid_q;
+    after_stage_q    <= lane_stage_q;
+    after_radix_q    <= lane_radix_q;
+    after_bfly_q     <= lane_bfly_q;
+  end
+
+  // next set
+  opm_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (next_load || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (next_gated_clk)
+  );
+
+  always_ff @(posedge next_gated_clk) begin
+    next_last       <= after_last_q;
+    next_bank_valid <= after_bank_valid;
+    next_row        <= after_row;
+    next_lane       <= after_lane_q;
+    next_select     <= after_select_q;
+    next_lanes      <= after_lanes_q;
+    next_stage      <= after_stage_q;
+    next_radix      <= after_radix_q;
+    next_bfly       <= after_bfly_q;
+  end
+
+endmodule
