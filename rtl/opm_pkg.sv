@@ -64,4 +64,17 @@ package opm_pkg;
     return folded[3:0];
   endfunction
 
+  // F(m) of 1,200 points from m = d2 + 3*d3 + 15*d4 (below 75)
+  function automatic logic [3:0] odd_field_of(input logic [6:0] m);
+    logic [2:0] d4;
+    logic [3:0] rest;
+    logic [2:0] d3;
+    logic [1:0] d2;
+    d4   = 3'(m >= 7'd15) + 3'(m >= 7'd30) + 3'(m >= 7'd45) + 3'(m >= 7'd60);
+    rest = 4'(m - 7'(d4) * 7'd15);
+    d3   = 3'(rest >= 4'd3) + 3'(rest >= 4'd6) + 3'(rest >= 4'd9) + 3'(rest >= 4'd12);
+    d2   = 2'(rest - 4'(d3) * 4'd3);
+    return odd_field(d2, d3, d4);
+  endfunction
+
 endpackage
