@@ -1,0 +1,65 @@
+# ==============================================================================
+# settings.tcl : libraries, layers and floorplan figures of opm
+# ==============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build    $::env(OPM_BUILD)
+set threads  $::env(OPM_THREADS)
+set sdc_func constraints/opm_func.sdc
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+set tech_lef   $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs  [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lef  $platform/lef/fakeregfile_128x64.lef
+set macro_cell fakeregfile_128x64
+
+set slow_libs {}
+foreach group {SEQ INVBUF SIMPLE AO OA} {
+    lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib*]
+}
+foreach group {INVBUF SIMPLE AO OA} {
+    lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_SLVT_SS_nldm_*.lib*]
+}
+lappend slow_libs $platform/lib/NLDM/fakeregfile_128x64.lib
+
+set dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* DFFASRHQN* DFFL* DHL* DLL* SDFL*}
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+set signal_layers   M1-M7
+set clock_layers    M4-M7
+set west_pin_layers {M4 M6}
+set south_pin_layers {M5 M7}
+
+# ------------------------------------------------------------------------------
+# Floorplan figures (um)
+# ------------------------------------------------------------------------------
+set target_utilization 0.46
+set box_step      0.54
+set core_margin   1.08
+set macro_margin  5.0
+set pin_channel   7.0
+set pair_gap      10.0
+set row_gap       5.0
+set hub_gap       4.32
+set west_band     16.2
+set south_band    12.96
+set east_band     16.2
+set tap_distance  25.0
+set tap_cell      TAPCELL_ASAP7_75t_L
+set max_region_density 0.60
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+set scan_chains    16
+set scan_flop      SDFHx1_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set place_density 0.55
