@@ -1,0 +1,350 @@
+# ==============================================================================
+# check_floorplan.tcl : floorplan and scan targets of opm
+# ==============================================================================
+# Run in openroad with OPM_CHECK_DEF and OPM_CHECK_STAGE (floorplan or placed).
+
+set ::env(OPM_BUILD)   [expr {[info exists ::env(OPM_BUILD)] ? $::env(OPM_BUILD) : "build/opm"}]
+set ::env(OPM_THREADS) 1
+source flow/settings.tcl
+
+set def   $::env(OPM_CHECK_DEF)
+set stage $::env(OPM_CHECK_STAGE)
+if {![file exists $def]} {
+    puts "check_floorplan: FAIL, $def does not exist"
+    exit 1
+}
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+read_lef $macro_lef
+read_def $def
+
+set block [ord::get_db_block]
+set failures {}
+proc fail {text} {
+    global failures
+    lappend failures $text
+    puts "FAIL: $text"
+}
+proc um {value} { ord::dbu_to_microns $value }
+proc box_um {box} { list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] }
+proc overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {max(0.0, min($ax1, $bx1) - max($ax0, $bx0)) * max(0.0, min($ay1, $by1) - max($ay0, $by0))}
+}
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# The L is the die's bounding box less the rectangle above and right of the
+# polygon's inner corner.
+lassign [box_um [$block getDieArea]] die_x0 die_y0 side top
+set corner {}
+set points [[$block getDieAreaPolygon] getPoints]
+for {set index 0} {$index < [$points size]} {incr index} {
+    set point [$points get $index]
+    set x [um [$point getX]]
+    set y [um [$point getY]]
+    if {$x > $die_x0 && $x < $side && $y > $die_y0 && $y < $top} { set corner [list $x $y] }
+}
+if {[llength $corner] != 2} {
+    fail "the die is not an L with one inner corner"
+    lassign [list [expr {$side / 2}] [expr {$top / 2}]] half_x half_y
+} else {
+    lassign $corner half_x half_y
+}
+set notch   [list $half_x $half_y $side $top]
+set l_area  [expr {$side * $top - ($side - $half_x) * ($top - $half_y)}]
+if {abs($half_x - $side / 2.0) > 0.01 || abs($half_y - $top / 2.0) > 0.01} {
+    fail "the notch is not the northeast quarter (corner at $half_x $half_y)"
+}
+puts [format "outline: %.2f x %.2f um, L of %.1f um2" $side $top $l_area]
+
+# ------------------------------------------------------------------------------
+# Utilization of the L
+# ------------------------------------------------------------------------------
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match TAPCELL* [$master getName]]} continue
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
+puts [format "utilization: %.2f%% of the L (cells %.1f um2, macros %.1f um2)" $utilization $cell_area $macro_area]
+if {$stage eq "floorplan"} {
+    set target [expr {100.0 * $target_utilization}]
+    if {abs($utilization - $target) > 0.5} { fail [format "utilization %.2f%% misses the target of %.0f%%" $utilization $target] }
+}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+set macro_count 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    incr macro_count
+    set name [$inst getName]
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MY}} {
+        fail "$name is turned to [dict get {R90 W R180 S R270 E MX FS MXR90 FE MYR90 FW} $orient]; only N and FN are allowed"
+    }
+    set edge_gap  [expr {min($x0 - $die_x0, $y0 - $die_y0, $side - $x1, $top - $y1)}]
+    set notch_gap [expr {hypot(max(0.0, $half_x - $x1), max(0.0, $half_y - $y1))}]
+    if {$edge_gap < $macro_margin - 0.001}  { fail [format "%s lies %.2f um from the die edge" $name $edge_gap] }
+    if {$notch_gap < $macro_margin - 0.001} { fail [format "%s lies %.2f um from the notch" $name $notch_gap] }
+}
+if {$macro_count != 16} { fail "$macro_count macros, not 16" }
+puts "macros: $macro_count checked for orientation and keep-outs"
+
+# ------------------------------------------------------------------------------
+# Notch
+# ------------------------------------------------------------------------------
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} continue
+    if {[overlap [box_um [$inst getBBox]] $notch] > 0} {
+        incr intruders
+        if {$intruders <= 5} { fail "[$inst getName] lies in the notch" }
+    }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[overlap [box_um $shape] $notch] > 0} {
+                incr intruders
+                if {$intruders <= 5} { fail "a [$net getName] strap on [[$shape getTechLayer] getName] enters the notch" }
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        lassign [box_um [$wire getBBox]] wx0 wy0 wx1 wy1
+        if {[overlap [list $wx0 $wy0 $wx1 $wy1] $notch] > 0} {
+            incr intruders
+            if {$intruders <= 5} { fail "wires of [$net getName] enter the notch" }
+        }
+    }
+}
+puts "notch: $intruders cells, straps or wires inside"
+
+# ------------------------------------------------------------------------------
+# Pin sides and layers
+# ------------------------------------------------------------------------------
+set sides {}
+foreach pattern {opd_* wb_*}            { dict set sides $pattern west }
+foreach pattern {ls_*}                  { dict set sides $pattern south }
+foreach pattern {reg_* clk rst_n scan_*} { dict set sides $pattern east }
+set misplaced 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set want ""
+    dict for {pattern edge} $sides { if {$want eq "" && [string match $pattern $name]} { set want $edge } }
+    if {$want eq ""} {
+        fail "port $name belongs to no edge"
+        continue
+    }
+    set found ""
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lassign [box_um $box] x0 y0 x1 y1
+            set layer [[$box getTechLayer] getName]
+            if {$x0 <= $die_x0 + 0.001} {
+                set found west
+            } elseif {$y0 <= $die_y0 + 0.001 && $x1 <= $half_x} {
+                set found south
+            } elseif {$x1 >= $side - 0.001 && $y1 <= $half_y} {
+                set found east
+            } else {
+                set found [format "(%.2f, %.2f)" $x0 $y0]
+            }
+            set layers [expr {$want eq "south" ? $south_pin_layers : $west_pin_layers}]
+            if {$layer ni $layers} { fail "port $name is on $layer, not on $layers" }
+        }
+    }
+    if {$found ne $want} {
+        incr misplaced
+        if {$misplaced <= 10} { fail "port $name lies at $found, not on the $want edge" }
+    }
+}
+puts "pins: [llength [$block getBTerms]] ports, $misplaced off their edge"
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+if {$signal_layers ne "M1-M7"} { fail "signals route on $signal_layers, not on M1-M7" }
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] ne "END_DECODE"} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
+            fail "net [$net getName] routes on [$layer getName]"
+            break
+        }
+    }
+}
+puts "routing layers: $signal_layers"
+
+if {$stage eq "floorplan"} {
+    if {[llength $failures]} {
+        puts "check_floorplan: FAIL, [llength $failures] findings"
+        exit 1
+    }
+    puts "check_floorplan: floorplan passed"
+    exit 0
+}
+
+# ------------------------------------------------------------------------------
+# Region density
+# ------------------------------------------------------------------------------
+# Density is the cell area whose centre lies in a region over the row area of
+# that region.
+set regions [dict create \
+    west_band  [list 0 0 $west_band $top] \
+    hub        [list $west_band $south_band $half_x $half_y] \
+    south_band [list $west_band 0 $half_x $south_band] \
+    northwest  [list $west_band $half_y $half_x $top] \
+    southeast  [list $half_x 0 [expr {$side - $east_band}] $half_y] \
+    east_band  [list [expr {$side - $east_band}] 0 $side $half_y]]
+set row_area  [dict map {name box} $regions { expr 0.0 }]
+set cell_in   [dict map {name box} $regions { expr 0.0 }]
+foreach row [$block getRows] {
+    set row_box [box_um [$row getBBox]]
+    dict for {name box} $regions { dict set row_area $name [expr {[dict get $row_area $name] + [overlap $row_box $box]}] }
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    dict for {name box} $regions {
+        lassign $box bx0 by0 bx1 by1
+        if {$x >= $bx0 && $x < $bx1 && $y >= $by0 && $y < $by1} {
+            dict set cell_in $name [expr {[dict get $cell_in $name] + ($x1 - $x0) * ($y1 - $y0)}]
+            break
+        }
+    }
+}
+dict for {name box} $regions {
+    set area [dict get $row_area $name]
+    if {$area <= 0} { fail "$name has no rows to place in" }
+    set density [expr {$area > 0 ? [dict get $cell_in $name] / $area : 0.0}]
+    puts [format "density: %-10s %6.1f%% of %8.1f um2" $name [expr {100 * $density}] $area]
+    if {$density > $max_region_density} { fail [format "%s is %.1f%% dense, over %.0f%%" $name [expr {100 * $density}] [expr {100 * $max_region_density}]] }
+}
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+# Each chain is walked from its scan_in port through the SI pins to its
+# scan_out port. Chain 15 holds the reg_clk flops, chains 0 to 14 the clk flops.
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver NULL
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB|CKBUF)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+proc next_stop {net} {
+    # Repair may put buffer trees or inverter pairs on a chain, so every branch
+    # through buffers and inverters is searched; returns {kind object}.
+    set found {}
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue] && [dict size $seen] < 4096} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[regexp {^(BUF|HB|INV|CKINV|CKBUF)} $master]} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} { lappend queue $out }
+            }
+        }
+    }
+    if {[llength $found] != 1} { return [list none [llength $found]] }
+    return [lindex $found 0]
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops } }
+set plain_flops 0
+foreach inst [$block getInsts] { if {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} { incr plain_flops } }
+if {$plain_flops} { fail "$plain_flops flops are not scan flops" }
+
+set chained 0
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL"} { fail "no port scan_in\[$chain\]"; continue }
+    set net [$port getNet]
+    set length 0
+    set clocks {}
+    set last ""
+    while {1} {
+        lassign [next_stop $net] kind object
+        if {$kind ne "flop"} break
+        incr length
+        set last $object
+        dict set clocks [clock_port [[$object findITerm CLK] getNet]] 1
+        set net [[$object findITerm QN] getNet]
+        if {$net eq "NULL" || $length > $scan_flops} { set kind none; break }
+    }
+    if {$kind ne "port" || $object ne "scan_out\[$chain\]"} {
+        fail "chain $chain stops after $length flops without reaching scan_out\[$chain\] ($kind $object)"
+    }
+    set want [expr {$chain == $scan_chains - 1 ? "reg_clk" : "clk"}]
+    if {[dict keys $clocks] ne [list $want]} { fail "chain $chain is clocked by [dict keys $clocks], not by $want alone" }
+    if {$last ne "" && [regexp {stage_q\\?\[0\\?\]} [$last getName]]} { fail "chain $chain ends on the first synchronizer stage [$last getName]" }
+    lappend lengths $length
+    incr chained $length
+    puts [format "scan chain %2d: %5d flops on %s" $chain $length [dict keys $clocks]]
+}
+if {$chained != $scan_flops} { fail "the chains hold $chained of $scan_flops scan flops" }
+set core_lengths [lrange $lengths 0 end-1]
+if {[llength $core_lengths] && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
+    fail "chains 0 to 14 are unbalanced: [tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] flops"
+}
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+if {[llength $failures]} {
+    puts "check_floorplan: FAIL, [llength $failures] findings"
+    exit 1
+}
+puts "check_floorplan: placed design passed"
