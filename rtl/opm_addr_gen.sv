@@ -135,7 +135,6 @@ module opm_addr_gen
   logic [2:0]            group_index;
   logic [2:0]            group_value;
 
-  assign entry     = stage_entry(size_q, stage_q);
   assign stage_end = (set_q == entry.last_set);
 
   // group counter, least significant digit first
@@ -147,7 +146,11 @@ module opm_addr_gen
     for (int i = 0; i < 4; i++) begin
       group_index = entry.group[i];
       if (group_index != NONE) begin
-        group_value = (group_index == P0) ? position_q[0] : position_q[group_index];
+        group_value = position_q[0];
+        for (int j = 1; j < 6; j++) begin
+          if (group_index == 3'(j))
+            group_value = position_q[j];
+        end
         if (carry) begin
           if (group_value == digit_top(size_q, group_index)) begin
             group_value = 3'd0;
@@ -156,10 +159,10 @@ module opm_addr_gen
             carry       = 1'b0;
           end
         end
-        if (group_index == P0)
-          position_next[0] = group_value;
-        else
-          position_next[group_index] = group_value;
+        for (int j = 0; j < 6; j++) begin
+          if (group_index == 3'(j) || (j == 0 && group_index == P0))
+            position_next[j] = group_value;
+        end
       end
     end
   end
@@ -189,6 +192,7 @@ module opm_addr_gen
     if (!reset_n) begin
       walk_active_q <= 1'b0;
       size_q        <= SIZE_2048;
+      entry         <= '0;
       stage_q       <= '0;
       set_q         <= '0;
       position_q    <= '0;
@@ -196,6 +200,7 @@ module opm_addr_gen
     end else if (start) begin
       walk_active_q <= 1'b1;
       size_q        <= size;
+      entry         <= stage_entry(size, 3'd0);
       stage_q       <= '0;
       set_q         <= '0;
       position_q    <= '0;
@@ -203,6 +208,7 @@ module opm_addr_gen
     end else if (walk_step) begin
       if (stage_end) begin
         walk_active_q <= !entry.last_stage;
+        entry         <= stage_entry(size_q, stage_q + 3'd1);
         stage_q       <= stage_q + 3'd1;
         set_q         <= '0;
         position_q    <= '0;
@@ -250,12 +256,18 @@ module opm_addr_gen
           digit[1] = {1'b0, slot[2:1]};
         end
         SLOT_DIGIT: begin
-          digit[entry.slot_digit] = slot;
+          for (int j = 0; j < 6; j++) begin
+            if (entry.slot_digit == 3'(j))
+              digit[j] = slot;
+          end
         end
         default: begin
         end
       endcase
-      digit[entry.digit] = element;
+      for (int j = 0; j < 6; j++) begin
+        if (entry.digit == 3'(j))
+          digit[j] = element;
+      end
 
       // bank, row and natural index by size
       point = '0;
@@ -265,14 +277,16 @@ module opm_addr_gen
       lane_index[l] = '0;
       case (size_q)
         SIZE_1536: begin
-          if (entry.slot_kind == SLOT_TABLE)
-            point = {2'b00, table_point[slot]};
-          else
-            point = {2'b00, digit[4][0], digit[3][1:0], digit[2][1:0], digit[1][1:0], digit[0][1:0]};
-          odd           = {5'd0, digit[5][1:0]};
-          lane_bank[l]  = power_field(point, 1'b1) + 4'(odd);
-          lane_row[l]   = {odd[1:0], point[8:4]};
-          lane_index[l] = {odd[1:0], point[8:0]};
+          // In the radix-3 stage the slot's field value gives the bank directly.
+          if (entry.slot_kind == SLOT_TABLE) begin
+            point         = {2'b00, table_point[(l / 3) % 5]};
+            lane_bank[l]  = table_field[(l / 3) % 5] + 4'(element);
+          end else begin
+            point         = {2'b00, digit[4][0], digit[3][1:0], digit[2][1:0], digit[1][1:0], digit[0][1:0]};
+            lane_bank[l]  = power_field(point, 1'b1) + 4'(digit[5][1:0]);
+          end
+          lane_row[l]   = {digit[5][1:0], point[8:4]};
+          lane_index[l] = {digit[5][1:0], point[8:0]};
         end
         SIZE_1200: begin
           point         = {7'd0, digit[1][1:0], digit[0][1:0]};

@@ -152,11 +152,28 @@ module opm_hazard
     .gated_clk   (write_gated_clk)
   );
 
+  logic [BANKS-1:0]                  beat_bank_valid;
+  logic [BANKS-1:0][ROW_WIDTH-1:0]   beat_row;
+  logic [BANKS-1:0][LANE_WIDTH-1:0]  beat_lane;
+
+  always_comb begin
+    beat_bank_valid = '0;
+    beat_row        = '0;
+    beat_lane       = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (beat_q == POINTER_WIDTH'(i)) begin
+        beat_bank_valid = beat_bank_valid | entry_bank_valid_q[i];
+        beat_row        = beat_row | entry_row_q[i];
+        beat_lane       = beat_lane | entry_lane_q[i];
+      end
+    end
+  end
+
   always_ff @(posedge write_gated_clk) begin
-    write_bank_valid <= entry_bank_valid_q[beat_q];
-    write_row        <= entry_row_q[beat_q];
+    write_bank_valid <= beat_bank_valid;
+    write_row        <= beat_row;
     for (int b = 0; b < BANKS; b++) begin
-      write_select[b] <= LANES'(1) << entry_lane_q[beat_q][b];
+      write_select[b] <= LANES'(1) << beat_lane[b];
     end
   end
 
