@@ -82,7 +82,7 @@ module opm_lane_port
     end
   end
 
-  // operand and write-back data, one gate per lane and direction
+  // lane data registers
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic                  operand_clk;
     logic                  beat_clk;

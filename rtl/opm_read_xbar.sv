@@ -1,6 +1,6 @@
 // ============================================================================
 // opm_read_xbar.sv
-// Read crossbar, bank order to lane order, and its register
+// Read crossbar into lane order and its register
 // ============================================================================
 
 module opm_read_xbar

@@ -221,7 +221,7 @@ module opm_reg_port
     end
   end
 
-  // read data
+  // register read value
   always_comb begin
     status_value        = '0;
     status_value[0]     = word_busy_q | stale_q;

@@ -16,7 +16,7 @@ module opm_write_xbar
 
   logic [LANES-1:0][DATA_WIDTH-1:0] source;
 
-  // load data takes the lower lanes
+  // load data on low lanes
   always_comb begin
     source = lane_data;
     if (load_select) begin
