@@ -241,6 +241,7 @@ module opm_addr_gen
   logic [5:0][2:0]                   digit;
   logic [10:0]                       point;
   logic [6:0]                        odd;
+  logic [3:0]                        field;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -272,6 +273,7 @@ module opm_addr_gen
       // bank, row and natural index by size
       point = '0;
       odd   = '0;
+      field = '0;
       lane_bank[l]  = '0;
       lane_row[l]   = '0;
       lane_index[l] = '0;
@@ -290,8 +292,8 @@ module opm_addr_gen
         end
         SIZE_1200: begin
           point         = {7'd0, digit[1][1:0], digit[0][1:0]};
-          odd           = 7'(digit[2]) + 7'(digit[3]) * 7'd3 + 7'(digit[4]) * 7'd15;
-          lane_bank[l]  = point[3:0] ^ odd_field(digit[2][1:0], digit[3], digit[4]);
+          {field, odd}  = odd_part(digit[2][1:0], digit[3], digit[4]);
+          lane_bank[l]  = point[3:0] ^ field;
           lane_row[l]   = odd;
           lane_index[l] = {odd, point[3:0]};
         end

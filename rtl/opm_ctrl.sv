@@ -60,6 +60,10 @@ module opm_ctrl
       if (command_start | command_clear)
         started <= command_start;
 
+      // An idle CLEAR also takes SIZE, so that loads before a START use its map.
+      if (command_clear && !running && command_size != 2'd3)
+        size <= command_size;
+
       if (start_ok) begin
         size           <= command_size;
         running        <= 1'b1;

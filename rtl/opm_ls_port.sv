@@ -98,7 +98,7 @@ module opm_ls_port
 
   logic [BEAT_POINTS-1:0][BANK_WIDTH-1:0] bank;
   logic                                   in_range;
-  logic [10:0]                            index;
+  logic [BANK_WIDTH-1:0]                  beat_field;
   logic                                   map_gated_clk;
 
   always_comb begin
@@ -108,14 +108,17 @@ module opm_ls_port
       SIZE_1200: in_range = (request_addr_q < 8'd150);
       default:   in_range = 1'b0;
     endcase
-    index = '0;
+    // The field of point 8a+e is the field of point 8a with e XORed in.
+    case (size)
+      SIZE_1536: beat_field = power_field({2'b00, request_addr_q[5:0], 3'b000}, 1'b1);
+      SIZE_1200: beat_field = {request_addr_q[0], 3'b000} ^ odd_field_of(request_addr_q[7:1]);
+      default:   beat_field = power_field({request_addr_q, 3'b000}, 1'b0);
+    endcase
     for (int e = 0; e < BEAT_POINTS; e++) begin
-      index = {request_addr_q, 3'(e)};
-      case (size)
-        SIZE_1536: bank[e] = power_field({2'b00, index[8:0]}, 1'b1) + 4'(index[10:9]);
-        SIZE_1200: bank[e] = index[3:0] ^ odd_field_of(index[10:4]);
-        default:   bank[e] = power_field(index, 1'b0);
-      endcase
+      if (size == SIZE_1536)
+        bank[e] = (beat_field ^ 4'(e)) + 4'(request_addr_q[7:6]);
+      else
+        bank[e] = beat_field ^ 4'(e);
     end
   end
 

@@ -64,17 +64,25 @@ package opm_pkg;
     return folded[3:0];
   endfunction
 
-  // F(m) of 1,200 points from m = d2 + 3*d3 + 15*d4 (below 75)
+  // odd part of a 1,200-point index, {F, m}, as a table of the 75 digit values
+  function automatic logic [10:0] odd_part(input logic [1:0] d2, input logic [2:0] d3, input logic [2:0] d4);
+    logic [10:0] part;
+    part = '0;
+    for (int i = 0; i < 75; i++) begin
+      if ({d4, d3, d2} == {3'(i / 15), 3'((i / 3) % 5), 2'(i % 3)})
+        part = part | {odd_field(2'(i % 3), 3'((i / 3) % 5), 3'(i / 15)), 7'(i)};
+    end
+    return part;
+  endfunction
+
+  // F(m) of 1,200 points from m = d2 + 3*d3 + 15*d4, as a table of the 75 rows
   function automatic logic [3:0] odd_field_of(input logic [6:0] m);
-    logic [2:0] d4;
-    logic [3:0] rest;
-    logic [2:0] d3;
-    logic [1:0] d2;
-    d4   = 3'(m >= 7'd15) + 3'(m >= 7'd30) + 3'(m >= 7'd45) + 3'(m >= 7'd60);
-    rest = 4'(m - 7'(d4) * 7'd15);
-    d3   = 3'(rest >= 4'd3) + 3'(rest >= 4'd6) + 3'(rest >= 4'd9) + 3'(rest >= 4'd12);
-    d2   = 2'(rest - 4'(d3) * 4'd3);
-    return odd_field(d2, d3, d4);
+    logic [3:0] field;
+    field = '0;
+    for (int i = 0; i < 75; i++) begin
+      field = field | ({4{m == 7'(i)}} & odd_field(2'(i % 3), 3'((i / 3) % 5), 3'(i / 15)));
+    end
+    return field;
   endfunction
 
 endpackage
