@@ -372,9 +372,12 @@ Address Name      Access Function
 0x03    STATUS    RO     status word, below
 ======= ========= ====== ==================================================
 
-CONFIG resets to 0 (2,048 points) on ``reg_rst_n``. The core copies SIZE when
-it executes START, so a CONFIG write during a transform applies to the next
-one.
+CONFIG resets to 0 (2,048 points) on ``reg_rst_n``. The core keeps its own
+copy of SIZE, which is 0 after ``rst_n``. It copies SIZE when it executes
+START, and when it executes CLEAR while no transform runs and SIZE is not 3.
+The load/unload port maps beats with the core's copy, so software writes
+CONFIG and then CLEAR before it loads a transform of another size. A CONFIG
+write during a transform applies to the next one.
 
 5.2 STATUS
 ----------
@@ -415,7 +418,8 @@ Command   Effect in the core
 ========= ================================================================
 START     copies SIZE, clears DONE, starts the walk at stage 0. Ignored,
           with CMD_ERROR set, while a transform runs or with SIZE = 3.
-CLEAR     clears WB_ERROR, CMD_ERROR, DONE and CMD_DROPPED
+CLEAR     clears WB_ERROR, CMD_ERROR, DONE and CMD_DROPPED, and copies
+          SIZE while no transform runs
 ========= ================================================================
 
 Every executed command sets STALE until a status word sampled after its
