@@ -103,7 +103,7 @@ module opm
   logic                   wb_error;
   logic                   cmd_error;
   logic                   started;
-  logic [STAGE_WIDTH-1:0] stage;
+  logic [WALK_STAGE_WIDTH-1:0] stage;
 
   opm_cmd_sync u_cmd_sync (
     .clk             (clk),
@@ -122,7 +122,7 @@ module opm
     .wb_error        (wb_error),
     .cmd_error       (cmd_error),
     .started         (started),
-    .stage           (stage),
+    .stage           (STAGE_WIDTH'(stage)),
     .status_request  (status_request),
     .status_word     (status_word),
     .status_ack      (status_ack)
@@ -154,7 +154,7 @@ module opm
   logic [BANKS-1:0][LANE_WIDTH-1:0]      next_lane;
   logic [LANES-1:0][BANK_WIDTH-1:0]      next_select;
   logic [LANES-1:0]                      next_lanes;
-  logic [STAGE_WIDTH-1:0]                next_stage;
+  logic [WALK_STAGE_WIDTH-1:0]           next_stage;
   logic [RADIX_WIDTH-1:0]                next_radix;
   logic [SLOTS-1:0][INDEX_WIDTH-1:0]     next_bfly;
   logic                                  after_valid;
@@ -308,7 +308,7 @@ module opm
   logic [LANES-1:0]                      issue_select_valid_q;
   logic [LANES-1:0][BANK_WIDTH-1:0]      issue_select_q;
   logic [LANES-1:0]                      issue_lanes_q;
-  logic [STAGE_WIDTH-1:0]                issue_stage_q;
+  logic [WALK_STAGE_WIDTH-1:0]           issue_stage_q;
   logic [RADIX_WIDTH-1:0]                issue_radix_q;
   logic [SLOTS-1:0][INDEX_WIDTH-1:0]     issue_bfly_q;
 
@@ -318,7 +318,7 @@ module opm
   logic [LANES-1:0]                      row_select_valid_q;
   logic [LANES-1:0][BANK_WIDTH-1:0]      row_select_q;
   logic [LANES-1:0]                      row_lanes_q;
-  logic [STAGE_WIDTH-1:0]                row_stage_q;
+  logic [WALK_STAGE_WIDTH-1:0]           row_stage_q;
   logic [RADIX_WIDTH-1:0]                row_radix_q;
   logic [SLOTS-1:0][INDEX_WIDTH-1:0]     row_bfly_q;
 
@@ -327,14 +327,14 @@ module opm
   logic                                  unload_macro_q;
   logic [LANES-1:0][BANKS-1:0]           macro_select_q;
   logic [LANES-1:0]                      macro_lanes_q;
-  logic [STAGE_WIDTH-1:0]                macro_stage_q;
+  logic [WALK_STAGE_WIDTH-1:0]           macro_stage_q;
   logic [RADIX_WIDTH-1:0]                macro_radix_q;
   logic [SLOTS-1:0][INDEX_WIDTH-1:0]     macro_bfly_q;
 
   // rank at the crossbar register
   logic                                  set_hub_q;
   logic [LANES-1:0]                      hub_lanes_q;
-  logic [STAGE_WIDTH-1:0]                hub_stage_q;
+  logic [WALK_STAGE_WIDTH-1:0]           hub_stage_q;
   logic [RADIX_WIDTH-1:0]                hub_radix_q;
   logic [SLOTS-1:0][INDEX_WIDTH-1:0]     hub_bfly_q;
 
@@ -520,7 +520,7 @@ module opm
     .test_enable   (scan_en),
     .set_valid     (set_hub_q),
     .set_lanes     (hub_lanes_q),
-    .set_stage     (hub_stage_q),
+    .set_stage     (STAGE_WIDTH'(hub_stage_q)),
     .set_radix     (hub_radix_q),
     .set_bfly      (hub_bfly_q),
     .set_data      (lane_data),

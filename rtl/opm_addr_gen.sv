@@ -21,7 +21,7 @@ module opm_addr_gen
   output logic [BANKS-1:0][LANE_WIDTH-1:0]      next_lane,
   output logic [LANES-1:0][BANK_WIDTH-1:0]      next_select,
   output logic [LANES-1:0]                      next_lanes,
-  output logic [STAGE_WIDTH-1:0]                next_stage,
+  output logic [WALK_STAGE_WIDTH-1:0]           next_stage,
   output logic [RADIX_WIDTH-1:0]                next_radix,
   output logic [SLOTS-1:0][INDEX_WIDTH-1:0]     next_bfly,
 
@@ -241,7 +241,6 @@ module opm_addr_gen
   logic [5:0][2:0]                   digit;
   logic [10:0]                       point;
   logic [6:0]                        odd;
-  logic [3:0]                        field;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -273,7 +272,6 @@ module opm_addr_gen
       // bank, row and natural index by size
       point = '0;
       odd   = '0;
-      field = '0;
       lane_bank[l]  = '0;
       lane_row[l]   = '0;
       lane_index[l] = '0;
@@ -292,8 +290,8 @@ module opm_addr_gen
         end
         SIZE_1200: begin
           point         = {7'd0, digit[1][1:0], digit[0][1:0]};
-          {field, odd}  = odd_part(digit[2][1:0], digit[3], digit[4]);
-          lane_bank[l]  = point[3:0] ^ field;
+          odd           = 7'(digit[2]) + 7'(digit[3]) * 7'd3 + 7'(digit[4]) * 7'd15;
+          lane_bank[l]  = point[3:0] ^ odd_field(digit[2][1:0], digit[3], digit[4]);
           lane_row[l]   = odd;
           lane_index[l] = {odd, point[3:0]};
         end
@@ -328,7 +326,7 @@ module opm_addr_gen
   logic [LANES-1:0]                      lane_point_valid_q;
   logic [LANES-1:0][BANK_WIDTH-1:0]      lane_bank_q;
   logic [LANES-1:0][ROW_WIDTH-1:0]       lane_row_q;
-  logic [STAGE_WIDTH-1:0]                lane_stage_q;
+  logic [WALK_STAGE_WIDTH-1:0]           lane_stage_q;
   logic [RADIX_WIDTH-1:0]                lane_radix_q;
   logic [SLOTS-1:0][INDEX_WIDTH-1:0]     lane_bfly_q;
 
@@ -336,7 +334,7 @@ module opm_addr_gen
   logic [BANKS-1:0][LANE_WIDTH-1:0]      after_lane_q;
   logic [LANES-1:0][BANK_WIDTH-1:0]      after_select_q;
   logic [LANES-1:0]                      after_lanes_q;
-  logic [STAGE_WIDTH-1:0]                after_stage_q;
+  logic [WALK_STAGE_WIDTH-1:0]           after_stage_q;
   logic [RADIX_WIDTH-1:0]                after_radix_q;
   logic [SLOTS-1:0][INDEX_WIDTH-1:0]     after_bfly_q;
 
@@ -381,7 +379,7 @@ module opm_addr_gen
     lane_point_valid_q <= lane_point_valid;
     lane_bank_q        <= lane_bank;
     lane_row_q         <= lane_row;
-    lane_stage_q       <= STAGE_WIDTH'(stage_q);
+    lane_stage_q       <= stage_q;
     lane_radix_q       <= entry.radix;
     lane_bfly_q        <= slot_index;
   end

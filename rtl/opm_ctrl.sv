@@ -6,37 +6,37 @@
 module opm_ctrl
   import opm_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   reset_n,
+  input  logic                          clk,
+  input  logic                          reset_n,
 
-  input  logic                   command_start,
-  input  logic                   command_clear,
-  input  logic [1:0]             command_size,
+  input  logic                          command_start,
+  input  logic                          command_clear,
+  input  logic [1:0]                    command_size,
 
-  output logic                   walk_start,
-  output logic [1:0]             size,
-  output logic                   running,
+  output logic                          walk_start,
+  output logic [1:0]                    size,
+  output logic                          running,
 
-  input  logic                   accept,
-  input  logic                   next_last,
-  input  logic [STAGE_WIDTH-1:0] next_stage,
-  input  logic                   tracker_empty,
-  input  logic                   wb_error_pulse,
+  input  logic                          accept,
+  input  logic                          next_last,
+  input  logic [WALK_STAGE_WIDTH-1:0]   next_stage,
+  input  logic                          tracker_empty,
+  input  logic                          wb_error_pulse,
 
-  input  logic                   load_eligible,
-  input  logic                   unload_eligible,
-  input  logic                   place_free,
-  input  logic                   access_clear,
-  input  logic                   load_read_clear,
-  input  logic                   beat_write,
-  output logic                   load_issue,
-  output logic                   unload_issue,
+  input  logic                          load_eligible,
+  input  logic                          unload_eligible,
+  input  logic                          place_free,
+  input  logic                          access_clear,
+  input  logic                          load_read_clear,
+  input  logic                          beat_write,
+  output logic                          load_issue,
+  output logic                          unload_issue,
 
-  output logic                   done,
-  output logic                   wb_error,
-  output logic                   cmd_error,
-  output logic                   started,
-  output logic [STAGE_WIDTH-1:0] stage
+  output logic                          done,
+  output logic                          wb_error,
+  output logic                          cmd_error,
+  output logic                          started,
+  output logic [WALK_STAGE_WIDTH-1:0]   stage
 );
 
   logic start_ok;

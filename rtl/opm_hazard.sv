@@ -129,8 +129,8 @@ module opm_hazard
         beat_q <= (beat_q == POINTER_WIDTH'(DEPTH - 1)) ? '0 : beat_q + 1'b1;
       end
 
-      count_q    <= count_q + COUNT_WIDTH'(accept) - COUNT_WIDTH'(release_q);
-      awaiting_q <= awaiting_q + COUNT_WIDTH'(accept) - COUNT_WIDTH'(beat_match);
+      count_q     <= count_q + COUNT_WIDTH'(accept) - COUNT_WIDTH'(release_q);
+      awaiting_q  <= awaiting_q + COUNT_WIDTH'(accept) - COUNT_WIDTH'(beat_match);
       write_valid <= beat_match;
       release_q   <= write_valid;
       wb_error    <= beat_accept & (awaiting_q == '0);

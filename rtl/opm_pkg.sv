@@ -13,13 +13,14 @@ package opm_pkg;
   localparam int DEPTH      = 18;
   localparam int LATENCY    = 5;
 
-  localparam int BANK_WIDTH   = $clog2(BANKS);
-  localparam int LANE_WIDTH   = $clog2(LANES);
-  localparam int INDEX_WIDTH  = 11;
-  localparam int SLOTS        = 8;
-  localparam int BEAT_POINTS  = 8;
-  localparam int STAGE_WIDTH  = 4;
-  localparam int RADIX_WIDTH  = 3;
+  localparam int BANK_WIDTH       = $clog2(BANKS);
+  localparam int LANE_WIDTH       = $clog2(LANES);
+  localparam int INDEX_WIDTH      = 11;
+  localparam int SLOTS            = 8;
+  localparam int BEAT_POINTS      = 8;
+  localparam int STAGE_WIDTH      = 4;
+  localparam int WALK_STAGE_WIDTH = 3;
+  localparam int RADIX_WIDTH      = 3;
 
   // transform sizes (CONFIG.SIZE)
   localparam logic [1:0] SIZE_2048 = 2'd0;
@@ -62,17 +63,6 @@ package opm_pkg;
     if (folded >= 5'd15)
       folded = folded - 5'd15;
     return folded[3:0];
-  endfunction
-
-  // odd part of a 1,200-point index, {F, m}, as a table of the 75 digit values
-  function automatic logic [10:0] odd_part(input logic [1:0] d2, input logic [2:0] d3, input logic [2:0] d4);
-    logic [10:0] part;
-    part = '0;
-    for (int i = 0; i < 75; i++) begin
-      if ({d4, d3, d2} == {3'(i / 15), 3'((i / 3) % 5), 2'(i % 3)})
-        part = part | {odd_field(2'(i % 3), 3'((i / 3) % 5), 3'(i / 15)), 7'(i)};
-    end
-    return part;
   endfunction
 
   // F(m) of 1,200 points from m = d2 + 3*d3 + 15*d4, as a table of the 75 rows
