@@ -47,7 +47,7 @@ set pair_gap      10.0
 set row_gap       5.0
 set hub_gap       4.32
 set west_band     16.2
-set south_band    12.96
+set south_band    27.0
 set east_band     16.2
 set tap_distance  25.0
 set tap_cell      TAPCELL_ASAP7_75t_L
