@@ -84,6 +84,7 @@ place:        $(BUILD)/detail_place/opm.odb
 # Picture
 # ------------------------------------------------------------------------------
 runs/opm_placed.png: $(BUILD)/detail_place/opm.odb flow/picture.tcl
+	@mkdir -p runs
 	QT_QPA_PLATFORM=offscreen OPM_PICTURE=$@ openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
 	  || (tail -20 $(BUILD)/picture.log; exit 1)
 

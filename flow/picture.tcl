@@ -13,6 +13,13 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $def
 
 # Cells and macros with the M8 straps; signal layers, rails and M9 stay hidden.
+set picture $::env(OPM_PICTURE)
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M9} { lappend options -display_option [list "Layers/$layer" false] }
-save_image -width 1000 {*}$options $::env(OPM_PICTURE)
+save_image -width 1000 {*}$options $picture
+
+# Wire demand estimated from the placement, beside it.
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} { lappend options -display_option [list "Layers/$layer" false] }
+lappend options -display_option [list "Heat Maps/Estimated Congestion (RUDY)" true]
+save_image -width 1000 {*}$options [file rootname $picture]_congestion.png
