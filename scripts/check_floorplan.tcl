@@ -247,6 +247,52 @@ dict for {name box} $regions {
 }
 
 # ------------------------------------------------------------------------------
+# Hub contents
+# ------------------------------------------------------------------------------
+# Besides taps, the hub holds crossbar cells and the buffers and inverters
+# that repair put on nets of crossbar cells.
+proc crossbar_cell {inst} { regexp {^u_(read|write)_xbar\.} [$inst getName] }
+proc serves_crossbar {inst} {
+    set seen {}
+    set queue [list $inst]
+    while {[llength $queue] && [dict size $seen] < 256} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$current getName]]} continue
+        dict set seen [$current getName] 1
+        foreach iterm [$current getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $current} continue
+                if {[crossbar_cell $neighbour]} { return 1 }
+                if {[regexp {^(BUF|HB|INV|CKINV|CKBUF)} [[$neighbour getMaster] getName]]} { lappend queue $neighbour }
+            }
+        }
+    }
+    return 0
+}
+lassign [dict get $regions hub] hx0 hy0 hx1 hy1
+set crossbar 0
+set strangers 0
+foreach inst [$block getInsts] {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    if {$x < $hx0 || $x >= $hx1 || $y < $hy0 || $y >= $hy1} continue
+    set master [[$inst getMaster] getName]
+    if {[crossbar_cell $inst]} {
+        incr crossbar
+    } elseif {![string match TAPCELL* $master] && !([regexp {^(BUF|HB|INV|CKINV|CKBUF)} $master] && [serves_crossbar $inst])} {
+        incr strangers
+        if {$strangers <= 5} { fail "[$inst getName] ($master) lies in the hub" }
+    }
+}
+if {$crossbar == 0} { fail "the hub holds no crossbar cell" }
+puts "hub: $crossbar crossbar cells, $strangers others"
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 # Each chain is walked from its scan_in port through the SI pins to its
