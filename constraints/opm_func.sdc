@@ -20,8 +20,8 @@ set_case_analysis 0 [get_ports scan_en]
 # ------------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
-set_load 4  [get_ports {opd_* wb_* reg_* scan_out*}]
-set_load 10 [get_ports {ls_*}]
+set_load 4  [get_ports {opd_req_ready opd_valid opd_data* opd_lanes* opd_stage* opd_radix* opd_bfly* wb_ready reg_ack reg_rdata* scan_out*}]
+set_load 10 [get_ports {ls_req_ready ls_rsp_valid ls_rsp_data*}]
 
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
