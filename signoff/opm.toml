@@ -41,13 +41,22 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Crossings
 # ------------------------------------------------------------------------------
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["shift"]
-reason = "in shift the synchronizers take their scan inputs, so the resets reach no flop"
-
-[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "each reset enters the reset synchronizers of both clock domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.command_request", "u_reg_port.status_ack", "u_cmd_sync.command_ack", "u_cmd_sync.status_request"]
+reason = "request and acknowledge of the command and status handshakes, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.held_start", "u_reg_port.held_clear", "u_reg_port.held_size"]
+reason = "the command is held stable while its request is up, and the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cmd_sync.status_hold_q", "u_cmd_sync.hazard_flag_q"]
+reason = "the status word is held while its request is up, and the register side loads it on the synchronized request"
