@@ -1,10 +1,10 @@
 # ==============================================================================
-# eqcheck.tcl : placed netlist against the RTL, scan held off
+# eqcheck.tcl : layout netlist against the RTL, scan held off
 # ==============================================================================
-# Arguments: top, build folder, threads, then the RTL files.
+# Arguments: top, build folder, threads, netlist, then the RTL files.
 
-lassign $argv top build threads
-set sources  [lrange $argv 3 end]
+lassign $argv top build threads netlist
+set sources  [lrange $argv 4 end]
 set platform $env(FLOW_HOME)/platforms/asap7
 
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
@@ -29,7 +29,7 @@ set lib_flags [concat {*}[lmap lib $libraries { list --lib $lib }]]
 exec gatesyn ref --top $top {*}$lib_flags --remove-port scan_out --threads $threads \
     -o $work/in/ref.v {*}$sources >@ stdout 2>@ stderr
 
-set in [open $build/detail_place/opm.v r]
+set in [open $netlist r]
 set text [read $in]
 close $in
 set header_end [string first ";" $text [string first "module $top" $text]]
@@ -74,7 +74,7 @@ close $job
 cd $work
 set status [catch {exec eqcheck --config job.yaml >@ stdout 2>@ stderr} result options]
 if {$status} {
-    puts stderr "eqcheck did not prove the placed netlist: $result"
+    puts stderr "eqcheck did not prove $netlist: $result"
     exit 1
 }
-puts "eqcheck: placed netlist equal to the RTL with scan_en held at 0"
+puts "eqcheck: $netlist equal to the RTL with scan_en held at 0"
