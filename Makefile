@@ -117,10 +117,12 @@ early: $(BUILD)/detail_place/opm.odb
 	signoff run signoff/opm.toml --early $(BUILD)/detail_place/opm.def
 
 # ------------------------------------------------------------------------------
-# Equivalence of the placed netlist, scan held off
+# Equivalence of a layout netlist, scan held off
 # ------------------------------------------------------------------------------
-eqcheck: $(BUILD)/detail_place/opm.odb
-	tclsh $(EQUIV_JOB) $(TOP) $(BUILD) $(THREADS) $(RTL_FILES)
+EQ_STAGE ?= detail_place
+
+eqcheck: $(BUILD)/$(EQ_STAGE)/opm.odb
+	tclsh $(EQUIV_JOB) $(TOP) $(BUILD) $(THREADS) $(BUILD)/$(EQ_STAGE)/opm.v $(RTL_FILES)
 
 # ------------------------------------------------------------------------------
 # CI: the flow through global placement
@@ -131,6 +133,7 @@ ci-flow: $(BUILD)/scan_stitch/opm.odb
 	OPM_CHECK_SDC=$(SDC_SHIFT) $(LAYOUT) flow/check_flow.tcl > $(BUILD)/check_flow_shift.log 2>&1 \
 	  || (grep -E 'FAIL|Error' $(BUILD)/check_flow_shift.log; exit 1)
 	grep -h 'check_flow:' $(BUILD)/check_flow_func.log $(BUILD)/check_flow_shift.log
+	$(MAKE) eqcheck EQ_STAGE=scan_stitch
 
 versions:
 	@$(VERSION_SYNTHESIS); $(VERSION_LAYOUT); $(VERSION_EQUIVALENCE)

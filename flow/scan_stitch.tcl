@@ -176,3 +176,4 @@ global_connect
 # ------------------------------------------------------------------------------
 write_db  $build/scan_stitch/opm.odb
 write_def $build/scan_stitch/opm.def
+write_verilog $build/scan_stitch/opm.v
