@@ -276,8 +276,12 @@ set's ``opd_valid``, at the edges t+6 to t+13 for a set accepted at t. Later
 beats are still written correctly, but the tracker then fills and
 ``opd_req_ready`` drops. ``wb_ready`` is 1 whenever the core is out of reset.
 
-A beat that arrives while no accepted set is waiting for its write-back is
-taken and discarded, with no bank write, and sets STATUS.WB_ERROR.
+A beat belongs to the oldest set whose ``opd_valid`` the lanes sampled at an
+earlier edge and whose beat has not yet arrived. A beat that arrives while no
+such set exists is taken and discarded, with no bank write, and sets
+STATUS.WB_ERROR. A beat that a lane keeps across a core reset is therefore
+discarded unless it arrives after the first new set's ``opd_valid``, which is
+why the lanes must be reset with ``rst_n``.
 
 3.6 Requests and hazards
 ------------------------
@@ -342,13 +346,13 @@ unload during a transform                contents after the write-back of every
                                          set accepted before the unload was
                                          issued. Which sets those are depends on
                                          the lanes' traffic, so the order is free.
-load during a transform                  written after the write-back of every
-                                         set accepted before the load was
-                                         issued. A set accepted two or more
-                                         cycles after the load reads the loaded
-                                         value. Relative to sets accepted in
-                                         the cycle of the load or the next, the
-                                         order is free.
+load during a transform                  ordered after every set accepted up
+                                         to the edge after the load's
+                                         acceptance edge: those sets read the
+                                         old value, and the load is written
+                                         after their write-backs. Every set
+                                         accepted later reads the loaded
+                                         value.
 load, then unload of the same beat       the unload returns the loaded data
 unload, then load of the same beat       the unload returns the data from before
                                          the load
