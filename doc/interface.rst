@@ -398,7 +398,7 @@ Bits  Field        Meaning
 4     CMD_DROPPED  sticky: a command was discarded because the core was reset
 5     STARTED      the last command that the core executed was START
 6     HAZARD_FLAG  reserved, reads 0
-7     STALE        no status word has arrived since the last command or reset
+7     STALE        no status word has arrived since the last command, or since either reset
 8     CORE_RESET   the core is in reset
 11:9  reserved     0
 15:12 STAGE        stage number of the running or last transform
@@ -433,7 +433,10 @@ executed CLEAR without START, and 0 after ``rst_n``.
 A command write is not acknowledged while the core is in reset. A command
 that the core has not executed when ``rst_n`` is asserted is discarded: the
 write is acknowledged once the core leaves reset, CMD_DROPPED is set, and the
-command is never executed. Each command therefore runs once or not at all.
+command is never executed. Each command therefore runs once or not at all. A
+command that the core executes in the last cycles before ``rst_n`` is
+asserted can also be reported as discarded, because the reset clears its
+effects before the register side sees the acknowledge.
 
 6 Resets
 ========
@@ -471,7 +474,8 @@ the core is reset, so no transfer is taken on the edge that applies the reset.
 The register side stays out of reset: CONFIG keeps its value, STATUS.CORE_RESET
 reads 1, and a pending command is discarded as in section 5.3.
 
-The neighbors' ports must be reset with ``rst_n``. A write-back beat that a
+A write-back beat taken at the third edge of the reset is discarded. The
+neighbors' ports must be reset with ``rst_n``. A write-back beat that a
 lane still holds across the reset is discarded with WB_ERROR set.
 
 6.3 Register-port reset alone

@@ -216,8 +216,11 @@ The command (START, CLEAR) and the configuration (SIZE) cross from
 ``reg_clk`` to ``clk`` by a four-phase request/acknowledge handshake. The
 register side raises its request with the command and SIZE in holding
 flip-flops that do not change while the request is up. The core sees the
-request through a two-stage synchronizer, executes the command at that edge,
-toggles its command sequence bit and raises its acknowledge. The register side
+request through a two-stage synchronizer and presents the command to the
+control unit from flip-flops for one cycle. It toggles its command sequence
+bit and raises its acknowledge at the edge where the control unit takes the
+command, so a status word never pairs the new sequence bit with the old
+flags. The register side
 sees the acknowledge through a two-stage synchronizer, lowers its request,
 answers the register write, and waits for the acknowledge to fall before the
 next command. After its own reset the core takes no command until it has seen
@@ -238,7 +241,9 @@ bit are kept with a tied input so that ECO B can re-drive them.
 
 The register side compares the word's sequence bit with the sequence of its
 last executed command. Until a word with the matching bit arrives, and after
-``reg_rst_n`` until the first word, STATUS.STALE is 1.
+``reg_rst_n`` until the first word, STATUS.STALE is 1. Both resets clear the
+core's sequence bit. The register side clears its expected bit, and sets
+STALE, while it sees either reset in its own domain.
 
 7.4 Crossings
 -------------
