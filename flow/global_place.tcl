@@ -18,7 +18,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-global_placement -timing_driven -density $place_density -random_seed 1
+global_placement -timing_driven -routability_driven -density $place_density -random_seed 1
 
 # ------------------------------------------------------------------------------
 # Checkpoint

@@ -30,7 +30,8 @@ set dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* DFFASRHQN* DFFL* DHL*
 # ------------------------------------------------------------------------------
 # Layers
 # ------------------------------------------------------------------------------
-set signal_layers   M1-M7
+# M1 carries the cells' own pins, so signals start on M2 as in the platform.
+set signal_layers   M2-M7
 set clock_layers    M4-M7
 set west_pin_layers {M4 M6}
 set south_pin_layers {M5 M7}
@@ -42,7 +43,7 @@ set target_utilization 0.46
 set box_step      0.54
 set core_margin   1.08
 set macro_margin  5.0
-set pin_channel   7.0
+set pin_channel   10.8
 set pair_gap      10.0
 set row_gap       5.0
 set hub_gap       4.32

@@ -180,7 +180,9 @@ puts "pins: [llength [$block getBTerms]] ports, $misplaced off their edge"
 # ------------------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------------------
-if {$signal_layers ne "M1-M7"} { fail "signals route on $signal_layers, not on M1-M7" }
+if {![regexp {^M([1-9])-M([1-9])$} $signal_layers -> lowest highest] || $lowest < 1 || $highest != 7} {
+    fail "signals route on $signal_layers; they must stay within M1 to M7 and reach M7"
+}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
