@@ -88,8 +88,8 @@ levels of logic. In the first floorplan the second path was the worst, at
 registering the bank field of the address generator one stage earlier, would
 take these paths off the limit.
 
-The congestion map (``opm_placed_congestion.png``) shows one hot strip along
-the top edge of the hub under the northwest banks, where the hub's selects,
+The congestion map of this run showed one hot strip along the top edge of
+the hub under the northwest banks, where the hub's selects,
 the lane port and the northwest logic meet. The tightest global-route cell
 there is at 121% of what detailed routing can fill.
 

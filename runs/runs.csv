@@ -2,3 +2,7 @@ run,date,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 synthesis_a20071f,2026-12-23,a20071f,synthesis,,,,,,9115.7,60490,"13772 registers; synthesis estimate meets 1000 ps with 0 ps to spare"
 placement_a20071f,2026-12-23,a20071f,detailed placement,22.8,0.0,-6.6,0,not run,10810.4,66211,"south band 12.96 um; ideal clocks; SLVT 3.0%; 8.2% of the die over 100% of routable fill"
 placement_a20071f_band27,2026-12-23,a20071f,detailed placement,88.0,0.0,-5.8,0,not run,10760.9,66065,"south band 27.0 um, adopted; ideal clocks; SLVT 3.3%; 6.2% of the die over 100% of routable fill"
+synthesis_05eeb61,2026-12-23,05eeb61,synthesis,,,,,,9108.1,60402,"13764 registers; synthesis estimate meets 1000 ps with 2 ps to spare"
+placement_05eeb61_m2,2026-12-23,05eeb61,detailed placement,64.5,0.0,-8.0,0,not run,10701.1,65370,"signals on M2-M7, pin channels 7.0 um; ideal clocks; SLVT 1.0%; 9.1% of the die over 100% of routable fill"
+placement_05eeb61_channel,2026-12-23,05eeb61,detailed placement,87.6,0.0,-8.0,0,not run,10719.6,65454,"pin channels 10.8 um; ideal clocks; SLVT 0.4%; 9.6% of the die over 100% of routable fill"
+placement_05eeb61_routability,2026-12-23,05eeb61,detailed placement,92.9,0.0,-8.0,0,not run,10801.1,66152,"pin channels 10.8 um and routability-driven placement, adopted; ideal clocks; SLVT 0.9%; 6.4% of the die over 100% of routable fill"
