@@ -141,7 +141,7 @@ module opm
   logic                                  unload_eligible;
   logic                                  place_free;
   logic                                  access_clear;
-  logic                                  load_read_clear;
+  logic                                  issue_clear;
   logic                                  load_issue;
   logic                                  unload_issue;
   logic                                  beat_valid;
@@ -179,7 +179,7 @@ module opm
     .unload_eligible (unload_eligible),
     .place_free      (place_free),
     .access_clear    (access_clear),
-    .load_read_clear (load_read_clear),
+    .issue_clear     (issue_clear),
     .beat_write      (beat_valid),
     .load_issue      (load_issue),
     .unload_issue    (unload_issue),
@@ -244,7 +244,7 @@ module opm
     .access_row       (access_row),
     .access_bank_mask (access_bank_mask),
     .access_clear     (access_clear),
-    .load_read_clear  (load_read_clear),
+    .issue_clear      (issue_clear),
     .unload_issue     (unload_issue),
     .beat_accept      (beat_accept),
     .write_valid      (write_valid),

@@ -227,26 +227,23 @@ module opm_addr_gen
   end
 
   // ==========================================================================
-  // Lane step
+  // Digit step
   // ==========================================================================
 
-  logic [LANES-1:0]                  lane_point_valid;
-  logic [LANES-1:0][BANK_WIDTH-1:0]  lane_bank;
-  logic [LANES-1:0][ROW_WIDTH-1:0]   lane_row;
-  logic [LANES-1:0][INDEX_WIDTH-1:0] lane_index;
-  logic [SLOTS-1:0][INDEX_WIDTH-1:0] slot_index;
+  logic [LANES-1:0]                  digit_point_valid;
+  logic [LANES-1:0][10:0]            digit_point;
+  logic [LANES-1:0][7:0]             digit_odd;
+  logic [SLOTS-1:0]                  digit_slot_valid;
 
   logic [2:0]                        slot;
   logic [2:0]                        element;
   logic [5:0][2:0]                   digit;
-  logic [10:0]                       point;
-  logic [6:0]                        odd;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       slot    = lane_slot(l, entry.radix);
       element = lane_element(l, entry.radix);
-      lane_point_valid[l] = (4'(slot) < entry.slots) && !(entry.slot_kind == SLOT_TABLE && set_q == 7'd102 && l >= 6);
+      digit_point_valid[l] = (4'(slot) < entry.slots) && !(entry.slot_kind == SLOT_TABLE && set_q == 7'd102 && l >= 6);
 
       // digits of the lane's point
       digit = position_q;
@@ -269,37 +266,70 @@ module opm_addr_gen
           digit[j] = element;
       end
 
-      // bank, row and natural index by size
-      point = '0;
-      odd   = '0;
-      lane_bank[l]  = '0;
-      lane_row[l]   = '0;
-      lane_index[l] = '0;
+      // power-of-two field and odd digits by size
       case (size_q)
         SIZE_1536: begin
-          // In the radix-3 stage the slot's field value gives the bank directly.
-          if (entry.slot_kind == SLOT_TABLE) begin
-            point         = {2'b00, table_point[(l / 3) % 5]};
-            lane_bank[l]  = table_field[(l / 3) % 5] + 4'(element);
-          end else begin
-            point         = {2'b00, digit[4][0], digit[3][1:0], digit[2][1:0], digit[1][1:0], digit[0][1:0]};
-            lane_bank[l]  = power_field(point, 1'b1) + 4'(digit[5][1:0]);
-          end
-          lane_row[l]   = {digit[5][1:0], point[8:4]};
-          lane_index[l] = {digit[5][1:0], point[8:0]};
+          if (entry.slot_kind == SLOT_TABLE)
+            digit_point[l] = {2'b00, table_point[(l / 3) % 5]};
+          else
+            digit_point[l] = {2'b00, digit[4][0], digit[3][1:0], digit[2][1:0], digit[1][1:0], digit[0][1:0]};
+          digit_odd[l] = {6'd0, digit[5][1:0]};
         end
         SIZE_1200: begin
-          point         = {7'd0, digit[1][1:0], digit[0][1:0]};
-          odd           = 7'(digit[2]) + 7'(digit[3]) * 7'd3 + 7'(digit[4]) * 7'd15;
-          lane_bank[l]  = point[3:0] ^ odd_field(digit[2][1:0], digit[3], digit[4]);
-          lane_row[l]   = odd;
-          lane_index[l] = {odd, point[3:0]};
+          digit_point[l] = {7'd0, digit[1][1:0], digit[0][1:0]};
+          digit_odd[l]   = {digit[4], digit[3], digit[2][1:0]};
         end
         default: begin
-          point         = {digit[5][0], digit[4][1:0], digit[3][1:0], digit[2][1:0], digit[1][1:0], digit[0][1:0]};
-          lane_bank[l]  = power_field(point, 1'b0);
-          lane_row[l]   = point[10:4];
-          lane_index[l] = point;
+          digit_point[l] = {digit[5][0], digit[4][1:0], digit[3][1:0], digit[2][1:0], digit[1][1:0], digit[0][1:0]};
+          digit_odd[l]   = '0;
+        end
+      endcase
+    end
+
+    for (int s = 0; s < SLOTS; s++) begin
+      digit_slot_valid[s] = (4'(s) < entry.slots) && !(entry.slot_kind == SLOT_TABLE && set_q == 7'd102 && s >= 2);
+    end
+  end
+
+  // ==========================================================================
+  // Map step
+  // ==========================================================================
+
+  logic                                  map_valid_q;
+  logic                                  map_last_q;
+  logic [1:0]                            map_size_q;
+  logic [LANES-1:0]                      map_point_valid_q;
+  logic [LANES-1:0][10:0]                map_point_q;
+  logic [LANES-1:0][7:0]                 map_odd_q;
+  logic [SLOTS-1:0]                      map_slot_valid_q;
+  logic [WALK_STAGE_WIDTH-1:0]           map_stage_q;
+  logic [RADIX_WIDTH-1:0]                map_radix_q;
+
+  logic [LANES-1:0][BANK_WIDTH-1:0]      lane_bank;
+  logic [LANES-1:0][ROW_WIDTH-1:0]       lane_row;
+  logic [LANES-1:0][INDEX_WIDTH-1:0]     lane_index;
+  logic [SLOTS-1:0][INDEX_WIDTH-1:0]     slot_index;
+  logic [6:0]                            odd;
+
+  always_comb begin
+    odd = '0;
+    for (int l = 0; l < LANES; l++) begin
+      case (map_size_q)
+        SIZE_1536: begin
+          lane_bank[l]  = power_field(map_point_q[l], 1'b1) + 4'(map_odd_q[l][1:0]);
+          lane_row[l]   = {map_odd_q[l][1:0], map_point_q[l][8:4]};
+          lane_index[l] = {map_odd_q[l][1:0], map_point_q[l][8:0]};
+        end
+        SIZE_1200: begin
+          odd           = 7'(map_odd_q[l][1:0]) + 7'(map_odd_q[l][4:2]) * 7'd3 + 7'(map_odd_q[l][7:5]) * 7'd15;
+          lane_bank[l]  = map_point_q[l][3:0] ^ odd_field(map_odd_q[l][1:0], map_odd_q[l][4:2], map_odd_q[l][7:5]);
+          lane_row[l]   = odd;
+          lane_index[l] = {odd, map_point_q[l][3:0]};
+        end
+        default: begin
+          lane_bank[l]  = power_field(map_point_q[l], 1'b0);
+          lane_row[l]   = map_point_q[l][10:4];
+          lane_index[l] = map_point_q[l];
         end
       endcase
     end
@@ -307,8 +337,8 @@ module opm_addr_gen
     // element 0 of each slot
     for (int s = 0; s < SLOTS; s++) begin
       slot_index[s] = '0;
-      if (s < int'(entry.slots) && !(entry.slot_kind == SLOT_TABLE && set_q == 7'd102 && s >= 2))
-        case (entry.radix)
+      if (map_slot_valid_q[s])
+        case (map_radix_q)
           3'd2:    slot_index[s] = lane_index[2 * s];
           3'd3:    slot_index[s] = lane_index[(3 * s) % LANES];
           3'd4:    slot_index[s] = lane_index[(4 * s) % LANES];
@@ -341,24 +371,30 @@ module opm_addr_gen
   logic                                  next_load;
   logic                                  after_load;
   logic                                  lane_load;
+  logic                                  map_load;
   logic                                  next_gated_clk;
   logic                                  after_gated_clk;
   logic                                  lane_gated_clk;
+  logic                                  map_gated_clk;
 
   assign next_load  = advance || !next_valid;
   assign after_load = next_load || !after_valid;
   assign lane_load  = after_load || !lane_valid_q;
-  assign walk_step  = lane_load && walk_active_q && !start;
+  assign map_load   = lane_load || !map_valid_q;
+  assign walk_step  = map_load && walk_active_q && !start;
 
   // set valids
   always_ff @(posedge clk) begin
     if (!reset_n || start) begin
+      map_valid_q  <= 1'b0;
       lane_valid_q <= 1'b0;
       after_valid  <= 1'b0;
       next_valid   <= 1'b0;
     end else begin
+      if (map_load)
+        map_valid_q <= walk_active_q;
       if (lane_load)
-        lane_valid_q <= walk_active_q;
+        lane_valid_q <= map_valid_q;
       if (after_load)
         after_valid <= lane_valid_q;
       if (next_load)
@@ -366,21 +402,40 @@ module opm_addr_gen
     end
   end
 
-  // lane step register
-  opm_clock_gate u_lane_gate (
+  // digit register
+  opm_clock_gate u_map_gate (
     .clk         (clk),
     .enable      (walk_step || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (map_gated_clk)
+  );
+
+  always_ff @(posedge map_gated_clk) begin
+    map_last_q        <= stage_end && entry.last_stage;
+    map_size_q        <= size_q;
+    map_point_valid_q <= digit_point_valid;
+    map_point_q       <= digit_point;
+    map_odd_q         <= digit_odd;
+    map_slot_valid_q  <= digit_slot_valid;
+    map_stage_q       <= stage_q;
+    map_radix_q       <= entry.radix;
+  end
+
+  // lane register
+  opm_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      ((lane_load && map_valid_q) || !reset_n),
     .test_enable (scan_en),
     .gated_clk   (lane_gated_clk)
   );
 
   always_ff @(posedge lane_gated_clk) begin
-    lane_last_q        <= stage_end && entry.last_stage;
-    lane_point_valid_q <= lane_point_valid;
+    lane_last_q        <= map_last_q;
+    lane_point_valid_q <= map_point_valid_q;
     lane_bank_q        <= lane_bank;
     lane_row_q         <= lane_row;
-    lane_stage_q       <= stage_q;
-    lane_radix_q       <= entry.radix;
+    lane_stage_q       <= map_stage_q;
+    lane_radix_q       <= map_radix_q;
     lane_bfly_q        <= slot_index;
   end
 

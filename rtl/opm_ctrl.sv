@@ -27,7 +27,7 @@ module opm_ctrl
   input  logic                          unload_eligible,
   input  logic                          place_free,
   input  logic                          access_clear,
-  input  logic                          load_read_clear,
+  input  logic                          issue_clear,
   input  logic                          beat_write,
   output logic                          load_issue,
   output logic                          unload_issue,
@@ -98,7 +98,7 @@ module opm_ctrl
   end
 
   // load/unload arbitration, lanes first
-  assign unload_issue = unload_eligible & place_free & access_clear & ~accept;
-  assign load_issue   = load_eligible & access_clear & load_read_clear & ~beat_write;
+  assign unload_issue = unload_eligible & place_free & access_clear & issue_clear & ~accept;
+  assign load_issue   = load_eligible & access_clear & issue_clear & ~beat_write;
 
 endmodule

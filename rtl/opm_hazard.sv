@@ -28,7 +28,7 @@ module opm_hazard
   input  logic [ROW_WIDTH-1:0]                  access_row,
   input  logic [BANKS-1:0]                      access_bank_mask,
   output logic                                  access_clear,
-  output logic                                  load_read_clear,
+  output logic                                  issue_clear,
   input  logic                                  unload_issue,
 
   input  logic                                  beat_accept,
@@ -219,8 +219,17 @@ module opm_hazard
     end
   end
 
-  assign access_clear    = ~access_hit;
-  assign load_read_clear = ~issue_hit;
+  // The access compare is registered. A set accepted in the last cycle is
+  // still in the issue register, which the unregistered issue compare covers.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      access_clear <= 1'b0;
+    end else begin
+      access_clear <= ~access_hit;
+    end
+  end
+
+  assign issue_clear = ~issue_hit;
 
   // ==========================================================================
   // Operand ready

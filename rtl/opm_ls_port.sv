@@ -51,6 +51,7 @@ module opm_ls_port
   logic       request_write_q;
   logic [7:0] request_addr_q;
   logic       mapped_q;
+  logic       checked_q;
   logic       take;
   logic       issue;
   logic       request_gated_clk;
@@ -62,12 +63,14 @@ module opm_ls_port
     if (!reset_n) begin
       request_valid_q <= 1'b0;
       mapped_q        <= 1'b0;
+      checked_q       <= 1'b0;
     end else begin
       if (take)
         request_valid_q <= 1'b1;
       else if (issue)
         request_valid_q <= 1'b0;
-      mapped_q <= request_valid_q & ~issue;
+      mapped_q  <= request_valid_q & ~issue;
+      checked_q <= mapped_q & ~issue;
     end
   end
 
@@ -88,8 +91,10 @@ module opm_ls_port
     load_data       <= ls_req_data;
   end
 
-  assign load_eligible   = mapped_q & request_write_q;
-  assign unload_eligible = mapped_q & ~request_write_q;
+  // The map is registered one cycle after the request is taken and checked
+  // against the tracker in the next.
+  assign load_eligible   = checked_q & request_write_q;
+  assign unload_eligible = checked_q & ~request_write_q;
   assign access_row      = request_addr_q[7:1];
 
   // ==========================================================================
