@@ -56,8 +56,8 @@ synth: $(BUILD)/synth/opm.v
 # ------------------------------------------------------------------------------
 # Layout stages
 # ------------------------------------------------------------------------------
-# stage NAME SCRIPT INPUT: each stage reads the checkpoint before it and writes
-# its own .odb and .def.
+# layout_stage NAME INPUT: flow/NAME.tcl reads the checkpoint INPUT and writes
+# its own .odb and .def under $(BUILD)/NAME.
 define layout_stage
 $(BUILD)/$(1)/inputs.sha: flow/$(1).tcl $(SETTINGS) $(SDC_FUNC) $(2) FORCE
 	$$(stamp)
