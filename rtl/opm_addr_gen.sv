@@ -48,35 +48,10 @@ module opm_addr_gen
     logic [2:0]      slot_digit;
     logic [3:0]      slots;
     logic [3:0][2:0] group;
+    logic [3:0][2:0] group_top;
     logic [6:0]      last_set;
     logic            last_stage;
   } stage_entry_t;
-
-  function automatic stage_entry_t stage_entry(input logic [1:0] size_sel, input logic [2:0] stage_sel);
-    stage_entry_t entry;
-    entry = '0;
-    case ({size_sel, stage_sel})
-      {SIZE_2048, 3'd0}: entry = '{3'd2, 3'd5, SLOT_BINARY, NONE, 4'd8, {3'd4, 3'd3, 3'd2, P0}, 7'd127, 1'b0};
-      {SIZE_2048, 3'd1}: entry = '{3'd4, 3'd4, SLOT_DIGIT, 3'd0, 4'd4, {3'd3, 3'd2, 3'd1, 3'd5}, 7'd127, 1'b0};
-      {SIZE_2048, 3'd2}: entry = '{3'd4, 3'd3, SLOT_DIGIT, 3'd4, 4'd4, {3'd2, 3'd1, 3'd0, 3'd5}, 7'd127, 1'b0};
-      {SIZE_2048, 3'd3}: entry = '{3'd4, 3'd2, SLOT_DIGIT, 3'd3, 4'd4, {3'd1, 3'd0, 3'd5, 3'd4}, 7'd127, 1'b0};
-      {SIZE_2048, 3'd4}: entry = '{3'd4, 3'd1, SLOT_DIGIT, 3'd2, 4'd4, {3'd0, 3'd5, 3'd4, 3'd3}, 7'd127, 1'b0};
-      {SIZE_2048, 3'd5}: entry = '{3'd4, 3'd0, SLOT_DIGIT, 3'd1, 4'd4, {3'd5, 3'd4, 3'd3, 3'd2}, 7'd127, 1'b1};
-      {SIZE_1536, 3'd0}: entry = '{3'd3, 3'd5, SLOT_TABLE, NONE, 4'd5, {NONE, NONE, NONE, NONE}, 7'd102, 1'b0};
-      {SIZE_1536, 3'd1}: entry = '{3'd2, 3'd4, SLOT_BINARY, NONE, 4'd8, {3'd3, 3'd2, P0, 3'd5}, 7'd95, 1'b0};
-      {SIZE_1536, 3'd2}: entry = '{3'd4, 3'd3, SLOT_DIGIT, 3'd0, 4'd4, {3'd2, 3'd1, 3'd5, 3'd4}, 7'd95, 1'b0};
-      {SIZE_1536, 3'd3}: entry = '{3'd4, 3'd2, SLOT_DIGIT, 3'd3, 4'd4, {3'd1, 3'd0, 3'd5, 3'd4}, 7'd95, 1'b0};
-      {SIZE_1536, 3'd4}: entry = '{3'd4, 3'd1, SLOT_DIGIT, 3'd2, 4'd4, {3'd0, 3'd5, 3'd4, 3'd3}, 7'd95, 1'b0};
-      {SIZE_1536, 3'd5}: entry = '{3'd4, 3'd0, SLOT_DIGIT, 3'd1, 4'd4, {3'd5, 3'd4, 3'd3, 3'd2}, 7'd95, 1'b1};
-      {SIZE_1200, 3'd0}: entry = '{3'd5, 3'd4, SLOT_DIGIT, 3'd2, 4'd3, {NONE, 3'd0, 3'd1, 3'd3}, 7'd79, 1'b0};
-      {SIZE_1200, 3'd1}: entry = '{3'd5, 3'd3, SLOT_DIGIT, 3'd2, 4'd3, {NONE, 3'd0, 3'd1, 3'd4}, 7'd79, 1'b0};
-      {SIZE_1200, 3'd2}: entry = '{3'd3, 3'd2, SLOT_DIGIT, 3'd3, 4'd5, {NONE, 3'd4, 3'd0, 3'd1}, 7'd79, 1'b0};
-      {SIZE_1200, 3'd3}: entry = '{3'd4, 3'd1, SLOT_DIGIT, 3'd0, 4'd4, {NONE, 3'd2, 3'd4, 3'd3}, 7'd74, 1'b0};
-      {SIZE_1200, 3'd4}: entry = '{3'd4, 3'd0, SLOT_DIGIT, 3'd1, 4'd4, {NONE, 3'd2, 3'd3, 3'd4}, 7'd74, 1'b1};
-      default:           entry = '0;
-    endcase
-    return entry;
-  endfunction
 
   // Largest value of a digit, or of the binary group digit p[0].
   function automatic logic [2:0] digit_top(input logic [1:0] size_sel, input logic [2:0] index);
@@ -95,6 +70,35 @@ module opm_addr_gen
     else if (size_sel == SIZE_1200 && index >= 3'd3)
       top = 3'd4;
     return top;
+  endfunction
+
+  function automatic stage_entry_t stage_entry(input logic [1:0] size_sel, input logic [2:0] stage_sel);
+    stage_entry_t entry;
+    entry = '0;
+    case ({size_sel, stage_sel})
+      {SIZE_2048, 3'd0}: entry = '{3'd2, 3'd5, SLOT_BINARY, NONE, 4'd8, {3'd4, 3'd3, 3'd2, P0}, 12'd0, 7'd127, 1'b0};
+      {SIZE_2048, 3'd1}: entry = '{3'd4, 3'd4, SLOT_DIGIT, 3'd0, 4'd4, {3'd3, 3'd2, 3'd1, 3'd5}, 12'd0, 7'd127, 1'b0};
+      {SIZE_2048, 3'd2}: entry = '{3'd4, 3'd3, SLOT_DIGIT, 3'd4, 4'd4, {3'd2, 3'd1, 3'd0, 3'd5}, 12'd0, 7'd127, 1'b0};
+      {SIZE_2048, 3'd3}: entry = '{3'd4, 3'd2, SLOT_DIGIT, 3'd3, 4'd4, {3'd1, 3'd0, 3'd5, 3'd4}, 12'd0, 7'd127, 1'b0};
+      {SIZE_2048, 3'd4}: entry = '{3'd4, 3'd1, SLOT_DIGIT, 3'd2, 4'd4, {3'd0, 3'd5, 3'd4, 3'd3}, 12'd0, 7'd127, 1'b0};
+      {SIZE_2048, 3'd5}: entry = '{3'd4, 3'd0, SLOT_DIGIT, 3'd1, 4'd4, {3'd5, 3'd4, 3'd3, 3'd2}, 12'd0, 7'd127, 1'b1};
+      {SIZE_1536, 3'd0}: entry = '{3'd3, 3'd5, SLOT_TABLE, NONE, 4'd5, {NONE, NONE, NONE, NONE}, 12'd0, 7'd102, 1'b0};
+      {SIZE_1536, 3'd1}: entry = '{3'd2, 3'd4, SLOT_BINARY, NONE, 4'd8, {3'd3, 3'd2, P0, 3'd5}, 12'd0, 7'd95, 1'b0};
+      {SIZE_1536, 3'd2}: entry = '{3'd4, 3'd3, SLOT_DIGIT, 3'd0, 4'd4, {3'd2, 3'd1, 3'd5, 3'd4}, 12'd0, 7'd95, 1'b0};
+      {SIZE_1536, 3'd3}: entry = '{3'd4, 3'd2, SLOT_DIGIT, 3'd3, 4'd4, {3'd1, 3'd0, 3'd5, 3'd4}, 12'd0, 7'd95, 1'b0};
+      {SIZE_1536, 3'd4}: entry = '{3'd4, 3'd1, SLOT_DIGIT, 3'd2, 4'd4, {3'd0, 3'd5, 3'd4, 3'd3}, 12'd0, 7'd95, 1'b0};
+      {SIZE_1536, 3'd5}: entry = '{3'd4, 3'd0, SLOT_DIGIT, 3'd1, 4'd4, {3'd5, 3'd4, 3'd3, 3'd2}, 12'd0, 7'd95, 1'b1};
+      {SIZE_1200, 3'd0}: entry = '{3'd5, 3'd4, SLOT_DIGIT, 3'd2, 4'd3, {NONE, 3'd0, 3'd1, 3'd3}, 12'd0, 7'd79, 1'b0};
+      {SIZE_1200, 3'd1}: entry = '{3'd5, 3'd3, SLOT_DIGIT, 3'd2, 4'd3, {NONE, 3'd0, 3'd1, 3'd4}, 12'd0, 7'd79, 1'b0};
+      {SIZE_1200, 3'd2}: entry = '{3'd3, 3'd2, SLOT_DIGIT, 3'd3, 4'd5, {NONE, 3'd4, 3'd0, 3'd1}, 12'd0, 7'd79, 1'b0};
+      {SIZE_1200, 3'd3}: entry = '{3'd4, 3'd1, SLOT_DIGIT, 3'd0, 4'd4, {NONE, 3'd2, 3'd4, 3'd3}, 12'd0, 7'd74, 1'b0};
+      {SIZE_1200, 3'd4}: entry = '{3'd4, 3'd0, SLOT_DIGIT, 3'd1, 4'd4, {NONE, 3'd2, 3'd3, 3'd4}, 12'd0, 7'd74, 1'b1};
+      default:           entry = '0;
+    endcase
+    for (int i = 0; i < 4; i++) begin
+      entry.group_top[i] = digit_top(size_sel, entry.group[i]);
+    end
+    return entry;
   endfunction
 
   // slot and element of a lane
@@ -152,7 +156,7 @@ module opm_addr_gen
             group_value = position_q[j];
         end
         if (carry) begin
-          if (group_value == digit_top(size_q, group_index)) begin
+          if (group_value == entry.group_top[i]) begin
             group_value = 3'd0;
           end else begin
             group_value = group_value + 3'd1;
@@ -174,7 +178,12 @@ module opm_addr_gen
   logic [4:0][8:0]       table_point;
   logic [15:0]           member_step;
 
-  assign table_base = (set_q < 7'd96) ? set_q[3:0] : (set_q == 7'd102) ? 4'd0 : 4'(set_q - 7'd95);
+  logic [6:0]            set_next;
+  logic [3:0]            base_next;
+
+  // base of the next set, registered with the set counter
+  assign set_next  = set_q + 7'd1;
+  assign base_next = (set_next < 7'd96) ? set_next[3:0] : (set_next == 7'd102) ? 4'd0 : 4'(set_next - 7'd95);
 
   always_comb begin
     member_step = '0;
@@ -188,7 +197,18 @@ module opm_addr_gen
   end
 
   // walk registers
-  always_ff @(posedge clk) begin
+  // The gate takes the step enable, which follows opd_req_valid late in the
+  // cycle, so that it does not fan out to every walk flip-flop.
+  logic walk_gated_clk;
+
+  opm_clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (walk_step || start || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (walk_gated_clk)
+  );
+
+  always_ff @(posedge walk_gated_clk) begin
     if (!reset_n) begin
       walk_active_q <= 1'b0;
       size_q        <= SIZE_2048;
@@ -197,6 +217,7 @@ module opm_addr_gen
       set_q         <= '0;
       position_q    <= '0;
       member_q      <= '0;
+      table_base    <= '0;
     end else if (start) begin
       walk_active_q <= 1'b1;
       size_q        <= size;
@@ -205,7 +226,8 @@ module opm_addr_gen
       set_q         <= '0;
       position_q    <= '0;
       member_q      <= '0;
-    end else if (walk_step) begin
+      table_base    <= '0;
+    end else begin
       if (stage_end) begin
         walk_active_q <= !entry.last_stage;
         entry         <= stage_entry(size_q, stage_q + 3'd1);
@@ -213,8 +235,10 @@ module opm_addr_gen
         set_q         <= '0;
         position_q    <= '0;
         member_q      <= '0;
+        table_base    <= '0;
       end else begin
-        set_q         <= set_q + 7'd1;
+        set_q         <= set_next;
+        table_base    <= base_next;
         position_q    <= position_next;
         if (entry.slot_kind == SLOT_TABLE) begin
           for (int c = 0; c < 16; c++) begin
