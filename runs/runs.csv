@@ -6,3 +6,5 @@ synthesis_05eeb61,2026-12-23,05eeb61,synthesis,,,,,,9108.1,60402,"13764 register
 placement_05eeb61_m2,2026-12-23,05eeb61,detailed placement,64.5,0.0,-8.0,0,not run,10701.1,65370,"signals on M2-M7, pin channels 7.0 um; ideal clocks; SLVT 1.0%; 9.1% of the die over 100% of routable fill"
 placement_05eeb61_channel,2026-12-23,05eeb61,detailed placement,87.6,0.0,-8.0,0,not run,10719.6,65454,"pin channels 10.8 um; ideal clocks; SLVT 0.4%; 9.6% of the die over 100% of routable fill"
 placement_05eeb61_routability,2026-12-23,05eeb61,detailed placement,92.9,0.0,-8.0,0,not run,10801.1,66152,"pin channels 10.8 um and routability-driven placement, adopted; ideal clocks; SLVT 0.9%; 6.4% of the die over 100% of routable fill"
+synthesis_3858f12,2026-12-23,3858f12,synthesis,,,,,,9205.7,61018,"14104 registers; synthesis estimate meets 1000 ps with 16 ps to spare"
+placement_3858f12,2026-12-23,3858f12,detailed placement,102.6,0.0,-8.0,0,not run,10999.7,67530,"adopted settings; ideal clocks; SLVT 1.6%; 8.0% of the die over 100% of routable fill; early sign-off partial with all five groups passing"
