@@ -16,6 +16,11 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ------------------------------------------------------------------------------
+# ECO room
+# ------------------------------------------------------------------------------
+set_placement_padding -left $eco_room_sites -right $eco_room_sites -instances [get_cells $eco_room_cells]
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement

@@ -18,6 +18,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
+set_placement_padding -left $eco_room_sites -right $eco_room_sites -instances [get_cells $eco_room_cells]
+
 global_placement -timing_driven -routability_driven -density $place_density -random_seed 1
 
 # ------------------------------------------------------------------------------

@@ -64,3 +64,12 @@ set scan_flop      SDFHx1_ASAP7_75t_L
 # Placement
 # ------------------------------------------------------------------------------
 set place_density 0.55
+
+# ------------------------------------------------------------------------------
+# ECO room
+# ------------------------------------------------------------------------------
+# Free sites beside the ready and hazard-hold flops, the control unit with the
+# load/unload arbiter, and the status word's hazard flag flops, where the two
+# ECOs add about 90 gates and 5 flops.
+set eco_room_cells {u_hazard.opd_req_ready* u_hazard.hazard_hold_q* u_ctrl.* u_cmd_sync.hazard_flag_q* u_reg_port.word_hazard_flag_q*}
+set eco_room_sites 20
