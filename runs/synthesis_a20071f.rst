@@ -56,4 +56,4 @@ entries of 16 banks need, and the load/unload port holds 3,131 registers.
 
 The synthesis log warns that reads of ``position_q``, ``table_point``,
 ``entry_bank_valid_q``, ``entry_row_q`` and ``entry_lane_q`` can pass the end
-of their arrays (SV-276). These are left to the RTL.
+of their arrays. These are left to the RTL.
