@@ -246,6 +246,7 @@ module opm
     .access_clear     (access_clear),
     .issue_clear      (issue_clear),
     .unload_issue     (unload_issue),
+    .operand_sent     (opd_valid),
     .beat_accept      (beat_accept),
     .write_valid      (write_valid),
     .write_bank_valid (write_bank_valid),

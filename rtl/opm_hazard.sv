@@ -31,6 +31,7 @@ module opm_hazard
   output logic                                  issue_clear,
   input  logic                                  unload_issue,
 
+  input  logic                                  operand_sent,
   input  logic                                  beat_accept,
   output logic                                  write_valid,
   output logic [BANKS-1:0]                      write_bank_valid,
@@ -68,6 +69,9 @@ module opm_hazard
   logic [DEPTH-1:0]          entry_gated_clk;
 
   assign accept     = opd_req_valid & opd_req_ready;
+
+  // A beat belongs only to a set whose operands the lanes sampled at an
+  // earlier edge, so the count of sets awaiting a beat follows opd_valid.
   assign beat_match = beat_accept & (awaiting_q != '0);
 
   // An entry that is written at this edge no longer blocks, because a read
@@ -130,7 +134,7 @@ module opm_hazard
       end
 
       count_q     <= count_q + COUNT_WIDTH'(accept) - COUNT_WIDTH'(release_q);
-      awaiting_q  <= awaiting_q + COUNT_WIDTH'(accept) - COUNT_WIDTH'(beat_match);
+      awaiting_q  <= awaiting_q + COUNT_WIDTH'(operand_sent) - COUNT_WIDTH'(beat_match);
       write_valid <= beat_match;
       release_q   <= write_valid;
       wb_error    <= beat_accept & (awaiting_q == '0);

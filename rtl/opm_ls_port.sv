@@ -159,55 +159,76 @@ module opm_ls_port
   // Response places
   // ==========================================================================
 
+  // Place 0 is the response register. The other four form a ring behind it,
+  // so that ls_rsp_ready only enables gates and selects no data.
+  localparam int RING = PLACES - 1;
+
   logic [2:0]                                           reserved_q;
-  logic [2:0]                                           filled_q;
-  logic [2:0]                                           target;
+  logic [2:0]                                           count_q;
+  logic [1:0]                                           head_q;
+  logic [1:0]                                           tail_q;
   logic                                                 pop;
-  logic [PLACES-1:0][BEAT_POINTS-1:0][DATA_WIDTH-1:0]   place_q;
-  logic [PLACES-1:0]                                    place_load;
-  logic [PLACES-1:0]                                    place_gated_clk;
+  logic                                                 out_free;
+  logic                                                 from_ring;
+  logic                                                 direct;
+  logic                                                 out_load;
+  logic                                                 ring_write;
+  logic                                                 out_gated_clk;
+  logic [RING-1:0][BEAT_POINTS-1:0][DATA_WIDTH-1:0]     ring_q;
+  logic [RING-1:0]                                      ring_gated_clk;
 
   assign pop        = ls_rsp_valid & ls_rsp_ready;
-  assign target     = filled_q - 3'(pop);
   assign place_free = (reserved_q != 3'(PLACES));
+  assign out_free   = ~ls_rsp_valid | ls_rsp_ready;
+  assign from_ring  = out_free & (count_q != '0);
+  assign direct     = out_free & (count_q == '0) & unload_arrive;
+  assign out_load   = from_ring | direct;
+  assign ring_write = unload_arrive & ~direct;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       reserved_q   <= '0;
-      filled_q     <= '0;
+      count_q      <= '0;
+      head_q       <= '0;
+      tail_q       <= '0;
       ls_rsp_valid <= 1'b0;
     end else begin
       reserved_q   <= reserved_q + 3'(unload_issue) - 3'(pop);
-      filled_q     <= target + 3'(unload_arrive);
-      ls_rsp_valid <= (target + 3'(unload_arrive)) != 3'd0;
+      count_q      <= count_q + 3'(ring_write) - 3'(from_ring);
+      head_q       <= head_q + 2'(from_ring);
+      tail_q       <= tail_q + 2'(ring_write);
+      ls_rsp_valid <= out_load | (ls_rsp_valid & ~ls_rsp_ready);
     end
   end
 
-  // The places shift toward place 0, which drives the response port.
-  for (genvar i = 0; i < PLACES; i++) begin : g_place
-    assign place_load[i] = (unload_arrive & (target == 3'(i))) | (pop & (filled_q > 3'(i + 1)));
+  // response register
+  opm_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (out_gated_clk)
+  );
 
+  always_ff @(posedge out_gated_clk) begin
+    ls_rsp_data <= (count_q != '0) ? ring_q[head_q] : unload_data;
+  end
+
+  // ring places
+  for (genvar i = 0; i < RING; i++) begin : g_place
     opm_clock_gate u_gate (
       .clk         (clk),
-      .enable      (place_load[i] | ~reset_n),
+      .enable      ((ring_write & (tail_q == 2'(i))) | ~reset_n),
       .test_enable (scan_en),
-      .gated_clk   (place_gated_clk[i])
+      .gated_clk   (ring_gated_clk[i])
     );
 
-    if (i == PLACES - 1) begin : g_last
-      always_ff @(posedge place_gated_clk[i]) begin
-        place_q[i] <= unload_data;
-      end
-    end else begin : g_inner
-      always_ff @(posedge place_gated_clk[i]) begin
-        if (unload_arrive && target == 3'(i))
-          place_q[i] <= unload_data;
-        else
-          place_q[i] <= place_q[i + 1];
-      end
-    end
-  end
+    logic [BEAT_POINTS-1:0][DATA_WIDTH-1:0] data_q;
 
-  assign ls_rsp_data = place_q[0];
+    always_ff @(posedge ring_gated_clk[i]) begin
+      data_q <= unload_data;
+    end
+
+    assign ring_q[i] = data_q;
+  end
 
 endmodule
