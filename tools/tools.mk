@@ -7,6 +7,7 @@ LAYOUT       = laypnr -exit
 REFERENCE    = gatesyn ref
 EQUIVALENCE  = eqcheck --config
 EQUIV_JOB    = tools/eqcheck.tcl
+SIMULATE_4STATE = poppy sim
 
 VERSION_SYNTHESIS   = gatesyn --version
 VERSION_LAYOUT      = laypnr -version
