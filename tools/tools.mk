@@ -1,12 +1,10 @@
 # ==============================================================================
-# tools.mk : commands of the synthesis, layout and equivalence tools
+# tools.mk : synthesis, layout, simulation and equivalence commands
 # ==============================================================================
 
-SYNTHESIZE   = gatesyn tools/synth.tcl
-LAYOUT       = laypnr -exit
-REFERENCE    = gatesyn ref
-EQUIVALENCE  = eqcheck --config
-EQUIV_JOB    = tools/eqcheck.tcl
+SYNTHESIZE      = gatesyn tools/synth.tcl
+LAYOUT          = laypnr -exit
+EQUIV_JOB       = tools/eqcheck.tcl
 SIMULATE_4STATE = poppy sim
 
 VERSION_SYNTHESIS   = gatesyn --version
