@@ -68,10 +68,7 @@ proc by_band {flops band} {
         set row [expr {int($y / $band)}]
         lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
     }
-    set keyed [lsort -command {apply {{a b} {
-        if {[lindex $a 0] != [lindex $b 0]} { return [expr {[lindex $a 0] - [lindex $b 0]}] }
-        expr {[lindex $a 1] < [lindex $b 1] ? -1 : ([lindex $a 1] > [lindex $b 1] ? 1 : 0)}
-    }}} $keyed]
+    set keyed [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
     lmap entry $keyed { lindex $entry 2 }
 }
 

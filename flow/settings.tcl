@@ -31,9 +31,9 @@ set dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* DFFASRHQN* DFFL* DHL*
 # Layers
 # ------------------------------------------------------------------------------
 # M1 carries the cells' own pins, so signals start on M2 as in the platform.
-set signal_layers   M2-M7
-set clock_layers    M4-M7
-set west_pin_layers {M4 M6}
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set west_pin_layers  {M4 M6}
 set south_pin_layers {M5 M7}
 
 # ------------------------------------------------------------------------------
@@ -57,8 +57,7 @@ set max_region_density 0.60
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
-set scan_chains    16
-set scan_flop      SDFHx1_ASAP7_75t_L
+set scan_chains 16
 
 # ------------------------------------------------------------------------------
 # Placement
