@@ -142,3 +142,83 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# ------------------------------------------------------------------------------
+# Own checks: scan shift, reset X, clocks and Vt mix, clock slew
+# ------------------------------------------------------------------------------
+# Each check has a twin that runs it on a bad input from tests/cases/ and
+# passes only when the check fails there for that reason.
+CHECKS        = $(BUILD)/checks
+SCAN_NETLIST  ?= $(BUILD)/scan_stitch/opm.v
+XPROP_NETLIST ?= $(BUILD)/synth/opm.v
+CHECK_LAYOUT  = openroad -no_splash -exit
+
+# Until the tree is built, the clock checks read the placed layout with ideal clocks.
+CLOCK_DEF  ?= $(firstword $(wildcard $(BUILD)/finish/opm.def $(BUILD)/route/opm.def $(BUILD)/cts/opm.def) $(BUILD)/detail_place/opm.def)
+CLOCK_SPEF ?= $(firstword $(wildcard $(BUILD)/finish/opm.spef $(BUILD)/route/opm.spef))
+CLOCK_TREE ?= $(if $(filter %/detail_place/opm.def,$(CLOCK_DEF)),ideal,propagated)
+CLOCK_ENV   = OPM_CHECK_DEF=$(CLOCK_DEF) OPM_CHECK_SPEF=$(CLOCK_SPEF) OPM_CHECK_CLOCKS=$(CLOCK_TREE)
+
+.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-clocks check-clocks-bad \
+        check-slew check-slew-bad
+
+$(CHECKS)/cells.v: scripts/cell_models.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/cell_models.tcl $@
+
+check-scan: $(CHECKS)/cells.v
+	tclsh scripts/check_scan.tcl $(SCAN_NETLIST) $(CHECKS)/scan
+
+# Chain 5 is cut at its 200th flop.
+check-scan-bad: $(CHECKS)/cells.v
+	@mkdir -p $(CHECKS)/scan_bad
+	tclsh scripts/break_netlist.tcl $(SCAN_NETLIST) tests/cases/scan_chain_cut.txt $(CHECKS)/scan_bad/opm.v
+	@if tclsh scripts/check_scan.tcl $(CHECKS)/scan_bad/opm.v $(CHECKS)/scan_bad > $(CHECKS)/scan_bad.log 2>&1; then \
+	  echo "check_scan passed a cut chain"; exit 1; fi
+	@grep 'chain  5 FAIL' $(CHECKS)/scan_bad.log
+	@echo "check_scan failed on the cut chain, as it must"
+
+check-xprop: $(CHECKS)/cells.v
+	OPM_SIMULATE_4STATE="$(SIMULATE_4STATE)" tclsh scripts/check_xprop.tcl $(CHECKS)/xprop_rtl $(RTL_FILES)
+	OPM_SIMULATE_4STATE="$(SIMULATE_4STATE)" tclsh scripts/check_xprop.tcl $(CHECKS)/xprop_netlist $(XPROP_NETLIST)
+
+# The flop behind opd_req_ready holds its own state and never sees the reset.
+check-xprop-bad: $(CHECKS)/cells.v
+	@mkdir -p $(CHECKS)/xprop_bad
+	tclsh scripts/break_netlist.tcl $(XPROP_NETLIST) tests/cases/xprop_ready_held.txt $(CHECKS)/xprop_bad/opm.v
+	@if OPM_SIMULATE_4STATE="$(SIMULATE_4STATE)" tclsh scripts/check_xprop.tcl $(CHECKS)/xprop_bad $(CHECKS)/xprop_bad/opm.v \
+	    > $(CHECKS)/xprop_bad.log 2>&1; then echo "check_xprop passed a flop without reset"; exit 1; fi
+	@grep 'opd_req_ready is unknown' $(CHECKS)/xprop_bad.log
+	@echo "check_xprop failed on the flop without reset, as it must"
+
+check-clocks:
+	@mkdir -p $(CHECKS)
+	@status=0; for mode in func shift; do \
+	  $(CLOCK_ENV) OPM_CHECK_SDC=constraints/opm_$$mode.sdc $(CHECK_LAYOUT) scripts/check_clocks.tcl \
+	    > $(CHECKS)/clocks_$$mode.log 2>&1 || status=1; \
+	  grep '^check_clocks' $(CHECKS)/clocks_$$mode.log; done; exit $$status
+
+# One output register of opd_req_ready gets 80 ps of extra clock latency.
+check-clocks-bad:
+	@mkdir -p $(CHECKS)
+	@if $(CLOCK_ENV) OPM_CHECK_SDC=$(SDC_FUNC) OPM_CHECK_EXTRA_SDC=tests/cases/port_register_late.sdc \
+	    $(CHECK_LAYOUT) scripts/check_clocks.tcl > $(CHECKS)/clocks_bad.log 2>&1; then \
+	  echo "check_clocks passed a late port register"; exit 1; fi
+	@grep 'opd_req_ready.* from the mean insertion' $(CHECKS)/clocks_bad.log
+	@echo "check_clocks failed on the late port register, as it must"
+
+check-slew:
+	@mkdir -p $(CHECKS)
+	@status=0; for mode in func shift; do \
+	  $(CLOCK_ENV) OPM_CHECK_SDC=constraints/opm_$$mode.sdc $(CHECK_LAYOUT) scripts/check_slew.tcl \
+	    > $(CHECKS)/slew_$$mode.log 2>&1 || status=1; \
+	  grep '^check_slew' $(CHECKS)/slew_$$mode.log; done; exit $$status
+
+# A clock-path limit of 20 ps, which no clock tree pin meets.
+check-slew-bad:
+	@mkdir -p $(CHECKS)
+	@if $(CLOCK_ENV) OPM_CHECK_SDC=$(SDC_FUNC) OPM_CHECK_EXTRA_SDC=tests/cases/clock_slew_tight.sdc \
+	    $(CHECK_LAYOUT) scripts/check_slew.tcl > $(CHECKS)/slew_bad.log 2>&1; then \
+	  echo "check_slew passed a clock-path limit of 20 ps"; exit 1; fi
+	@grep "over the SDC's clock-path limit of 20 ps" $(CHECKS)/slew_bad.log
+	@echo "check_slew failed on the 20 ps clock-path limit, as it must"
