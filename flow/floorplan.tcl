@@ -128,21 +128,24 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # ------------------------------------------------------------------------------
 # Hub fence
 # ------------------------------------------------------------------------------
-# The southwest quadrant inside the west and south bands holds the crossbars
-# and their register, and nothing else.
+# The southwest quadrant inside the west and south bands holds the crossbars,
+# their register and the read select register, and nothing else.
 set hub [list $west_band $south_band $half $half]
 set region [odb::dbRegion_create $block hub]
 $region setRegionType EXCLUSIVE
 odb::dbBox_create $region {*}[lmap value $hub { ord::microns_to_dbu $value }]
 set group [odb::dbGroup_create $region hub]
-set hub_cells 0
+set fenced 0
 foreach inst [$block getInsts] {
-    if {[string match {u_read_xbar.*} [$inst getName]] || [string match {u_write_xbar.*} [$inst getName]]} {
-        $group addInst $inst
-        incr hub_cells
+    foreach pattern $hub_cells {
+        if {[string match $pattern [$inst getName]]} {
+            $group addInst $inst
+            incr fenced
+            break
+        }
     }
 }
-puts "hub fence: $hub_cells cells"
+puts "hub fence: $fenced cells"
 
 # ------------------------------------------------------------------------------
 # Pins

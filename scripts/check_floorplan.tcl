@@ -251,9 +251,12 @@ dict for {name box} $regions {
 # ------------------------------------------------------------------------------
 # Hub contents
 # ------------------------------------------------------------------------------
-# Besides taps, the hub holds crossbar cells and the buffers and inverters
-# that repair put on nets of crossbar cells.
-proc crossbar_cell {inst} { regexp {^u_(read|write)_xbar\.} [$inst getName] }
+# Besides taps, the hub holds the fenced cells and the buffers and inverters
+# that repair put on their nets.
+proc crossbar_cell {inst} {
+    foreach pattern $::hub_cells { if {[string match $pattern [$inst getName]]} { return 1 } }
+    return 0
+}
 proc serves_crossbar {inst} {
     set seen {}
     set queue [list $inst]
@@ -291,8 +294,45 @@ foreach inst [$block getInsts] {
         if {$strangers <= 5} { fail "[$inst getName] ($master) lies in the hub" }
     }
 }
-if {$crossbar == 0} { fail "the hub holds no crossbar cell" }
-puts "hub: $crossbar crossbar cells, $strangers others"
+if {$crossbar == 0} { fail "the hub holds no fenced cell" }
+puts "hub: $crossbar fenced cells, $strangers others"
+
+# ------------------------------------------------------------------------------
+# ECO room
+# ------------------------------------------------------------------------------
+# Each flop named for ECO room keeps its padding free on both sides in its row.
+set rows [$block getRows]
+set site_width [expr {[llength $rows] ? [um [[[lindex $rows 0] getSite] getWidth]] : 0.054}]
+set room [expr {$eco_room_sites * $site_width - 0.001}]
+set row_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set eco_count 0
+foreach pattern $eco_room_cells {
+    set matched 0
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        incr matched
+        incr eco_count
+        set box [$inst getBBox]
+        set left 1e9
+        set right 1e9
+        foreach entry [dict get $row_cells [$box yMin]] {
+            lassign $entry x0 x1 other
+            if {$other eq $inst} continue
+            if {$x1 <= [$box xMin]} { set left [expr {min($left, [$box xMin] - $x1)}] }
+            if {$x0 >= [$box xMax]} { set right [expr {min($right, $x0 - [$box xMax])}] }
+        }
+        if {[um $left] < $room || [um $right] < $room} {
+            fail [format "%s has %.2f um free on the left and %.2f on the right, under %.2f" [$inst getName] [um $left] [um $right] $room]
+        }
+    }
+    if {!$matched} { fail "no cell matches the ECO room pattern $pattern" }
+}
+puts "eco room: $eco_count cells checked"
 
 # ------------------------------------------------------------------------------
 # Scan chains
