@@ -11,3 +11,4 @@ placement_3858f12,2026-12-23,3858f12,detailed placement,102.6,0.0,-8.0,0,not run
 synthesis_2417c1f,2026-12-23,2417c1f,synthesis,,,,,,9210.1,61034,"14120 registers; synthesis estimate meets 1000 ps with 8 ps to spare"
 placement_2417c1f,2026-12-23,2417c1f,detailed placement,120.0,0.0,-8.0,0,not run,10962.9,67204,"ECO room of 20 sites beside 15 flops; ideal clocks; SLVT 0.9%; 7.0% of the die over 100% of routable fill"
 placement_25530ae,2026-12-23,25530ae,detailed placement,127.0,0.0,-8.0,0,not run,,,"59226 cells at synthesis; equivalence proved after a failed run whose RTL changed during the run; 9.0% of the die over 100% of routable fill"
+placement_25530ae_select,2026-12-23,25530ae,detailed placement,158.2,0.0,-8.0,0,not run,10970.4,65569,"read select register fenced into the hub, adopted; ideal clocks; SLVT 1.3%; 8.0% of the die over 100% of routable fill"
