@@ -25,6 +25,10 @@ foreach group {INVBUF SIMPLE AO OA} {
 }
 lappend slow_libs $platform/lib/NLDM/fakeregfile_128x64.lib
 
+# Fast corner for hold, with the register file's one typical view
+set fast_libs [lmap lib [lrange $slow_libs 0 end-1] { string map {_SS_ _FF_} $lib }]
+lappend fast_libs $platform/lib/NLDM/fakeregfile_128x64.lib
+
 set dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* DFFASRHQN* DFFL* DHL* DLL* SDFL*}
 
 # ------------------------------------------------------------------------------
