@@ -251,8 +251,8 @@ module opm_hazard
   // The set offered at the next edge is the set after next when this edge
   // accepts or the next register is empty.
   assign offer_after = accept | ~next_valid;
-  assign full_after  = (count_q == COUNT_WIDTH'(DEPTH)) |
-                       ((count_q == COUNT_WIDTH'(DEPTH - 1)) & accept & ~release_q);
+  assign full_after  = ~release_q & ((count_q == COUNT_WIDTH'(DEPTH)) |
+                                     ((count_q == COUNT_WIDTH'(DEPTH - 1)) & accept));
 
   assign next_block  = next_hit | next_load_hit;
   assign after_block = after_hit | after_load_hit | (accept & after_next_hit);
