@@ -319,15 +319,108 @@ a first global placement. ``scan_in`` and ``scan_out`` stand in the RTL, with
 9 Floorplan
 ===========
 
-To be completed from the first synthesis: outline, regions, pin counts per
-edge and utilization.
+9.1 Outline
+-----------
+
+The outline is an L: a square bounding box with its northeast quarter removed
+for the twiddle generator. The notch holds no cell, wire, pin or strap of this
+block, which the flow enforces with placement and routing blockages on every
+metal. Utilization is (standard-cell area + macro area) / (area of the L) and
+starts at 46%. The first synthesis (run ``synthesis_a20071f``) gave about
+9,100 um2 of cells, against the 6,400 um2 of the first estimate, and the 16
+macros take 16 x 8.36 x 33.6 = 4,494 um2. The L therefore needs
+(9,100 + 4,494) / 0.46 = 29,550 um2, three quarters of a square of 198.5 um.
+On the placement grid the box is 198.72 um by 198.72 um, the L is 29,617 um2,
+and the floorplan starts at 45.9% (run ``placement_25530ae``).
+
+9.2 Regions
+-----------
+
+The regions follow the data flow as the table gives.
+
+==================== ======================================================
+Region               Contents
+==================== ======================================================
+West band (16.2 um)  operand output and write-back input registers, pins on
+                     M4 and M6, lane by lane
+Hub (southwest)      both crossbars, the crossbar register and the read
+                     select register, fenced
+South band (27 um)   load/unload request register and response places, pins
+                     on M5 and M7 in the west half
+Northwest quadrant   banks 0 to 7 in facing pairs (FN and N) with 10.8 um pin
+                     channels, and beside the west band the address
+                     generator, tracker, ready flop and control
+Southeast quadrant   banks 8 to 15 in facing pairs
+East band (16.2 um)  register port, synchronizers, clock and reset entry,
+                     scan pins, all below the notch
+==================== ======================================================
+
+Macros stand in N or FN, at least 5 um from the notch and the die edge. Their
+pins are on their left edge on M4, so each pair faces a shared channel that
+leaves room for the hold buffers of their 50 ps hold. No region is placed
+above 60% density, which the floorplan check holds.
+
+9.3 Pins
+--------
+
+The pins per edge and the share of the edge's tracks that they take are given
+below, for M4 and M5 at 48 nm and M6 and M7 at 64 nm.
+
+================================= ====== ============== ==========
+Edge and layers                   Pins   Tracks         Share
+================================= ====== ============== ==========
+West, M4 and M6 (198.7 um)        2,163  7,245          30%
+South west half, M5 and M7 (99 um) 1,037  3,610          29%
+East below the notch, M4 and M6   110    3,620          3%
+================================= ====== ============== ==========
 
 10 Budgets
 ==========
 
-To be completed with the constraints.
+10.1 Timing
+-----------
+
+Setup is checked at SS with 5% derates on cells and nets, 10% on the bank
+macros (typical view only) and 30 ps of uncertainty. Hold is checked at FF
+and SS with 8 ps. Port delays count from the mean clock arrival at the port
+registers. The budgets are 350 ps on the butterfly buses, 500 ps on the
+load/unload port and 4 ns on the register port, with ``BUFx4_ASAP7_75t_L``
+drivers and loads of 4 fF (10 fF on the load/unload port).
+
+The read path is the tightest data path through a macro. At SS the macro's
+read data comes 218 ps x 1.1 = 240 ps after ``rclk``, and the crossbar
+register in the hub must capture it through about 60 um of wire and a 16-input
+AND-OR, which leaves about 600 ps for wire and logic after setup and
+uncertainty. The ready flop's input path is budgeted at 700 ps so that ECO A's
+gate fits. In the placement of run ``placement_25530ae`` it arrived at
+759 ps, which the tracker's RTL must bring back under the budget.
+
+10.2 Power and drop
+-------------------
+
+Each macro is taken at 3 mW at full activity. The grid runs from the cells'
+M1 and M2 rails to an M8 and M9 mesh fed from the block's M9 pins, and a macro
+grid reaches the banks' M4 rails. Static IR drop must stay within 3% per rail
+at the typical corner.
+
+10.3 Flat timing
+----------------
+
+The block is flat, with no hardened partition, so timing across a hierarchy
+does not apply.
 
 11 Size
 =======
 
-To be completed from the first synthesis, with the count by unit.
+The first synthesis (run ``synthesis_a20071f``) counted 60,490 cells, 13,772
+of them registers, against the estimate of 52,000 and the ceiling of 104,000.
+By unit, the tracker holds 12,087 cells, the banks with their row and
+write-data registers 11,089, the write crossbar about 7,950, the read crossbar
+8,464, the load/unload port 7,459, the address generator 6,662 and the lane
+port 2,789. The crossbars and their pipeline flops are therefore about a third
+of the cells and not the two thirds of the estimate.
+
+``BANKS`` stays at 16. Twelve banks would come nearer to 52,000 cells, but a
+2,048-point radix-4 stage would then take 171 sets and its figure would be
+176 cycles against the limit of 135, and the 7-bit row would cover only 128 of
+192 rows. The limit on the stage figure rules 12 banks out.
