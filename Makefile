@@ -216,6 +216,42 @@ check-slew:
 
 # A clock-path limit of 20 ps, which no clock tree pin meets.
 check-slew-bad:
+
+# ------------------------------------------------------------------------------
+# Back end
+# ------------------------------------------------------------------------------
+.PHONY: cts route finish gds picture-routed signoff
+
+$(eval $(call layout_stage,cts,$(BUILD)/detail_place/opm.odb))
+$(eval $(call layout_stage,route,$(BUILD)/cts/opm.odb))
+$(eval $(call layout_stage,finish,$(BUILD)/route/opm.odb))
+
+cts:    $(BUILD)/cts/opm.odb
+route:  $(BUILD)/route/opm.odb
+finish: $(BUILD)/finish/opm.odb
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+$(BUILD)/finish/opm.gds: $(BUILD)/finish/opm.odb flow/gds.py
+	klayout -zz -rd def_file=$(BUILD)/finish/opm.def -rd out=$@ -rd platform=$(PLATFORM_DIR) -r flow/gds.py \
+	  > $(BUILD)/finish/gds.log 2>&1 || (tail -20 $(BUILD)/finish/gds.log; exit 1)
+
+gds: $(BUILD)/finish/opm.gds
+
+runs/opm_routed.png: $(BUILD)/finish/opm.odb flow/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen OPM_PICTURE=$@ openroad -no_splash -exit flow/picture_routed.tcl \
+	  > $(BUILD)/picture_routed.log 2>&1 || (tail -20 $(BUILD)/picture_routed.log; exit 1)
+
+picture-routed: runs/opm_routed.png
+
+# Sign-off runs on the GDS and the final DEF, and every own check runs after
+# it even when one fails, so that one call lists every miss.
+OWN_CHECKS = check-floorplan check-scan check-xprop check-clocks check-slew
+
+signoff: $(BUILD)/finish/opm.gds
+	@status=0; signoff run signoff/opm.toml || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 	@mkdir -p $(CHECKS)
 	@if $(CLOCK_ENV) OPM_CHECK_SDC=$(SDC_FUNC) OPM_CHECK_EXTRA_SDC=tests/cases/clock_slew_tight.sdc \
 	    $(CHECK_LAYOUT) scripts/check_slew.tcl > $(CHECKS)/slew_bad.log 2>&1; then \

@@ -1,0 +1,221 @@
+# ==============================================================================
+# cts.tcl : clock trees, ECO leaves and repair at both corners
+# ==============================================================================
+
+source flow/settings.tcl
+set_thread_count $threads
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+read_lef $macro_lef
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_db $build/detail_place/opm.odb
+read_sdc $sdc_func
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Clock wires
+# ------------------------------------------------------------------------------
+# The platform estimates clock wires at 51 ohm/um. The trunk runs on M5 at
+# about 19, so the tree is balanced on M5's values.
+set_wire_rc -clock -layer M5
+
+# ------------------------------------------------------------------------------
+# Bank clock pins off the tree
+# ------------------------------------------------------------------------------
+# The tree builder would give the 16 banks a macro tree of their own, clocked
+# well ahead of the registers. Their rclk and wclk pins are taken off clk here
+# and joined to the register tree's nearest leaf once it stands.
+set bank_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_cell} continue
+    foreach name {rclk wclk} {
+        set iterm [$inst findITerm $name]
+        lappend bank_pins [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+puts "bank clock pins taken off the tree: [llength $bank_pins]"
+
+# ------------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------------
+# LVT buffers throughout with a BUFx12f trunk. Skew is bounded to 30 ps so that
+# the port registers stay within sign-off's 30 ps of the mean, and the sink slew
+# aim at SS keeps the typical clock-pin slew under 60 ps.
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set_cts_config -sink_clustering_size 24 -sink_clustering_max_diameter 40
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers \
+                     -max_skew 30 -max_slew 55 -no_gate_clones
+report_cts -out_file $build/cts/cts.rpt
+
+# ------------------------------------------------------------------------------
+# Leaf drivers
+# ------------------------------------------------------------------------------
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Ungated leaves: nets reached from the clk port through buffers alone that
+# drive register clock pins
+set clk_leaves {}
+set queue [list [[$block findBTerm clk] getNet]]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            lappend queue [[$inst findITerm Y] getNet]
+        } elseif {[regexp {^(SDF|DFF)} $master]} {
+            incr sinks
+        }
+    }
+    set driver [clock_driver $net]
+    if {$sinks && $driver ne "NULL"} { lappend clk_leaves [list $net [$driver getInst]] }
+}
+puts "ungated clk leaves: [llength $clk_leaves]"
+if {![llength $clk_leaves]} { error "no ungated clk leaf found for the banks" }
+
+# ------------------------------------------------------------------------------
+# Banks on the register tree
+# ------------------------------------------------------------------------------
+foreach entry $bank_pins {
+    lassign $entry iterm old_net
+    set inst [$iterm getInst]
+    set box [$iterm getBBox]
+    set here [list [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set best ""
+    set best_distance 0
+    foreach leaf $clk_leaves {
+        lassign $leaf net driver
+        set gap [distance $here [center $driver]]
+        if {$best eq "" || $gap < $best_distance} {
+            set best $net
+            set best_distance $gap
+        }
+    }
+    $iterm connect $best
+    puts [format "bank pin %s/%s on %s, %.1f um from its driver" [$inst getName] [[$iterm getMTerm] getName] \
+        [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# ------------------------------------------------------------------------------
+# ECO leaves
+# ------------------------------------------------------------------------------
+# The flops that the two ECOs change or join each get a leaf buffer of their
+# own, a sibling of the leaf that the tree gave them, so that the new flops
+# land on a leaf with spare fanout beside them and at the same tree depth.
+set eco_flops {}
+foreach inst [get_cells $eco_room_cells] {
+    set db_inst [$block findInst [get_full_name $inst]]
+    if {[regexp {^(SDF|DFF)} [[$db_inst getMaster] getName]]} { lappend eco_flops $db_inst }
+}
+
+set groups [dict create]
+foreach flop $eco_flops {
+    set net [[$flop findITerm CLK] getNet]
+    dict lappend groups [$net getName] $flop
+}
+
+set eco_leaf 0
+dict for {net_name flops} $groups {
+    set net [$block findNet $net_name]
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        puts "ECO flops on $net_name keep their gate as leaf driver"
+        continue
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    set x 0
+    set y 0
+    foreach flop $flops {
+        lassign [center $flop] fx fy
+        set x [expr {$x + $fx}]
+        set y [expr {$y + $fy}]
+    }
+    set count [llength $flops]
+    set leaf_net [odb::dbNet_create $block "clk_eco_leaf_$eco_leaf"]
+    $leaf_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] "clkbuf_eco_leaf_$eco_leaf"]
+    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $leaf_net
+    foreach flop $flops {
+        set pin [$flop findITerm CLK]
+        $pin disconnect
+        $pin connect $leaf_net
+    }
+    puts "ECO leaf $eco_leaf: [$buffer getName] drives $count flops, taken from $net_name"
+    incr eco_leaf
+}
+global_connect
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Port budgets from the built tree
+# ------------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Repair at SS and FF
+# ------------------------------------------------------------------------------
+# Setup is repaired at the slow corner and hold at both. With ports timed from
+# the mean arrival and 5% derates on a tree of about 290 ps, each register that
+# takes an input straight from its pin needs about 40 ps of hold at SS, so the
+# LVT delay cells, barred by the platform's pattern, are freed for hold alone.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 5
+set_dont_use $dont_use
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Checkpoint
+# ------------------------------------------------------------------------------
+write_db  $build/cts/opm.odb
+write_def $build/cts/opm.def
+write_verilog $build/cts/opm.v
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+set reports $build/cts
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold.rpt
+report_clock_skew > $reports/skew.rpt
+report_clock_skew -hold >> $reports/skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_design_area > $reports/area.rpt
+set figures [open $reports/figures.rpt w]
+puts $figures [format "setup_wns_ps  %10.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $figures [format "setup_tns_ps  %10.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $figures [format "hold_wns_ps   %10.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $figures

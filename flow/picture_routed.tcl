@@ -1,0 +1,19 @@
+# ==============================================================================
+# picture_routed.tcl : image of the routed layout
+# ==============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build    $::env(OPM_BUILD)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_def $build/finish/opm.def
+
+# Signal wires on M2 to M7 over cells and macros; fill and the M8/M9 mesh stay
+# hidden, since the mesh would cover the whole block.
+set options {}
+foreach layer {M8 M9 V7 V8} { lappend options -display_option [list "Layers/$layer" false] }
+lappend options -display_option [list "Instances/Physical/Fill cell" false]
+save_image -width 800 {*}$options $::env(OPM_PICTURE)

@@ -1,0 +1,91 @@
+# ==============================================================================
+# route.tcl : global and detailed routing on M2 to M7
+# ==============================================================================
+
+source flow/settings.tcl
+set_thread_count $threads
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+read_lef $macro_lef
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_db $build/cts/opm.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set reports $build/route
+
+proc write_figures {file} {
+    set figures [open $file w]
+    puts $figures [format "setup_wns_ps  %10.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    puts $figures [format "setup_tns_ps  %10.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    puts $figures [format "hold_wns_ps   %10.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    close $figures
+}
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+# A quarter of each signal layer is held back for the detailed router, as in
+# the platform. Without -allow_congestion, overflow stops the run here.
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/global_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/global_hold.rpt
+write_figures $reports/global_figures.rpt
+
+# ------------------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 5
+set_dont_use $dont_use
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+write_figures $reports/repaired_figures.rpt
+
+# Detailed routing starts only from a route that nearly meets timing.
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup_wns < -50.0 || $hold_wns < -20.0} {
+    write_db $reports/opm_global.odb
+    error [format "global route misses timing: setup %.1f ps, hold %.1f ps" $setup_wns $hold_wns]
+}
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+check_antennas -report_file $reports/antenna.rpt
+
+# ------------------------------------------------------------------------------
+# Checkpoint
+# ------------------------------------------------------------------------------
+write_db  $build/route/opm.odb
+write_def $build/route/opm.def
+write_verilog $build/route/opm.v
+
+# ------------------------------------------------------------------------------
+# Reports on extracted wires
+# ------------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold.rpt
+report_clock_skew > $reports/skew.rpt
+report_clock_skew -hold >> $reports/skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_design_area > $reports/area.rpt
+write_figures $reports/figures.rpt
