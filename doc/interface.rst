@@ -313,7 +313,7 @@ A load writes the 8 points of beat a (natural indices 8a to 8a+7) and an
 unload reads them. The 8 points of a beat are always in 8 distinct banks.
 Addresses at or above N/8 for the configured size are taken and do nothing
 (a load writes nothing, an unload returns 0). The block takes at most one
-request every two cycles.
+request every four cycles.
 
 Requests are served in acceptance order, one at a time. An unload's response
 carries the 8 points in ``ls_rsp_data``, and responses return in request
@@ -427,8 +427,9 @@ CLEAR     clears WB_ERROR, CMD_ERROR, DONE and CMD_DROPPED, and copies
 ========= ================================================================
 
 Every executed command sets STALE until a status word sampled after its
-execution arrives. STARTED is 1 after an executed START and 0 after an
-executed CLEAR without START, and 0 after ``rst_n``.
+execution arrives. STARTED is 1 after a START that the core took, also one
+ignored with CMD_ERROR, 0 after a CLEAR without START, and 0 after
+``rst_n``.
 
 A command write is not acknowledged while the core is in reset. A command
 that the core has not executed when ``rst_n`` is asserted is discarded: the

@@ -122,14 +122,15 @@ figure would be 135 with no stall left, so the latency is fixed at 5.
 The generator walks the stages of the configured size as the interface
 document's tables give. It produces one set per cycle when advanced and holds
 two sets: the next set (offered to the tracker) and the set after it, both in
-bank order. Each is formed in two pipeline steps that run ahead of use:
+bank order. Each is formed in three pipeline steps that run ahead of use:
 
-1. Lane step. For each of the 16 lanes the digits of the lane's point are
-   formed from the group counter, the slot and the element, and the bank and
-   row are computed by the map (16 copies of the map logic, selected by
-   size). The natural index of each slot's element 0 is formed for
-   ``opd_bfly``.
-2. Transpose. For each bank the lane that lands in it is found by comparing
+1. Digit step. For each of the 16 lanes the digits of the lane's point are
+   formed from the group counter, the slot and the element, or taken from the
+   radix-3 grouping of 1,536 points.
+2. Map step. The bank and row of each lane are computed by the map (16 copies
+   of the map logic, selected by size), and the natural index of each slot's
+   element 0 is formed for ``opd_bfly``.
+3. Transpose. For each bank the lane that lands in it is found by comparing
    the 16 lane banks with the bank number (one-hot), and the row is selected
    with the same one-hot. The result per bank is row (7 bits), lane (4 bits)
    and valid.
@@ -143,8 +144,8 @@ set of the transform.
 ================
 
 The tracker is a FIFO of DEPTH = 18 entries in acceptance order. An entry
-holds, for each bank, the row, the lane and a valid bit (16 x 12 bits), and
-the set's lane mask. The entry at the head gives the write crossbar's select
+holds, for each bank, the row, the lane and a valid bit (16 x 12 bits). The
+valid bits give the lanes that carry points. The entry at the head gives the write crossbar's select
 when the set's write-back beat arrives, and it is released at the write edge.
 
 ``opd_req_ready`` comes from a flip-flop. Its input is computed at each edge
@@ -176,17 +177,23 @@ WB_ERROR.
 The request register at the south edge takes one request when
 ``ls_req_ready`` is 1 and holds it until it is issued. ``ls_req_ready`` is the
 output of a flip-flop whose input is 1 when the register will be empty after
-the edge and the core is out of reset. A taken request becomes eligible one
-cycle later, which makes its ordering against operand sets exact (interface
-section 4.2).
+the edge and the core is out of reset. The beat map of a taken request is
+registered one cycle after it is taken and its row compare one cycle after
+that, so it is issued three edges after acceptance at the earliest and the
+port takes at most one request every four cycles. In the cycle after a load
+is taken, before its map is registered, the tracker holds every set that
+reads the load's row number in any bank. From the next cycle it holds only
+the load's exact banks. This makes the ordering against operand sets exact
+(interface section 4.2).
 
 The beat map gives, for points 8a to 8a+7, the bank and the row. The 8 banks
 are distinct and the row is the same for the 8 points in every size. An
 unload is issued at an edge at which no operand set is accepted, none of its
 8 rows is in flight, and a response place is free. It then takes the read
 path (section 3.1) and its data is written into a response place at t+4.
-There are five places, a FIFO whose head drives ``ls_rsp_valid`` and
-``ls_rsp_data``. A place is reserved when the unload is issued.
+There are five places, a response register that drives ``ls_rsp_valid`` and
+``ls_rsp_data`` and a ring of four places behind it, so ``ls_rsp_ready`` only
+enables clock gates. A place is reserved when the unload is issued.
 
 A load is issued at an edge at which the write-back input register holds no
 beat, none of its rows is in flight, and no operand or unload read of its row
