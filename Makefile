@@ -216,6 +216,12 @@ check-slew:
 
 # A clock-path limit of 20 ps, which no clock tree pin meets.
 check-slew-bad:
+	@mkdir -p $(CHECKS)
+	@if $(CLOCK_ENV) OPM_CHECK_SDC=$(SDC_FUNC) OPM_CHECK_EXTRA_SDC=tests/cases/clock_slew_tight.sdc \
+	    $(CHECK_LAYOUT) scripts/check_slew.tcl > $(CHECKS)/slew_bad.log 2>&1; then \
+	  echo "check_slew passed a clock-path limit of 20 ps"; exit 1; fi
+	@grep "over the SDC's clock-path limit of 20 ps" $(CHECKS)/slew_bad.log
+	@echo "check_slew failed on the 20 ps clock-path limit, as it must"
 
 # ------------------------------------------------------------------------------
 # Back end
@@ -252,9 +258,3 @@ signoff: $(BUILD)/finish/opm.gds
 	@status=0; signoff run signoff/opm.toml || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
-	@mkdir -p $(CHECKS)
-	@if $(CLOCK_ENV) OPM_CHECK_SDC=$(SDC_FUNC) OPM_CHECK_EXTRA_SDC=tests/cases/clock_slew_tight.sdc \
-	    $(CHECK_LAYOUT) scripts/check_slew.tcl > $(CHECKS)/slew_bad.log 2>&1; then \
-	  echo "check_slew passed a clock-path limit of 20 ps"; exit 1; fi
-	@grep "over the SDC's clock-path limit of 20 ps" $(CHECKS)/slew_bad.log
-	@echo "check_slew failed on the 20 ps clock-path limit, as it must"
