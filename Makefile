@@ -258,3 +258,21 @@ signoff: $(BUILD)/finish/opm.gds
 	@status=0; signoff run signoff/opm.toml || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# CI
+# ------------------------------------------------------------------------------
+# The test command of the README. Function checks by sign-off, the flow through
+# global placement with its constraint, macro and supply checks and the
+# equivalence of the stitched netlist, then detailed placement with the early
+# sign-off and the floorplan and scan target check with its failing case.
+CI_STEPS = ci-function ci-flow ci-early check-floorplan check-floorplan-bad
+
+ci:
+	scripts/run_steps.sh $(CI_STEPS)
+
+ci-function:
+	signoff run signoff/opm.toml --only lock,design,bench --out build/signoff/ci_function
+
+ci-early: $(BUILD)/detail_place/opm.odb
+	signoff run signoff/opm.toml --early $(BUILD)/detail_place/opm.def --out build/signoff/ci_early

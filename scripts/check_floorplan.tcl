@@ -318,8 +318,8 @@ foreach pattern $eco_room_cells {
         incr matched
         incr eco_count
         set box [$inst getBBox]
-        set left 1e9
-        set right 1e9
+        set left 1000000000
+        set right 1000000000
         foreach entry [dict get $row_cells [$box yMin]] {
             lassign $entry x0 x1 other
             if {$other eq $inst} continue
