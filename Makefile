@@ -198,14 +198,14 @@ check-clocks:
 	    > $(CHECKS)/clocks_$$mode.log 2>&1 || status=1; \
 	  grep '^check_clocks' $(CHECKS)/clocks_$$mode.log; done; exit $$status
 
-# One output register of opd_req_ready gets 80 ps of extra clock latency.
+# The register behind opd_req_ready is given a clock latency of 80 ps of its own.
 check-clocks-bad:
 	@mkdir -p $(CHECKS)
-	@if $(CLOCK_ENV) OPM_CHECK_SDC=$(SDC_FUNC) OPM_CHECK_EXTRA_SDC=tests/cases/port_register_late.sdc \
+	@if $(CLOCK_ENV) OPM_CHECK_SDC=$(SDC_FUNC) OPM_CHECK_EXTRA_SDC=tests/cases/port_register_apart.sdc \
 	    $(CHECK_LAYOUT) scripts/check_clocks.tcl > $(CHECKS)/clocks_bad.log 2>&1; then \
-	  echo "check_clocks passed a late port register"; exit 1; fi
+	  echo "check_clocks passed a port register apart from the others"; exit 1; fi
 	@grep 'opd_req_ready.* from the mean insertion' $(CHECKS)/clocks_bad.log
-	@echo "check_clocks failed on the late port register, as it must"
+	@echo "check_clocks failed on the port register apart from the others, as it must"
 
 check-slew:
 	@mkdir -p $(CHECKS)
