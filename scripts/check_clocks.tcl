@@ -74,11 +74,14 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 if {![dict size $registers]} { fail "no port registers found" }
 
 # Names with escaped brackets do not match as patterns, so the timer's pins
-# are taken from every cell and matched by their layout object.
+# are taken from every cell and matched by their layout object. The scan
+# input is timed too, because shift mode leaves the data input untimed.
 set data_pins {}
 foreach cell [get_cells *] {
     if {![dict exists $registers [[sta::sta_to_db_inst $cell] getName]]} continue
-    lappend data_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] in {D SI}} { lappend data_pins $pin }
+    }
 }
 puts "$check_name: [dict size $registers] port registers, [llength $data_pins] data pins timed"
 

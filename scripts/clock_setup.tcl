@@ -53,9 +53,19 @@ foreach file $extra_sdc { read_sdc $file }
 # Clocks and parasitics
 # ------------------------------------------------------------------------------
 if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
 if {$spef ne ""} {
     foreach corner [dict keys $corners] { read_spef -corner $corner $spef }
     set parasitics "SPEF $spef"
+} elseif {$routed} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set parasitics "extracted from the routed wires"
 } else {
     source $platform/setRC.tcl
     estimate_parasitics -placement
