@@ -100,10 +100,21 @@ if {![llength $clk_leaves]} { error "no ungated clk leaf found for the banks" }
 # ------------------------------------------------------------------------------
 # Banks on the register tree
 # ------------------------------------------------------------------------------
+# Each bank's two clock pins load 50 fF, as much as 50 flops, so a bank gets a
+# clock buffer of its own beside its pins. The buffer hangs on the net that
+# feeds the nearest ungated leaf buffer, so the bank is clocked at the depth
+# of that leaf's registers.
+set banks {}
 foreach entry $bank_pins {
-    lassign $entry iterm old_net
-    set inst [$iterm getInst]
-    set box [$iterm getBBox]
+    set inst [[lindex $entry 0] getInst]
+    dict lappend banks [$inst getName] [lindex $entry 0]
+}
+
+set bank_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set bank_count 0
+dict for {name pins} $banks {
+    set inst [$block findInst $name]
+    set box [[lindex $pins 0] getBBox]
     set here [list [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}]]
     set best ""
     set best_distance 0
@@ -111,13 +122,27 @@ foreach entry $bank_pins {
         lassign $leaf net driver
         set gap [distance $here [center $driver]]
         if {$best eq "" || $gap < $best_distance} {
-            set best $net
+            set best $driver
             set best_distance $gap
         }
     }
-    $iterm connect $best
-    puts [format "bank pin %s/%s on %s, %.1f um from its driver" [$inst getName] [[$iterm getMTerm] getName] \
-        [$best getName] [ord::dbu_to_microns $best_distance]]
+    set parent [[$best findITerm A] getNet]
+
+    # The buffer stands 1.5 um outside the pin edge of the bank.
+    lassign [center $inst] bank_x
+    set outward [expr {[lindex $here 0] < $bank_x ? -1 : 1}]
+    set x [expr {[lindex $here 0] + $outward * [ord::microns_to_dbu 1.5]}]
+    set buffer [odb::dbInst_create $block $bank_master "clkbuf_bank_$bank_count"]
+    $buffer setLocation $x [lindex $here 1]
+    $buffer setPlacementStatus PLACED
+    set bank_net [odb::dbNet_create $block "clk_bank_$bank_count"]
+    $bank_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $bank_net
+    foreach pin $pins { $pin connect $bank_net }
+    puts [format "bank %s: clock buffer %s on %s, beside leaf %s (%.1f um)" $name [$buffer getName] \
+        [$parent getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    incr bank_count
 }
 
 # ------------------------------------------------------------------------------

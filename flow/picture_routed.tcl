@@ -11,9 +11,9 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $build/finish/opm.def
 
-# Signal wires on M2 to M7 over cells and macros; fill and the M8/M9 mesh stay
-# hidden, since the mesh would cover the whole block.
+# Wires on M4 to M7 over cells and banks. M2, M3, fill and the M8/M9 mesh stay
+# hidden, since they would cover the whole block.
 set options {}
-foreach layer {M8 M9 V7 V8} { lappend options -display_option [list "Layers/$layer" false] }
+foreach layer {M2 M3 M8 M9 V1 V2 V3 V7 V8} { lappend options -display_option [list "Layers/$layer" false] }
 lappend options -display_option [list "Instances/Physical/Fill cell" false]
-save_image -width 800 {*}$options $::env(OPM_PICTURE)
+save_image -width 600 {*}$options $::env(OPM_PICTURE)

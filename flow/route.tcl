@@ -20,6 +20,33 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set reports $build/route
+set block   [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Bank pin access
+# ------------------------------------------------------------------------------
+# A bank pin is a 24 nm square on M4 at the macro's edge, 24 nm from the end of
+# its M4 supply rails. Where an M5 track falls inside such a pin, the router
+# drops a via onto it and its M4 patch reaches the rail. An M5 obstruction over
+# those pins makes the router enter them on M4 from outside the bank.
+set m5 [[ord::get_db_tech] findLayer M5]
+set grid [$block findTrackGrid $m5]
+lassign [$grid getGridPatternX 0] track_origin track_count track_step
+set half_width [ord::microns_to_dbu 0.012]
+set blocked 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        set track [expr {$track_origin + (([$box xMin] - $track_origin) / $track_step + 1) * $track_step}]
+        if {$track >= [$box xMax]} continue
+        odb::dbObstruction_create $block $m5 [expr {$track - $half_width}] [expr {[$box yMin] - 2 * $half_width}] \
+            [expr {$track + $half_width}] [expr {[$box yMax] + 2 * $half_width}]
+        incr blocked
+    }
+}
+puts "bank pins with an M5 track inside: $blocked"
 
 proc write_figures {file} {
     set figures [open $file w]
