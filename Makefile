@@ -276,3 +276,69 @@ ci-function:
 
 ci-early: $(BUILD)/detail_place/opm.odb
 	signoff run signoff/opm.toml --early $(BUILD)/detail_place/opm.def --out build/signoff/ci_early
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+# The views are taken from the finish stage as it stands, which make finish gds
+# builds. They never rebuild it, so a missing input stops the step.
+.PHONY: handoff handoff-check handoff-check-bad
+
+HANDOFF         ?= $(BUILD)/handoff
+HANDOFF_THREADS  = 2
+HANDOFF_CORNERS  = SS FF TT
+FINAL            = $(BUILD)/finish
+FINAL_VIEWS      = $(FINAL)/opm.odb $(FINAL)/opm.gds $(FINAL)/opm.v $(FINAL)/opm.def $(FINAL)/opm.spef
+HANDOFF_LAYOUT   = OPM_HANDOFF=$(HANDOFF) OPM_THREADS=$(HANDOFF_THREADS) $(LAYOUT) flow/handoff.tcl
+HANDOFF_CHECK    = openroad -no_splash -threads $(HANDOFF_THREADS) -exit scripts/check_handoff.tcl
+HANDOFF_TIMING   = sta -no_splash -exit scripts/check_handoff_liberty.tcl
+HANDOFF_GDS      = klayout -zz -rd gds=$(HANDOFF)/opm.gds -r scripts/check_handoff_gds.py
+
+handoff:
+	@for input in $(FINAL_VIEWS) $(SDC_FUNC) $(SDC_SHIFT); do \
+	  test -s $$input || { echo "handoff: $$input is missing"; exit 1; }; done
+	@mkdir -p $(HANDOFF)
+	cp $(FINAL)/opm.gds $(FINAL)/opm.v $(FINAL)/opm.def $(FINAL)/opm.spef $(HANDOFF)/
+	cp $(SDC_FUNC)  $(HANDOFF)/opm_func.sdc
+	cp $(SDC_SHIFT) $(HANDOFF)/opm_shift.sdc
+	OPM_HANDOFF_VIEW=abstract $(HANDOFF_LAYOUT) > $(HANDOFF)/abstract.log 2>&1 \
+	  || (tail -20 $(HANDOFF)/abstract.log; exit 1)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "timing model $$corner"; \
+	  OPM_HANDOFF_VIEW=$$corner $(HANDOFF_LAYOUT) > $(HANDOFF)/model_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/model_$$corner.log; exit 1; }; done
+	@ls -l $(HANDOFF)
+
+handoff-check:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	OPM_CHECK_HANDOFF=$(HANDOFF) $(HANDOFF_CHECK) > $(CHECKS)/handoff.log 2>&1 || status=1; \
+	grep '^check_handoff' $(CHECKS)/handoff.log || tail -20 $(CHECKS)/handoff.log; \
+	OPM_CHECK_HANDOFF=$(HANDOFF) OPM_CHECK_MODELS="$(HANDOFF_CORNERS)" $(HANDOFF_TIMING) \
+	  > $(CHECKS)/handoff_liberty.log 2>&1 || status=1; \
+	grep '^check_handoff_liberty' $(CHECKS)/handoff_liberty.log || tail -20 $(CHECKS)/handoff_liberty.log; \
+	$(HANDOFF_GDS) > $(CHECKS)/handoff_gds.log 2>&1 || status=1; \
+	grep '^check_handoff_gds' $(CHECKS)/handoff_gds.log || tail -20 $(CHECKS)/handoff_gds.log; \
+	exit $$status
+
+# The abstract loses one pin and the SS model is cut short, as the case file
+# says, and each check must fail for that reason.
+HANDOFF_CASE = tests/cases/handoff_views_broken.txt
+HANDOFF_BAD  = $(CHECKS)/handoff_bad
+
+handoff-check-bad:
+	@mkdir -p $(HANDOFF_BAD)
+	@pin=$$(awk '$$1 == "remove_pin" { print $$2 }' $(HANDOFF_CASE)); \
+	lines=$$(awk '$$1 == "cut_liberty" { print $$2 }' $(HANDOFF_CASE)); \
+	test -n "$$pin" -a -n "$$lines" || { echo "$(HANDOFF_CASE) names no pin or cut"; exit 1; }; \
+	test -s $(HANDOFF)/opm.lef -a -s $(HANDOFF)/opm_SS.lib || { echo "no views in $(HANDOFF) to break"; exit 1; }; \
+	awk -v pin="$$pin" '$$1 == "PIN" && $$2 == pin { skip = 1 } !skip { print } $$1 == "END" && $$2 == pin { skip = 0 }' \
+	  $(HANDOFF)/opm.lef > $(HANDOFF_BAD)/opm.lef; \
+	head -n $$lines $(HANDOFF)/opm_SS.lib > $(HANDOFF_BAD)/opm_SS.lib; \
+	if OPM_CHECK_HANDOFF=$(HANDOFF) OPM_CHECK_LEF=$(HANDOFF_BAD)/opm.lef $(HANDOFF_CHECK) \
+	    > $(HANDOFF_BAD)/check.log 2>&1; then echo "check_handoff passed an abstract without $$pin"; exit 1; fi; \
+	grep -F "port $$pin is missing from the abstract" $(HANDOFF_BAD)/check.log || exit 1; \
+	if OPM_CHECK_HANDOFF=$(HANDOFF_BAD) OPM_CHECK_LEF=$(HANDOFF)/opm.lef OPM_CHECK_MODELS=SS $(HANDOFF_TIMING) \
+	    > $(HANDOFF_BAD)/check_liberty.log 2>&1; then echo "check_handoff_liberty passed a cut model"; exit 1; fi; \
+	grep 'opm_SS.lib does not read' $(HANDOFF_BAD)/check_liberty.log || exit 1; \
+	echo "the hand-off checks failed on the broken abstract and model, as they must"
