@@ -14,25 +14,44 @@ use every layer there.
 2 Views
 =======
 
-``make handoff`` builds the views below from the routed database. None of
-them is kept in the repository.
+``make handoff`` builds the views below from the filled layout of the finish
+stage, which it reads and never rebuilds. None of them is kept in the
+repository.
 
 =============================== ===============================================
 View                            Content
 =============================== ===============================================
 build/opm/handoff/opm.gds       layout, with the cells and the macro abstracts
+build/opm/handoff/opm.def       placed and routed layout with fill
 build/opm/handoff/opm.lef       abstract, pins on their edges, obstructions
 build/opm/handoff/opm_SS.lib    timing model at SS, 0.63 V, 100 C
-build/opm/handoff/opm_FF.lib    timing model at FF
-build/opm/handoff/opm.v         final netlist with scan
+build/opm/handoff/opm_TT.lib    timing model at TT, 0.70 V, 25 C
+build/opm/handoff/opm_FF.lib    timing model at FF, 0.77 V, 0 C
+build/opm/handoff/opm.v         final netlist with scan, without fill and taps
 build/opm/handoff/opm.spef      parasitics of the final layout
 build/opm/handoff/opm_func.sdc  functional constraints
 build/opm/handoff/opm_shift.sdc scan shift constraints
+build/opm/handoff/opm_model.sdc functional constraints of the timing models
 =============================== ===============================================
 
+The abstract obstructs every layer up to M9 over the L outline and leaves
+the notch free. The parasitics are extracted from the filled layout with the
+platform's RC rules.
+
 Each timing model is written in a session with only its own corner loaded,
-from constraints without driving cells, so that the fast model does not carry
-slow clock-to-output figures.
+from the functional constraints without driving cells, so that the fast model
+does not carry slow clock-to-output figures and no arc carries the driver's
+delay. The bank macros have a typical view only, which every model uses.
+``scan_en`` is held at 0, so the models have no arcs from it.
+
+The constraints source the sign-off command's SDC helper, which places the
+port delays at the mean clock arrival of the port registers (section 4).
+
+``make handoff-check`` reads every view back and fails where one does not
+read or does not match the netlist's ports. The abstract, netlist, parasitics
+and both constraint files are read in OpenROAD, the timing models in OpenSTA
+and the GDS in KLayout. ``make handoff-check-bad`` removes a pin from the abstract and cuts
+the SS model short, and passes only when the check fails on both.
 
 3 Clocks and resets
 ===================
