@@ -160,6 +160,8 @@ module opm
   logic                                  after_valid;
   logic [BANKS-1:0]                      after_bank_valid;
   logic [BANKS-1:0][ROW_WIDTH-1:0]       after_row;
+  logic [BANKS-1:0]                      coming_bank_valid;
+  logic [BANKS-1:0][ROW_WIDTH-1:0]       coming_row;
 
   opm_ctrl u_ctrl (
     .clk             (clk),
@@ -191,25 +193,27 @@ module opm
   );
 
   opm_addr_gen u_addr_gen (
-    .clk              (clk),
-    .reset_n          (reset_n),
-    .scan_en          (scan_en),
-    .start            (walk_start),
-    .size             (command_size),
-    .advance          (accept),
-    .next_valid       (next_valid),
-    .next_last        (next_last),
-    .next_bank_valid  (next_bank_valid),
-    .next_row         (next_row),
-    .next_lane        (next_lane),
-    .next_select      (next_select),
-    .next_lanes       (next_lanes),
-    .next_stage       (next_stage),
-    .next_radix       (next_radix),
-    .next_bfly        (next_bfly),
-    .after_valid      (after_valid),
-    .after_bank_valid (after_bank_valid),
-    .after_row        (after_row)
+    .clk               (clk),
+    .reset_n           (reset_n),
+    .scan_en           (scan_en),
+    .start             (walk_start),
+    .size              (command_size),
+    .advance           (accept),
+    .next_valid        (next_valid),
+    .next_last         (next_last),
+    .next_bank_valid   (next_bank_valid),
+    .next_row          (next_row),
+    .next_lane         (next_lane),
+    .next_select       (next_select),
+    .next_lanes        (next_lanes),
+    .next_stage        (next_stage),
+    .next_radix        (next_radix),
+    .next_bfly         (next_bfly),
+    .after_valid       (after_valid),
+    .after_bank_valid  (after_bank_valid),
+    .after_row         (after_row),
+    .coming_bank_valid (coming_bank_valid),
+    .coming_row        (coming_row)
   );
 
   logic [ROW_WIDTH-1:0]                  access_row;
@@ -225,37 +229,41 @@ module opm
   assign beat_accept = wb_valid & wb_ready;
 
   opm_hazard u_hazard (
-    .clk              (clk),
-    .reset_early_n    (reset_early_n),
-    .reset_n          (reset_n),
-    .scan_en          (scan_en),
-    .running          (running),
-    .opd_req_valid    (opd_req_valid),
-    .opd_req_ready    (opd_req_ready),
-    .accept           (accept),
-    .next_valid       (next_valid),
-    .next_bank_valid  (next_bank_valid),
-    .next_row         (next_row),
-    .next_lane        (next_lane),
-    .after_valid      (after_valid),
-    .after_bank_valid (after_bank_valid),
-    .after_row        (after_row),
-    .hold_bank_mask   (hold_bank_mask),
-    .access_row       (access_row),
-    .access_bank_mask (access_bank_mask),
-    .access_clear     (access_clear),
-    .issue_clear      (issue_clear),
-    .unload_issue     (unload_issue),
-    .operand_sent     (opd_valid),
-    .beat_accept      (beat_accept),
-    .write_valid      (write_valid),
-    .write_bank_valid (write_bank_valid),
-    .write_row        (write_row),
-    .write_select     (write_select),
-    .wb_error         (wb_error_pulse),
-    .read_valid       (read_valid),
-    .read_row         (read_row),
-    .empty            (tracker_empty)
+    .clk               (clk),
+    .reset_early_n     (reset_early_n),
+    .reset_n           (reset_n),
+    .scan_en           (scan_en),
+    .running           (running),
+    .opd_req_valid     (opd_req_valid),
+    .opd_req_ready     (opd_req_ready),
+    .accept            (accept),
+    .next_valid        (next_valid),
+    .next_bank_valid   (next_bank_valid),
+    .next_row          (next_row),
+    .next_lane         (next_lane),
+    .after_valid       (after_valid),
+    .after_bank_valid  (after_bank_valid),
+    .after_row         (after_row),
+    .coming_bank_valid (coming_bank_valid),
+    .coming_row        (coming_row),
+    .request_take      (ls_req_valid & ls_req_ready),
+    .request_row       (ls_req_addr[7:1]),
+    .hold_bank_mask    (hold_bank_mask),
+    .access_row        (access_row),
+    .access_bank_mask  (access_bank_mask),
+    .access_clear      (access_clear),
+    .issue_clear       (issue_clear),
+    .unload_issue      (unload_issue),
+    .operand_sent      (opd_valid),
+    .beat_accept       (beat_accept),
+    .write_valid       (write_valid),
+    .write_bank_valid  (write_bank_valid),
+    .write_row         (write_row),
+    .write_select      (write_select),
+    .wb_error          (wb_error_pulse),
+    .read_valid        (read_valid),
+    .read_row          (read_row),
+    .empty             (tracker_empty)
   );
 
   // ==========================================================================

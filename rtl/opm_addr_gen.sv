@@ -27,7 +27,9 @@ module opm_addr_gen
 
   output logic                                  after_valid,
   output logic [BANKS-1:0]                      after_bank_valid,
-  output logic [BANKS-1:0][ROW_WIDTH-1:0]       after_row
+  output logic [BANKS-1:0][ROW_WIDTH-1:0]       after_row,
+  output logic [BANKS-1:0]                      coming_bank_valid,
+  output logic [BANKS-1:0][ROW_WIDTH-1:0]       coming_row
 );
 
   // ==========================================================================
@@ -482,6 +484,9 @@ module opm_addr_gen
       end
     end
   end
+
+  assign coming_bank_valid = bank_valid;
+  assign coming_row        = bank_row;
 
   // set after next
   opm_clock_gate u_after_gate (

@@ -23,7 +23,11 @@ module opm_hazard
   input  logic                                  after_valid,
   input  logic [BANKS-1:0]                      after_bank_valid,
   input  logic [BANKS-1:0][ROW_WIDTH-1:0]       after_row,
+  input  logic [BANKS-1:0]                      coming_bank_valid,
+  input  logic [BANKS-1:0][ROW_WIDTH-1:0]       coming_row,
 
+  input  logic                                  request_take,
+  input  logic [ROW_WIDTH-1:0]                  request_row,
   input  logic [BANKS-1:0]                      hold_bank_mask,
   input  logic [ROW_WIDTH-1:0]                  access_row,
   input  logic [BANKS-1:0]                      access_bank_mask,
@@ -65,7 +69,12 @@ module opm_hazard
   logic                      release_q;
   logic                      beat_match;
 
+  logic [POINTER_WIDTH-1:0]  head_next;
+  logic [COUNT_WIDTH-1:0]    count_next;
+  logic [DEPTH-1:0]          entry_write;
+  logic [DEPTH-1:0]          entry_release;
   logic [DEPTH-1:0]          live;
+  logic [DEPTH-1:0]          live_next;
   logic [DEPTH-1:0]          entry_gated_clk;
 
   assign accept     = opd_req_valid & opd_req_ready;
@@ -74,19 +83,29 @@ module opm_hazard
   // earlier edge, so the count of sets awaiting a beat follows opd_valid.
   assign beat_match = beat_accept & (awaiting_q != '0);
 
-  // An entry that is written at this edge no longer blocks, because a read
-  // accepted at the next edge reaches the macro two edges later.
+  // pointers and liveness after this edge
+  assign head_next  = !release_q ? head_q :
+                      (head_q == POINTER_WIDTH'(DEPTH - 1)) ? '0 : head_q + 1'b1;
+  assign count_next = count_q + COUNT_WIDTH'(accept) - COUNT_WIDTH'(release_q);
+
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      live[i] = entry_valid_q[i] & ~(release_q & (head_q == POINTER_WIDTH'(i)));
+      entry_write[i]   = accept & (tail_q == POINTER_WIDTH'(i));
+      entry_release[i] = release_q & (head_q == POINTER_WIDTH'(i));
+      live_next[i]     = (entry_valid_q[i] | entry_write[i]) & ~entry_release[i] &
+                         ~(write_valid & (head_next == POINTER_WIDTH'(i)));
     end
   end
+
+  // An entry that is written at this edge no longer blocks, because a read
+  // accepted at the next edge reaches the macro two edges later.
+  assign live = entry_valid_q & ~entry_release;
 
   // entry storage, one gate per entry
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     opm_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((accept & (tail_q == POINTER_WIDTH'(i))) | ~reset_n),
+      .enable      (entry_write[i] | ~reset_n),
       .test_enable (scan_en),
       .gated_clk   (entry_gated_clk[i])
     );
@@ -119,21 +138,19 @@ module opm_hazard
       write_valid   <= 1'b0;
       wb_error      <= 1'b0;
     end else begin
+      entry_valid_q <= (entry_valid_q | entry_write) & ~entry_release;
+
       if (accept) begin
-        entry_valid_q[tail_q] <= 1'b1;
-        tail_q                <= (tail_q == POINTER_WIDTH'(DEPTH - 1)) ? '0 : tail_q + 1'b1;
+        tail_q <= (tail_q == POINTER_WIDTH'(DEPTH - 1)) ? '0 : tail_q + 1'b1;
       end
 
-      if (release_q) begin
-        entry_valid_q[head_q] <= 1'b0;
-        head_q                <= (head_q == POINTER_WIDTH'(DEPTH - 1)) ? '0 : head_q + 1'b1;
-      end
+      head_q <= head_next;
 
       if (beat_match) begin
         beat_q <= (beat_q == POINTER_WIDTH'(DEPTH - 1)) ? '0 : beat_q + 1'b1;
       end
 
-      count_q     <= count_q + COUNT_WIDTH'(accept) - COUNT_WIDTH'(release_q);
+      count_q     <= count_next;
       awaiting_q  <= awaiting_q + COUNT_WIDTH'(operand_sent) - COUNT_WIDTH'(beat_match);
       write_valid <= beat_match;
       release_q   <= write_valid;
@@ -185,43 +202,99 @@ module opm_hazard
   // Row compare
   // ==========================================================================
 
-  logic next_hit;
-  logic after_hit;
-  logic after_next_hit;
-  logic next_load_hit;
-  logic after_load_hit;
-  logic access_hit;
-  logic issue_hit;
+  logic                         next_load;
+  logic                         after_load;
+  logic                         access_load;
+  logic [ROW_WIDTH-1:0]         access_row_next;
+  logic [DEPTH-1:0]             coming_match;
+  logic [DEPTH-1:0]             next_match_q;
+  logic [DEPTH-1:0]             after_match_q;
+  logic                         coming_next_hit;
+  logic                         coming_after_hit;
+  logic                         after_next_q;
+  logic [BANKS-1:0]             next_equal;
+  logic [BANKS-1:0]             after_equal;
+  logic [BANKS-1:0]             coming_equal;
+  logic [BANKS-1:0]             next_equal_q;
+  logic [BANKS-1:0]             after_equal_q;
+  logic [BANKS-1:0]             bank_access_hit;
+  logic                         next_hit;
+  logic                         after_hit;
+  (* keep *) logic              next_load_hit;
+  (* keep *) logic              after_load_hit;
+  logic                         access_hit;
+  logic                         issue_hit;
 
+  // Set and request register loads, as the address generator's and the
+  // load/unload port's clock gates take them.
+  assign next_load   = accept | ~next_valid | ~reset_n;
+  assign after_load  = next_load | ~after_valid;
+  assign access_load = request_take | ~reset_n;
+
+  assign access_row_next = access_load ? request_row : access_row;
+
+  // The sets and the request row are compared one edge ahead, against what
+  // the registers will hold, so the ready flop sees only registered results.
   always_comb begin
-    next_hit       = 1'b0;
-    after_hit      = 1'b0;
-    access_hit     = 1'b0;
-    after_next_hit = 1'b0;
-    next_load_hit  = 1'b0;
-    after_load_hit = 1'b0;
-    issue_hit      = 1'b0;
+    coming_match     = '0;
+    bank_access_hit  = '0;
+    coming_next_hit  = 1'b0;
+    coming_after_hit = 1'b0;
+    issue_hit        = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (live[i] && entry_bank_valid_q[i][b]) begin
-          if (next_bank_valid[b] && entry_row_q[i][b] == next_row[b])
-            next_hit = 1'b1;
-          if (after_bank_valid[b] && entry_row_q[i][b] == after_row[b])
-            after_hit = 1'b1;
-          if (access_bank_mask[b] && entry_row_q[i][b] == access_row)
-            access_hit = 1'b1;
+        if (entry_bank_valid_q[i][b]) begin
+          if (coming_bank_valid[b] && entry_row_q[i][b] == coming_row[b])
+            coming_match[i] = 1'b1;
+          if (live[i] && entry_row_q[i][b] == access_row)
+            bank_access_hit[b] = 1'b1;
         end
       end
-      if (next_bank_valid[b] && after_bank_valid[b] && next_row[b] == after_row[b])
-        after_next_hit = 1'b1;
-      if (hold_bank_mask[b] && next_bank_valid[b] && next_row[b] == access_row)
-        next_load_hit = 1'b1;
-      if (hold_bank_mask[b] && after_bank_valid[b] && after_row[b] == access_row)
-        after_load_hit = 1'b1;
+      if (next_bank_valid[b] && coming_bank_valid[b] && next_row[b] == coming_row[b])
+        coming_next_hit = 1'b1;
+      if (after_bank_valid[b] && coming_bank_valid[b] && after_row[b] == coming_row[b])
+        coming_after_hit = 1'b1;
       if (access_bank_mask[b] && read_valid[b] && read_row[b] == access_row)
         issue_hit = 1'b1;
+      next_equal[b]   = next_bank_valid[b] & (next_row[b] == access_row_next);
+      after_equal[b]  = after_bank_valid[b] & (after_row[b] == access_row_next);
+      coming_equal[b] = coming_bank_valid[b] & (coming_row[b] == access_row_next);
     end
   end
+
+  assign access_hit = |(access_bank_mask & bank_access_hit);
+
+  // live entries against both sets
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      next_match_q  <= '0;
+      after_match_q <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (entry_write[i]) begin
+          next_match_q[i]  <= live_next[i] & after_next_q;
+          after_match_q[i] <= live_next[i] & coming_next_hit;
+        end else begin
+          next_match_q[i]  <= live_next[i] & (next_load ? after_match_q[i] : next_match_q[i]);
+          after_match_q[i] <= live_next[i] & (after_load ? coming_match[i] : after_match_q[i]);
+        end
+      end
+    end
+  end
+
+  // set overlap and request row
+  always_ff @(posedge clk) begin
+    if (after_load) begin
+      after_next_q <= next_load ? coming_after_hit : coming_next_hit;
+    end
+    next_equal_q  <= next_load ? after_equal : next_equal;
+    after_equal_q <= after_load ? coming_equal : after_equal;
+  end
+
+  assign next_hit       = |next_match_q;
+  assign after_hit      = |after_match_q;
+  assign next_load_hit  = |(hold_bank_mask & next_equal_q);
+  assign after_load_hit = |(hold_bank_mask & after_equal_q);
 
   // The access compare is registered. A set accepted in the last cycle is
   // still in the issue register, which the unregistered issue compare covers.
@@ -239,34 +312,50 @@ module opm_hazard
   // Operand ready
   // ==========================================================================
 
-  logic offer_after;
-  logic full_after;
-  logic next_block;
-  logic after_block;
+  logic full_idle_q;
+  logic full_accept_q;
+  logic idle_load_hit;
+  logic ready_accept;
   logic ready_next;
+  logic hit_idle;
+  logic hit_accept;
   logic row_hit_next;
   logic row_hit_q;
+  (* keep *) logic idle_clear;
+  (* keep *) logic accept_clear;
+  (* keep *) logic ready_idle;
+  (* keep *) logic ready_valid;
   (* keep *) logic hazard_hold_q;
 
-  // The set offered at the next edge is the set after next when this edge
-  // accepts or the next register is empty.
-  assign offer_after = accept | ~next_valid;
-  assign full_after  = ~release_q & ((count_q == COUNT_WIDTH'(DEPTH)) |
-                                     ((count_q == COUNT_WIDTH'(DEPTH - 1)) & accept));
-
-  assign next_block  = next_hit | next_load_hit;
-  assign after_block = after_hit | after_load_hit | (accept & after_next_hit);
-
-  always_comb begin
-    if (offer_after) begin
-      ready_next   = after_valid & ~after_block;
-      row_hit_next = after_valid & after_block;
+  // tracker full after the next edge, without and with an acceptance
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      full_idle_q   <= 1'b0;
+      full_accept_q <= 1'b0;
     end else begin
-      ready_next   = next_valid & ~next_block;
-      row_hit_next = next_valid & next_block;
+      full_idle_q   <= ~write_valid & (count_next == COUNT_WIDTH'(DEPTH));
+      full_accept_q <= ~write_valid & ((count_next == COUNT_WIDTH'(DEPTH)) |
+                                       (count_next == COUNT_WIDTH'(DEPTH - 1)));
     end
-    ready_next = ready_next & running & ~full_after;
   end
+
+  // The set offered at the next edge is the set after next when this edge
+  // accepts or the next register is empty. The terms are kept apart in
+  // synthesis, so that the request and the load hit, which arrive late, pass
+  // only the last gates in front of the ready flop.
+  assign idle_clear    = (next_valid ? ~next_hit : after_valid & ~after_hit) & running & ~full_idle_q;
+  assign accept_clear  = after_valid & ~after_hit & ~after_next_q & running & ~full_accept_q;
+  assign idle_load_hit = next_valid ? next_load_hit : after_load_hit;
+
+  assign ready_idle   = idle_clear & ~idle_load_hit;
+  assign ready_accept = accept_clear & ~after_load_hit;
+  assign ready_valid  = opd_req_ready ? ready_accept : ready_idle;
+  assign ready_next   = opd_req_valid ? ready_valid : ready_idle;
+
+  // row hit for the hazard-hold flop
+  assign hit_idle     = next_valid ? (next_hit | next_load_hit) : after_valid & (after_hit | after_load_hit);
+  assign hit_accept   = after_valid & (after_hit | after_load_hit | after_next_q);
+  assign row_hit_next = accept ? hit_accept : hit_idle;
 
   always_ff @(posedge clk) begin
     opd_req_ready <= reset_early_n & reset_n & ready_next;
