@@ -83,7 +83,7 @@ foreach cell [get_cells *] {
         if {[get_property $pin lib_pin_name] in {D SI}} { lappend data_pins $pin }
     }
 }
-puts "$check_name: [dict size $registers] port registers, [llength $data_pins] data pins timed"
+puts "$check_name: [dict size $registers] port registers with [llength $data_pins] data and scan inputs"
 
 # Every port register stays within 30 ps of the mean insertion of its clock,
 # the stricter of sign-off's two ASAP7 figures (5% of the period or 30 ps).
@@ -95,6 +95,8 @@ dict for {corner tag} $corners {
         dict set insertion [get_property [$end target_clk] name] $register [expr {1e12 * [$end target_clk_delay]}]
     }
     if {![dict size $insertion]} { fail "no timed port registers at the $corner corner" }
+    set timed [expr [join [lmap members [dict values $insertion] { dict size $members }] +]]
+    puts "$check_name: $corner, $timed of [dict size $registers] port registers have a timed input in this mode"
 
     dict for {clock members} $insertion {
         set values [dict values $members]
