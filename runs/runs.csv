@@ -12,3 +12,5 @@ synthesis_2417c1f,2026-12-23,2417c1f,synthesis,,,,,,9210.1,61034,"14120 register
 placement_2417c1f,2026-12-23,2417c1f,detailed placement,120.0,0.0,-8.0,0,not run,10962.9,67204,"ECO room of 20 sites beside 15 flops; ideal clocks; SLVT 0.9%; 7.0% of the die over 100% of routable fill"
 placement_25530ae,2026-12-23,25530ae,detailed placement,127.0,0.0,-8.0,0,not run,,,"59226 cells at synthesis; equivalence proved after a failed run whose RTL changed during the run; 9.0% of the die over 100% of routable fill"
 placement_25530ae_select,2026-12-23,25530ae,detailed placement,158.2,0.0,-8.0,0,not run,10970.4,65569,"read select register fenced into the hub, adopted; ideal clocks; SLVT 1.3%; 8.0% of the die over 100% of routable fill"
+placement_2b07a29,2026-12-24,2b07a29,detailed placement,128.1,0.0,-8.1,0,not run,10840.6,64693,"ready flop's input 812.2 ps from the set registers, over the 700 ps budget; ideal clocks"
+placement_93d7298,2026-12-24,93d7298,detailed placement,97.8,0.0,-7.9,0,not run,10569.0,61890,"registered match bits per tracker entry; ready flop's input 348.2 ps from the set registers, 578.0 ps from opd_req_valid, 791.3 ps from the load/unload beat map; ideal clocks"
