@@ -103,7 +103,9 @@ at its ports, both with no difference at any output. Two broken trackers
 (match bits that never move up, and no block on the accepted set) differed
 within 2,200 cycles. These comparisons are not kept in the repository.
 ``make ci-flow`` passed in both modes and proved the stitched netlist equal
-to the RTL. Verilator and Yosys read the RTL without new warnings.
+to the RTL. ``make check-xprop`` found no unknown control output after the
+minimum resets, on the RTL and on the synthesized netlist. Verilator and
+Yosys read the RTL without new warnings.
 
 6. Open and not run
 -------------------
