@@ -134,22 +134,29 @@ module opm_ls_port
     .gated_clk   (map_gated_clk)
   );
 
-  always_ff @(posedge map_gated_clk) begin
-    point_valid <= {BEAT_POINTS{in_range}};
-    point_bank  <= bank;
-  end
+  // The bank mask and the load select are decoded ahead of the map register,
+  // because the mask reaches the ready flop across the die.
+  logic [BANKS-1:0]            bank_mask;
+  logic [BANKS-1:0][LANES-1:0] bank_select;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      access_bank_mask[b] = 1'b0;
-      load_select[b]      = '0;
+      bank_mask[b]   = 1'b0;
+      bank_select[b] = '0;
       for (int e = 0; e < BEAT_POINTS; e++) begin
-        if (point_valid[e] && point_bank[e] == BANK_WIDTH'(b)) begin
-          access_bank_mask[b] = 1'b1;
-          load_select[b][e]   = 1'b1;
+        if (in_range && bank[e] == BANK_WIDTH'(b)) begin
+          bank_mask[b]      = 1'b1;
+          bank_select[b][e] = 1'b1;
         end
       end
     end
+  end
+
+  always_ff @(posedge map_gated_clk) begin
+    point_valid      <= {BEAT_POINTS{in_range}};
+    point_bank       <= bank;
+    access_bank_mask <= bank_mask;
+    load_select      <= bank_select;
   end
 
   // Until the map is registered a new load holds every bank of its row.
