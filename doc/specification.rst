@@ -151,10 +151,13 @@ when the set's write-back beat arrives, and it is released at the write edge.
 ``opd_req_ready`` comes from a flip-flop. Its input is computed at each edge
 for the set that will be offered in the next cycle. That is the set after
 next if the edge accepts a set, and the next set if it does not. The compare
-is per bank, 16 banks by 18 entries of 7 row bits. Because both sets already
-stand in flip-flops in bank order, the compare starts at flip-flops, so the
-ready flop's input path is budgeted at 700 ps at SS. That leaves room for the
-gate that ECO A adds. The input is 0 if:
+is per bank, 16 banks by 18 entries of 7 row bits. It is made one cycle
+ahead, for the set that enters the after register, and each entry keeps a
+registered match bit for the next set and one for the set after it. The
+load/unload request's bank mask and row compare are registered too. The ready
+flop's input is therefore an OR of registered bits with the few late terms
+(``opd_req_valid``, a request taken at the edge) in its last gates. It is
+budgeted at 700 ps at SS, which leaves room for the gate that ECO A adds. The input is 0 if:
 
 - the set hits a row of an entry that is not released at this edge, or the
   set accepted at this edge (stage boundary);
@@ -400,7 +403,10 @@ register in the hub must capture it through about 60 um of wire and a 16-input
 AND-OR, which leaves about 600 ps for wire and logic after setup and
 uncertainty. The ready flop's input path is budgeted at 700 ps so that ECO A's
 gate fits. In the placement of run ``placement_25530ae`` it arrived at
-759 ps, which the tracker's RTL must bring back under the budget.
+759 ps. After the tracker's compare was moved one cycle ahead (run
+``placement_93d7298``) it arrived at 348 ps from the set registers, 578 ps
+from ``opd_req_valid`` (350 ps of it outside the block) and 791 ps from the
+load/unload port's bank mask, which was then registered as well.
 
 10.2 Power and drop
 -------------------
