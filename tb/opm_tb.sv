@@ -1303,6 +1303,8 @@ module opm_tb;
                      max_radix4_cycles));
     whole_transform(0, 100, 12, 12);
     whole_transform(1, 100, 1, 12);
+    whole_transform(2, 100, 8, 10);
+    whole_transform(1, 100, 8, 10);
     unload_beats(192);
     wait_ls_idle();
   endtask
