@@ -342,3 +342,19 @@ handoff-check-bad:
 	    > $(HANDOFF_BAD)/check_liberty.log 2>&1; then echo "check_handoff_liberty passed a cut model"; exit 1; fi; \
 	grep 'opm_SS.lib does not read' $(HANDOFF_BAD)/check_liberty.log || exit 1; \
 	echo "the hand-off checks failed on the broken abstract and model, as they must"
+
+# ------------------------------------------------------------------------------
+# Ready flop input path
+# ------------------------------------------------------------------------------
+# The ready flop's input is budgeted at 700 ps at SS, so that ECO A's gate
+# fits. The failing case times the same layout against 300 ps.
+check-ready: $(BUILD)/detail_place/opm.odb
+	OPM_READY_BUDGET=700 $(LAYOUT) scripts/check_ready_path.tcl > $(BUILD)/check_ready.log 2>&1 \
+	  || (grep -E 'ready path|FAIL|Error' $(BUILD)/check_ready.log; exit 1)
+	grep -E 'ready path|check_ready_path' $(BUILD)/check_ready.log
+
+check-ready-bad: $(BUILD)/detail_place/opm.odb
+	@if OPM_READY_BUDGET=300 $(LAYOUT) scripts/check_ready_path.tcl > $(BUILD)/check_ready_bad.log 2>&1; then \
+	  echo "check_ready_path passed a 300 ps budget"; exit 1; fi
+	@grep 'OVER' $(BUILD)/check_ready_bad.log
+	@echo "check_ready_path failed on a 300 ps budget, as it must"

@@ -159,8 +159,22 @@ module opm_ls_port
     load_select      <= bank_select;
   end
 
-  // Until the map is registered a new load holds every bank of its row.
-  assign hold_bank_mask = (request_valid_q & request_write_q) ? (mapped_q ? access_bank_mask : '1) : '0;
+  // Until the map is registered a new load holds every bank of its row. The
+  // hold mask has a register of its own, next to the ready flop's logic, so
+  // that its path across the die starts at a flop with no other load.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hold_bank_mask <= '0;
+    end else if (take) begin
+      hold_bank_mask <= {BANKS{ls_req_write}};
+    end else if (issue) begin
+      hold_bank_mask <= '0;
+    end else if (request_valid_q & request_write_q) begin
+      hold_bank_mask <= mapped_q ? access_bank_mask : bank_mask;
+    end else begin
+      hold_bank_mask <= '0;
+    end
+  end
 
   // ==========================================================================
   // Response places
