@@ -252,7 +252,7 @@ picture-routed: runs/opm_routed.png
 
 # Sign-off runs on the GDS and the final DEF, and every own check runs after
 # it even when one fails, so that one call lists every miss.
-OWN_CHECKS = check-floorplan check-scan check-xprop check-clocks check-slew
+OWN_CHECKS = check-floorplan check-ready check-scan check-xprop check-clocks check-slew
 
 signoff: $(BUILD)/finish/opm.gds
 	@status=0; signoff run signoff/opm.toml || status=1; \
@@ -266,7 +266,7 @@ signoff: $(BUILD)/finish/opm.gds
 # global placement with its constraint, macro and supply checks and the
 # equivalence of the stitched netlist, then detailed placement with the early
 # sign-off and the floorplan and scan target check with its failing case.
-CI_STEPS = ci-function ci-flow ci-early check-floorplan check-floorplan-bad
+CI_STEPS = ci-function ci-flow ci-early check-floorplan check-floorplan-bad check-ready
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
