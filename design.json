@@ -20,17 +20,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "opm_tb",
-    "files": ["tb/opm_ref_pkg.sv", "tb/opm_tb.sv"],
+    "files": [
+      "tb/opm_ref_pkg.sv",
+      "tb/opm_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=map",
@@ -42,15 +63,29 @@
       "+test=wb_error",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=resets_random +seed=1",
-      "+test=soak +seed=1"
+      "+test=resets_random +seed=3",
+      "+test=soak +seed=2",
+      "+test=depth"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/opm_ref_pkg.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/opm_func.sdc"]},
-  "goal": {"figure": "bench_radix4_stage_cycles", "claimed": 133},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/opm_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_radix4_stage_cycles",
+    "claimed": 133
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
