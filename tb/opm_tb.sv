@@ -1503,8 +1503,11 @@ module opm_tb;
       start_transform(2);
       for (int b = 0; b < 4; b++) begin
         wait (accepted >= boundaries[b] + offset);
-        // beats of sets still in flight, back to the oldest, and of the next ones
-        set = walks[2][accepted - 12 + ((offset + 10 + 3 * b) % 15)];
+        // beats of the next sets, and of sets still in flight back to the oldest
+        if (b % 2 == 0)
+          set = walks[2][accepted + ((offset + 10 + b) % 3)];
+        else
+          set = walks[2][accepted - 1 - ((offset + 10 + b) % 14)];
         beat = set.point[$urandom_range(0, 14)] / 8;
         if ((offset + b) % 2 == 0) begin
           ls_q.push_back('{write: 1'b1, addr: 8'(beat), data: {16{$urandom}}});
