@@ -5,10 +5,14 @@
 include = "signoff/opm.limits.toml"
 design  = "design.json"
 
+# The build folder of the layout, which -D build=FOLDER moves
+[vars]
+build = "build/opm"
+
 [files]
-synth = "build/opm/synth/opm.v"
-def   = "build/opm/finish/opm.def"
-gds   = "build/opm/finish/opm.gds"
+synth = "$build/synth/opm.v"
+def   = "$build/finish/opm.def"
+gds   = "$build/finish/opm.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
