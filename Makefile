@@ -255,7 +255,7 @@ picture-routed: runs/opm_routed.png
 OWN_CHECKS = check-floorplan check-ready check-scan check-xprop check-clocks check-slew
 
 signoff: $(BUILD)/finish/opm.gds
-	@status=0; signoff run signoff/opm.toml || status=1; \
+	@status=0; signoff run signoff/opm.toml -D build=$(BUILD) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
