@@ -215,8 +215,9 @@ p[8:4] = u and p[3:0] = c XOR P(u·16). Set 102 has two slots, with field
 values 0 and 3, taken the same way. Each field value then has exactly 32
 members.
 
-The group orders are chosen so that the first 20 sets of a stage touch no
-row that the last 20 sets of the stage before touch. With the lanes' round trip
+The group orders are chosen so that two sets that share a row are at least
+20 sets apart in the walk, also across every stage boundary (the least
+distance is 31 for 2,048 points, 21 for 1,536 and 20 for 1,200). With the lanes' round trip
 at its maximum, no stage boundary then costs a stall. A reference model
 enumerates every stage of every size and checks the sets.
 
@@ -401,7 +402,7 @@ Bits  Field        Meaning
 7     STALE        no status word has arrived since the last command, or since either reset
 8     CORE_RESET   the core is in reset
 11:9  reserved     0
-15:12 STAGE        stage number of the running or last transform
+15:12 STAGE        stage of the last accepted set, 0 after START and after rst_n
 31:16 reserved     0
 ===== ============ ==============================================================
 
@@ -475,8 +476,9 @@ the core is reset, so no transfer is taken on the edge that applies the reset.
 The register side stays out of reset: CONFIG keeps its value, STATUS.CORE_RESET
 reads 1, and a pending command is discarded as in section 5.3.
 
-A write-back beat taken at the third edge of the reset is discarded. The
-neighbors' ports must be reset with ``rst_n``. A write-back beat that a
+A write-back beat taken at one of the first three edges after ``rst_n`` is
+first sampled low may be written or discarded, and one taken at the third is
+discarded. The neighbors' ports must be reset with ``rst_n``. A write-back beat that a
 lane still holds across the reset is discarded with WB_ERROR set.
 
 6.3 Register-port reset alone
