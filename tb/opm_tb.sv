@@ -655,6 +655,7 @@ module opm_tb;
   int          reset_cycles_left = 0;
   int          core_reset_count = 0;
   bit          after_reset_access = 1'b0;
+  bit          powered_up = 1'b0;         // the first reset has released the core
 
   function automatic bit in_reset_window();
     return core_resetting || edge_number <= reset_release_edge + 2;
@@ -814,8 +815,10 @@ module opm_tb;
       write_set(await_write.pop_front());
     order_loads();
 
-    // operands
-    if (rst_n || edge_number < reset_assert_edge + 4)
+    // operands, judged once the first reset has acted
+    if (!core_resetting && rst_n)
+      powered_up = 1'b1;
+    if (powered_up && (rst_n || edge_number < reset_assert_edge + 4))
       check_operands();
 
     // request ready against the walk
