@@ -64,3 +64,11 @@ reason = "the command is held stable while its request is up, and the core loads
 scheme = "qualified"
 from   = ["u_cmd_sync.status_hold_q", "u_cmd_sync.hazard_flag_q"]
 reason = "the status word is held while its request is up, and the register side loads it on the synchronized request"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata"]
+reason = "CONFIG and COMMAND use write data bits 1:0, and the register map ignores the other bits of every write"
