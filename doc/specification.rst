@@ -437,3 +437,12 @@ of the cells and not the two thirds of the estimate.
 2,048-point radix-4 stage would then take 171 sets and its figure would be
 176 cycles against the limit of 135, and the 7-bit row would cover only 128 of
 192 rows. The limit on the stage figure rules 12 banks out.
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit b1c42e4. From then on an RTL change needs a
+reason from a report, a review or a failing test, and its commit names that
+reason. The frozen RTL passes every run of the testbench (sign-off's bench
+check, 16 of 16 items), with the stage figure at 133 cycles and the read
+latency at 5.
