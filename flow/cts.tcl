@@ -20,6 +20,32 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
+# Input buffers
+# ------------------------------------------------------------------------------
+# An input that reaches logic other than registers gets a buffer at its pin,
+# so that no port drives a gate of the design directly.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] in {clk reg_clk}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set logic 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(SDF|DFF|BUF)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
+    }
+    if {!$logic} continue
+    set box [$bterm getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -location $location \
+                  -buffer_name input_buffer -net_name input_net
+    incr port_buffers
+}
+puts "input buffers: $port_buffers"
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Clock wires
 # ------------------------------------------------------------------------------
 # The platform estimates clock wires at 51 ohm/um. The trunk runs on M5 at
@@ -212,8 +238,12 @@ set_propagated_clock [all_clocks]
 # the mean arrival and 5% derates on a tree of about 290 ps, each register that
 # takes an input straight from its pin needs about 40 ps of hold at SS, so the
 # LVT delay cells, barred by the platform's pattern, are freed for hold alone.
+# The scan enable is held by case analysis, which hides its net from the
+# repair, so the hold is lifted while its tree is buffered for slew.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5
