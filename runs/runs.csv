@@ -14,3 +14,8 @@ placement_25530ae,2026-12-23,25530ae,detailed placement,127.0,0.0,-8.0,0,not run
 placement_25530ae_select,2026-12-23,25530ae,detailed placement,158.2,0.0,-8.0,0,not run,10970.4,65569,"read select register fenced into the hub, adopted; ideal clocks; SLVT 1.3%; 8.0% of the die over 100% of routable fill"
 placement_2b07a29,2026-12-24,2b07a29,detailed placement,128.1,0.0,-8.1,0,not run,10840.6,64693,"ready flop's input 812.2 ps from the set registers, over the 700 ps budget; ideal clocks"
 placement_93d7298,2026-12-24,93d7298,detailed placement,97.8,0.0,-7.9,0,not run,10569.0,61890,"registered match bits per tracker entry; ready flop's input 348.2 ps from the set registers, 578.0 ps from opd_req_valid, 791.3 ps from the load/unload beat map; ideal clocks"
+cts_25530ae_first,2026-12-23,25530ae,clock tree,21.6,0.0,6.5,,,,,"banks hung on the nearest leaf, whose slew reached 330 ps after routing; 13,264 hold cells"
+cts_25530ae,2026-12-23,25530ae,clock tree,7.6,0.0,6.5,,,,,"a clock buffer for each bank, adopted; 12,657 hold cells; skew 14.1 ps by the tree builder, 62.4 ps by the timer"
+route_25530ae_first,2026-12-23,25530ae,detailed route,37.6,0.0,2.6,0,2264,,,"router vias on the bank pins that hold an M5 track"
+route_25530ae,2026-12-24,25530ae,detailed route,34.9,0.0,2.5,0,0,12305.0,82277,"M5 obstructions over 1,260 bank pins, adopted; extracted at SS and FF"
+signoff_first,2026-12-24,25530ae,sign-off,31.7,0.0,2.6,0,165,12305.0,82277,"SIGNOFF FAIL with 19 checks passed; DRC M6.W.2 on grid vias; scan enable slew and 12 port buffers; IR drop 1.38%"
