@@ -107,7 +107,18 @@ of the core), 2.0% of them SLVT and 14,841 of them delay cells. Every row is
 filled with LVT or SLVT filler (368,643 cells). The GDS is merged by KLayout
 from the platform's cell layouts, with the register file's cell left empty.
 
-5. Not run
+5. Rebuild after the first sign-off
+-----------------------------------
+
+After the first sign-off (``signoff_first.rst``) the tree stage buffers the 14
+inputs that reach logic at their pins, and both repairs for slew lift the scan
+enable's case analysis. The rebuilt layout routed with no violation, at
++35.2 ps of setup and +3.4 ps of hold when extracted, with 82,098 cells (1.45%
+SLVT, 14,668 delay cells). Its worst scan enable slew at SS is 227 ps, read
+with the SPEF of the finished layout, against the 456 ps that sign-off found
+before and the 320 ps limit.
+
+6. Not run
 ----------
 
 The layout was built from the placed database of the development build, not

@@ -19,3 +19,4 @@ cts_25530ae,2026-12-23,25530ae,clock tree,7.6,0.0,6.5,,,,,"a clock buffer for ea
 route_25530ae_first,2026-12-23,25530ae,detailed route,37.6,0.0,2.6,0,2264,,,"router vias on the bank pins that hold an M5 track"
 route_25530ae,2026-12-24,25530ae,detailed route,34.9,0.0,2.5,0,0,12305.0,82277,"M5 obstructions over 1,260 bank pins, adopted; extracted at SS and FF"
 signoff_first,2026-12-24,25530ae,sign-off,31.7,0.0,2.6,0,165,12305.0,82277,"SIGNOFF FAIL with 19 checks passed; DRC M6.W.2 on grid vias; scan enable slew and 12 port buffers; IR drop 1.38%"
+route_25530ae_buffers,2026-12-24,25530ae,detailed route,35.2,0.0,3.4,0,0,,82098,"14 input buffers and the scan enable repaired for slew, adopted; worst SE slew 227 ps at SS"
