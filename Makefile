@@ -272,7 +272,7 @@ ci:
 	scripts/run_steps.sh $(CI_STEPS)
 
 ci-function:
-	signoff run signoff/opm.toml --only lock,design,bench --out build/signoff/ci_function
+	signoff run signoff/opm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 ci-early: $(BUILD)/detail_place/opm.odb
 	signoff run signoff/opm.toml --early $(BUILD)/detail_place/opm.def --out build/signoff/ci_early
