@@ -22,8 +22,9 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Input buffers
 # ------------------------------------------------------------------------------
-# An input that reaches logic other than registers gets a buffer at its pin,
-# so that no port drives a gate of the design directly.
+# An input that reaches logic other than registers, or more than one cell, gets
+# a buffer at its pin, so that no port drives the design's gates directly. The
+# resets each feed the synchronizers of both clocks, so they count too.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
@@ -34,7 +35,7 @@ foreach bterm [$block getBTerms] {
     foreach iterm [$net getITerms] {
         if {![regexp {^(SDF|DFF|BUF)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
     }
-    if {!$logic} continue
+    if {!$logic && [llength [$net getITerms]] < 2} continue
     set box [$bterm getBBox]
     set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
