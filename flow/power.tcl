@@ -27,12 +27,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 # Rails on M1 and M2, thin M5 straps down to the rails, and an M8/M9 mesh with
 # the block's supply pins on M9. Cut pitches keep the stacked vias at the
-# spacing that the rule deck wants on V6 and V8.
+# spacing that the rule deck wants on V6 and V8. The M6 pad of an M5 to M8
+# stack is as tall as the M8 strap, and M6 may be at most 640 nm wide, so the
+# M8 straps are 0.6 um wide.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.16
-add_pdn_stripe -grid core -layer M8 -width 1.2  -spacing 1.0   -pitch 10.8 -offset 3.24
+add_pdn_stripe -grid core -layer M8 -width 0.6  -spacing 1.0   -pitch 10.8 -offset 3.24
 add_pdn_stripe -grid core -layer M9 -width 1.6  -spacing 1.0   -pitch 10.8 -offset 3.24
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

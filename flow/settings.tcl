@@ -44,7 +44,10 @@ set south_pin_layers {M5 M7}
 # Floorplan figures (um)
 # ------------------------------------------------------------------------------
 set target_utilization 0.46
-set box_step      0.54
+# The box grows in steps of 4.32 um, 90 M5 tracks, so that the banks' pin edges
+# keep one phase against the M5 tracks. At 198.18 um one bank column's pins
+# were left with end-of-line faults against the macros' M4 rails.
+set box_step      4.32
 set core_margin   1.08
 set macro_margin  5.0
 set pin_channel   10.8
