@@ -45,13 +45,14 @@ R9   moderate  at 12 banks the stage figure is 176 against   the limit is re-iss
                135 and 7 row bits cover 128 of 192 rows      12 banks, row fields sized from the bank depth
 R10  moderate  a 170 um outline cannot start at 46%          outline from the itemized area, set by the       floorplan utilization of the L
                                                              first synthesis
-R11  serious   crossbars, tracker, generator and control in  only the crossbars and their register in the     per-region density at placement, the
-               the hub reach 78% density                     hub, no region above 60%                         congestion map
-R12  serious   southeast bank wires, load/unload bits and    load/unload pins on the south edge under the     global-route overflow across the western
-               east-band signals exceed the tracks across    hub only                                         macro column
-               the western macro column
-R13  serious   lane-to-bank reorder, 256 compares and a wide the set is registered in bank order, the         placed timing of the ready flop's input
-               OR leave ECO A's gate about −5 ps             compare starts at flip-flops, 700 ps budget      path, reported on its own
+R11  serious   crossbars, tracker, generator and control in  only the crossbars and their register in the     ``make check-floorplan``: every region at
+               the hub reach 78% density                     hub, no region above 60%                         or under 54% (run placement_25530ae)
+R12  serious   southeast bank wires, load/unload bits and    load/unload pins on the south edge under the     global route with no overflow and a
+               east-band signals exceed the tracks across    hub only                                         detailed route with no violation
+               the western macro column                                                                       (runs/backend_25530ae.rst)
+R13  serious   lane-to-bank reorder, 256 compares and a wide the set is registered in bank order, the         ``make check-ready`` on the placed layout:
+               OR leave ECO A's gate about −5 ps             compare is made a cycle ahead into registered    691 ps against 700 ps (runs/ready_path.rst
+                                                             match bits, 700 ps budget                        and the RTL freeze)
 ==== ========= ============================================= ================================================ ==========================================
 
 3 Findings of the second review
