@@ -20,3 +20,5 @@ route_25530ae_first,2026-12-23,25530ae,detailed route,37.6,0.0,2.6,0,2264,,,"rou
 route_25530ae,2026-12-24,25530ae,detailed route,34.9,0.0,2.5,0,0,12305.0,82277,"M5 obstructions over 1,260 bank pins, adopted; extracted at SS and FF"
 signoff_first,2026-12-24,25530ae,sign-off,31.7,0.0,2.6,0,165,12305.0,82277,"SIGNOFF FAIL with 19 checks passed; DRC M6.W.2 on grid vias; scan enable slew and 12 port buffers; IR drop 1.38%"
 route_25530ae_buffers,2026-12-24,25530ae,detailed route,35.2,0.0,3.4,0,0,,82098,"14 input buffers and the scan enable repaired for slew, adopted; worst SE slew 227 ps at SS"
+signoff_electrical,2026-12-24,25530ae,sign-off,28.9,0.0,3.3,0,,,82098,"--only electrical,slack on the rebuilt layout; slew passes; rst_n and reg_rst_n still without buffers"
+route_25530ae_resets,2026-12-24,25530ae,detailed route,45.5,0.0,2.3,0,0,,,"the resets buffered at their pins; not signed off"

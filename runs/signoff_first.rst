@@ -81,8 +81,24 @@ changes. The M6 width needs a change of the supply grid's M5 to M8 via
 stacks (narrower M8 straps or a via array limited to 640 nm), which belongs to
 the grid stage.
 
+The rebuilt layout was checked with ``--only electrical,slack`` in a folder of
+its own. Slack passed in every mode and corner (+28.9 ps of setup at SS,
++3.3 ps of hold at FF), and every slew item passed. Port buffers still failed
+on the two resets:
+
+::
+
+  fail port_buffers: 2 ports meet logic with no buffer or pad between: reg_rst_n, rst_n
+
+Each reset feeds the reset synchronizers of both clocks, two flops, so the tree
+stage now also buffers every input that feeds more than one cell. In the
+layout built with that change, each reset drives one buffer at its pin, and
+the route ended with no violation at +45.5 ps of setup and +2.3 ps of hold.
+
 5. Not run
 ----------
 
-The rebuilt layout has not been through a whole sign-off, and no run was made
-with ``--record`` or from a clean checkout with ``make signoff``.
+The last layout has not been through sign-off: the check of its electrical
+items stopped at once, because the project then held open items in both
+``tb/pending`` and ``signoff/pending``. No whole run was made on a rebuilt
+layout, with ``--record`` or from a clean checkout with ``make signoff``.
