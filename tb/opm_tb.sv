@@ -963,7 +963,7 @@ module opm_tb;
   bit reg_busy = 1'b0;
   bit command_window = 1'b0;
 
-  realtime reg_reset_assert_time = -1000.0;
+  realtime reg_reset_assert_time = 0.0;      // reg_rst_n is low from time 0
   realtime reg_reset_release_time = -1000.0;
 
   // an access cut by reg_rst_n may still be acknowledged before the reset reaches the logic
