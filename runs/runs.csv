@@ -22,3 +22,4 @@ signoff_first,2026-12-24,25530ae,sign-off,31.7,0.0,2.6,0,165,12305.0,82277,"SIGN
 route_25530ae_buffers,2026-12-24,25530ae,detailed route,35.2,0.0,3.4,0,0,,82098,"14 input buffers and the scan enable repaired for slew, adopted; worst SE slew 227 ps at SS"
 signoff_electrical,2026-12-24,25530ae,sign-off,28.9,0.0,3.3,0,,,82098,"--only electrical,slack on the rebuilt layout; slew passes; rst_n and reg_rst_n still without buffers"
 route_25530ae_resets,2026-12-24,25530ae,detailed route,45.5,0.0,2.3,0,0,,,"the resets buffered at their pins; not signed off"
+freeze_b1c42e4,2026-12-24,b1c42e4,sign-off (routed and filled),36.0,0.0,4.5,0,0 new-rule markers,17016,56893 at synthesis,"frozen RTL; box 198.72 um with 4.32 um steps and 0.6 um M8 straps; whole sign-off in both modes: slack at SS and FF, IR 1.59%, DRC, LVS, gatesim (separate run) pass; mutants 24 of 30 open; clocks, sdc, constrained, exceptions of this run not finished at the time of recording"
