@@ -41,7 +41,7 @@ with the run that made it. Runs are recorded in `runs/`.
 | 2,048-point radix-4 stage | at most 135 cycles | 133 | bench, FIGURE radix4_stage_cycles |
 | Cells | at most 104,000 | 56,893 at synthesis | freeze_b1c42e4 |
 | SLVT share | at most 35% of cells | 2.0% | backend_25530ae (freeze not measured) |
-| Starting utilization of the L | 46% | 45.8% (box 198.72 um) | freeze_b1c42e4 floorplan |
+| Starting utilization of the L | 46% | 45.55% (box 198.72 um) | freeze_b1c42e4 floorplan |
 | Routing layers | M1 to M7, M8 and M9 power | met (routing check) | freeze_b1c42e4, sign-off |
 | Static IR drop | at most 3% per rail | 1.59% | freeze_b1c42e4, sign-off |
 | Clock-pin slew at TT | at most 60 ps | 32.7 ps | signoff_first (25530ae layout) |
@@ -54,11 +54,11 @@ with the run that made it. Runs are recorded in `runs/`.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the function
-checks of the sign-off command (lock, design, bench), the flow through global
+checks of the sign-off command (lock, design, bench, coverage, mutants), the flow through global
 placement with its constraint, macro and supply checks and the equivalence of
 the stitched netlist, detailed placement with the early sign-off, the
 floorplan and scan target check with its failing case, and the ready path
-check.
+check. From a clean clone with an empty HOME it took 16 minutes.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 sign-off command on it and then the project's own checks. `make handoff`
