@@ -340,8 +340,11 @@ starts at 46%. The first synthesis (run ``synthesis_a20071f``) gave about
 9,100 um2 of cells, against the 6,400 um2 of the first estimate, and the 16
 macros take 16 x 8.36 x 33.6 = 4,494 um2. The L therefore needs
 (9,100 + 4,494) / 0.46 = 29,550 um2, three quarters of a square of 198.5 um.
-On the placement grid the box is 198.72 um by 198.72 um, the L is 29,617 um2,
-and the floorplan starts at 45.9% (run ``placement_25530ae``).
+The box grows in steps of 4.32 um (90 M5 tracks), so that the banks' pin
+edges keep one phase against the M5 tracks, which the router needs to reach
+them. The box is therefore 198.72 um by 198.72 um and the L is 29,617 um2. For
+the frozen RTL (8,996 um2 of cells) the floorplan starts at 45.55% (run
+``freeze_b1c42e4``).
 
 9.2 Regions
 -----------
