@@ -160,8 +160,8 @@ module opm_ls_port
   end
 
   // Until the map is registered a new load holds every bank of its row. The
-  // hold mask has a register of its own, next to the ready flop's logic, so
-  // that its path across the die starts at a flop with no other load.
+  // hold mask has a register of its own, so that its path across the die to
+  // the ready flop starts at a flop with no other load.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       hold_bank_mask <= '0;
