@@ -342,9 +342,14 @@ macros take 16 x 8.36 x 33.6 = 4,494 um2. The L therefore needs
 (9,100 + 4,494) / 0.46 = 29,550 um2, three quarters of a square of 198.5 um.
 The box grows in steps of 4.32 um (90 M5 tracks), so that the banks' pin
 edges keep one phase against the M5 tracks, which the router needs to reach
-them. The box is therefore 198.72 um by 198.72 um and the L is 29,617 um2. For
-the frozen RTL (8,996 um2 of cells) the floorplan starts at 45.55% (run
-``freeze_b1c42e4``).
+them. The box is therefore 198.72 um by 198.72 um (46 steps) and the L is
+29,617 um2, or 39,490 um2 of die box. For the frozen RTL (8,996 um2 of cells)
+the floorplan starts at 45.55% (run ``freeze_b1c42e4``).
+
+The outline is part of the block's contract with integration from RTL freeze
+on, so the floorplan takes the 198.72 um box as a constant and no longer sizes
+it from the synthesized area. It reports the utilization of the fixed L and
+stops with an error when a netlist would need more than 50% of it.
 
 9.2 Regions
 -----------

@@ -16,7 +16,7 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 
 # ------------------------------------------------------------------------------
-# Outline from the synthesized area
+# Fixed outline
 # ------------------------------------------------------------------------------
 # The L is the box less its northeast quarter, so it holds three quarters of
 # the box. Utilization is (cell area + macro area) over the area of the L.
@@ -31,10 +31,15 @@ foreach inst [[ord::get_db_block] getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set l_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set side   [expr {ceil(sqrt($l_area * 4.0 / 3.0) / $box_step) * $box_step}]
-set half   [expr {$side / 2.0}]
-set util   [expr {($cell_area + $macro_area) / (0.75 * $side * $side)}]
+set side $box_side
+set half [expr {$side / 2.0}]
+set util [expr {($cell_area + $macro_area) / (0.75 * $side * $side)}]
+if {abs($side / $box_step - round($side / $box_step)) > 1e-6} {
+    error [format "box side %.2f um is not a multiple of the %.2f um step" $side $box_step]
+}
+if {$util > $max_utilization} {
+    error [format "netlist needs %.1f%% of the fixed L, over the %.0f%% ceiling" [expr {100.0 * $util}] [expr {100.0 * $max_utilization}]]
+}
 
 set die  [list 0 0  $side 0  $side $half  $half $half  $half $side  0 $side]
 set m    $core_margin

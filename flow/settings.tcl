@@ -43,11 +43,14 @@ set south_pin_layers {M5 M7}
 # ------------------------------------------------------------------------------
 # Floorplan figures (um)
 # ------------------------------------------------------------------------------
-set target_utilization 0.46
-# The box grows in steps of 4.32 um, 90 M5 tracks, so that the banks' pin edges
-# keep one phase against the M5 tracks. At 198.18 um one bank column's pins
-# were left with end-of-line faults against the macros' M4 rails.
-set box_step      4.32
+# The outline is fixed at RTL freeze: a 198.72 um box, 46 steps of 4.32 um
+# (90 M5 tracks), less its northeast quarter. The step keeps the banks' pin
+# edges in one phase against the M5 tracks. The floorplan stops when the
+# netlist no longer fits the L at the utilization ceiling.
+set box_side            198.72
+set box_step            4.32
+set target_utilization  0.46
+set max_utilization     0.50
 set core_margin   1.08
 set macro_margin  5.0
 set pin_channel   10.8

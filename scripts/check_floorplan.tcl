@@ -60,6 +60,9 @@ if {abs($half_x - $side / 2.0) > 0.01 || abs($half_y - $top / 2.0) > 0.01} {
     fail "the notch is not the northeast quarter (corner at $half_x $half_y)"
 }
 puts [format "outline: %.2f x %.2f um, L of %.1f um2" $side $top $l_area]
+if {abs($side - $box_side) > 0.001 || abs($top - $box_side) > 0.001} {
+    fail [format "the box is %.2f x %.2f um, not the fixed %.2f um square" $side $top $box_side]
+}
 
 # ------------------------------------------------------------------------------
 # Utilization of the L

@@ -73,3 +73,9 @@ max = 7
 [[goal]]
 figure = "bench_radix4_stage_cycles"
 max = 135
+
+# Outline at RTL freeze: the L's bounding box, 198.72 um square, from 46%
+# starting utilization of the L rounded up to the 4.32 um step
+[[goal]]
+figure = "die_area_um2"
+max = 39490
