@@ -21,10 +21,10 @@ endif
 
 SDC_FUNC  = constraints/opm_func.sdc
 SDC_SHIFT = constraints/opm_shift.sdc
-SETTINGS  = flow/settings.tcl
+SETTINGS  = flow/settings.tcl flow/stage.tcl
 
 .PHONY: all synth floorplan power scan global-place stitch place picture \
-        check-floorplan check-floorplan-bad early eqcheck ci-flow versions clean FORCE
+        check-floorplan check-floorplan-bad early equivalence ci-flow versions clean FORCE
 
 all: place
 
@@ -121,7 +121,7 @@ early: $(BUILD)/detail_place/opm.odb
 # ------------------------------------------------------------------------------
 EQ_STAGE ?= detail_place
 
-eqcheck: $(BUILD)/$(EQ_STAGE)/opm.odb
+equivalence: $(BUILD)/$(EQ_STAGE)/opm.odb
 	tclsh $(EQUIV_JOB) $(TOP) $(BUILD) $(THREADS) $(BUILD)/$(EQ_STAGE)/opm.v $(RTL_FILES)
 
 # ------------------------------------------------------------------------------
@@ -133,10 +133,10 @@ ci-flow: $(BUILD)/scan_stitch/opm.odb
 	OPM_CHECK_SDC=$(SDC_SHIFT) $(LAYOUT) flow/check_flow.tcl > $(BUILD)/check_flow_shift.log 2>&1 \
 	  || (grep -E 'FAIL|Error' $(BUILD)/check_flow_shift.log; exit 1)
 	grep -h 'check_flow:' $(BUILD)/check_flow_func.log $(BUILD)/check_flow_shift.log
-	$(MAKE) eqcheck EQ_STAGE=scan_stitch
+	$(MAKE) equivalence EQ_STAGE=scan_stitch
 
 versions:
-	@$(VERSION_SYNTHESIS); $(VERSION_LAYOUT); $(VERSION_EQUIVALENCE)
+	@$(VERSION_SYNTHESIS); $(VERSION_LAYOUT); $(VERSION_EQUIVALENCE); $(VERSION_SIMULATION)
 
 clean:
 	rm -rf $(BUILD)

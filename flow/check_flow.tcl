@@ -3,13 +3,9 @@
 # ==============================================================================
 
 source flow/settings.tcl
-set_thread_count $threads
+source flow/stage.tcl
 
-read_lef $tech_lef
-foreach lef $cell_lefs { read_lef $lef }
-read_lef $macro_lef
-foreach lib $slow_libs { read_liberty $lib }
-read_db $build/scan_stitch/opm.odb
+load_design $build/scan_stitch/opm.odb -corners slow
 
 set failures {}
 proc fail {text} {

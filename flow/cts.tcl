@@ -3,19 +3,9 @@
 # ==============================================================================
 
 source flow/settings.tcl
-set_thread_count $threads
+source flow/stage.tcl
 
-read_lef $tech_lef
-foreach lef $cell_lefs { read_lef $lef }
-read_lef $macro_lef
-define_corners slow fast
-foreach lib $slow_libs { read_liberty -corner slow $lib }
-foreach lib $fast_libs { read_liberty -corner fast $lib }
-read_db $build/detail_place/opm.odb
-read_sdc $sdc_func
-source $platform/setRC.tcl
-set_dont_use $dont_use
-set_routing_layers -signal $signal_layers -clock $clock_layers
+load_design $build/detail_place/opm.odb -corners {slow fast} -timing -dont_use -layers
 
 set block [ord::get_db_block]
 
@@ -255,23 +245,10 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 # Checkpoint
 # ------------------------------------------------------------------------------
-write_db  $build/cts/opm.odb
-write_def $build/cts/opm.def
-write_verilog $build/cts/opm.v
+write_checkpoint cts -verilog
 
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
-set reports $build/cts
-report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold.rpt
-report_clock_skew > $reports/skew.rpt
-report_clock_skew -hold >> $reports/skew.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
-report_design_area > $reports/area.rpt
-set figures [open $reports/figures.rpt w]
-puts $figures [format "setup_wns_ps  %10.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $figures [format "setup_tns_ps  %10.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $figures [format "hold_wns_ps   %10.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-close $figures
+write_reports cts -fields -skew -electrical

@@ -3,17 +3,9 @@
 # ==============================================================================
 
 source flow/settings.tcl
-set_thread_count $threads
+source flow/stage.tcl
 
-read_lef $tech_lef
-foreach lef $cell_lefs { read_lef $lef }
-read_lef $macro_lef
-foreach lib $slow_libs { read_liberty $lib }
-read_db $build/scan_stitch/opm.odb
-read_sdc $sdc_func
-source $platform/setRC.tcl
-set_dont_use $dont_use
-set_routing_layers -signal $signal_layers -clock $clock_layers
+load_design $build/scan_stitch/opm.odb -corners slow -timing -dont_use -layers
 
 # ------------------------------------------------------------------------------
 # ECO room
@@ -37,23 +29,12 @@ check_power_grid -net VSS
 # ------------------------------------------------------------------------------
 # Checkpoint
 # ------------------------------------------------------------------------------
-write_db  $build/detail_place/opm.odb
-write_def $build/detail_place/opm.def
-write_verilog $build/detail_place/opm.v
+write_checkpoint detail_place -verilog
 
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
-set reports $build/detail_place
-report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
-report_design_area > $reports/area.rpt
-set figures [open $reports/figures.rpt w]
-puts $figures [format "setup_wns_ps  %10.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $figures [format "setup_tns_ps  %10.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $figures [format "hold_wns_ps   %10.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-close $figures
+write_reports detail_place -fields -hold_paths 5 -electrical
 
-global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $build/detail_place/congestion.rpt

@@ -3,17 +3,9 @@
 # ==============================================================================
 
 source flow/settings.tcl
-set_thread_count $threads
+source flow/stage.tcl
 
-read_lef $tech_lef
-foreach lef $cell_lefs { read_lef $lef }
-read_lef $macro_lef
-foreach lib $slow_libs { read_liberty $lib }
-read_verilog $build/synth/opm.v
-link_design opm
-read_sdc $sdc_func
-source $platform/setRC.tcl
-set_dont_use $dont_use
+load_design $build/synth/opm.v -corners slow -timing -dont_use
 
 # ------------------------------------------------------------------------------
 # Fixed outline
@@ -182,5 +174,4 @@ place_pins -hor_layers $west_pin_layers -ver_layers $south_pin_layers -corner_av
 # ------------------------------------------------------------------------------
 # Checkpoint
 # ------------------------------------------------------------------------------
-write_db  $build/floorplan/opm.odb
-write_def $build/floorplan/opm.def
+write_checkpoint floorplan

@@ -3,17 +3,9 @@
 # ==============================================================================
 
 source flow/settings.tcl
-set_thread_count $threads
+source flow/stage.tcl
 
-read_lef $tech_lef
-foreach lef $cell_lefs { read_lef $lef }
-read_lef $macro_lef
-foreach lib $slow_libs { read_liberty $lib }
-read_db $build/scan_swap/opm.odb
-read_sdc $sdc_func
-source $platform/setRC.tcl
-set_dont_use $dont_use
-set_routing_layers -signal $signal_layers -clock $clock_layers
+load_design $build/scan_swap/opm.odb -corners slow -timing -dont_use -layers
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -25,5 +17,4 @@ global_placement -timing_driven -routability_driven -density $place_density -ran
 # ------------------------------------------------------------------------------
 # Checkpoint
 # ------------------------------------------------------------------------------
-write_db  $build/global_place/opm.odb
-write_def $build/global_place/opm.def
+write_checkpoint global_place

@@ -3,12 +3,9 @@
 # ==============================================================================
 
 source flow/settings.tcl
-set_thread_count $threads
+source flow/stage.tcl
 
-read_lef $tech_lef
-foreach lef $cell_lefs { read_lef $lef }
-read_lef $macro_lef
-read_db $build/floorplan/opm.odb
+load_design $build/floorplan/opm.odb
 
 # The platform leaves M8 and M9 without resistance, which stops grid analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
@@ -57,5 +54,4 @@ check_power_grid -net VSS
 # ------------------------------------------------------------------------------
 # Checkpoint
 # ------------------------------------------------------------------------------
-write_db  $build/power/opm.odb
-write_def $build/power/opm.def
+write_checkpoint power

@@ -3,21 +3,9 @@
 # ==============================================================================
 
 source flow/settings.tcl
-set_thread_count $threads
+source flow/stage.tcl
 
-read_lef $tech_lef
-foreach lef $cell_lefs { read_lef $lef }
-read_lef $macro_lef
-define_corners slow fast
-foreach lib $slow_libs { read_liberty -corner slow $lib }
-foreach lib $fast_libs { read_liberty -corner fast $lib }
-read_db $build/cts/opm.odb
-set ::clock_tree_built 1
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_dont_use $dont_use
-set_routing_layers -signal $signal_layers -clock $clock_layers
+load_design $build/cts/opm.odb -corners {slow fast} -clock_tree -timing -dont_use -layers
 
 set reports $build/route
 set block   [ord::get_db_block]
@@ -47,14 +35,6 @@ foreach inst [$block getInsts] {
     }
 }
 puts "bank pins with an M5 track inside: $blocked"
-
-proc write_figures {file} {
-    set figures [open $file w]
-    puts $figures [format "setup_wns_ps  %10.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-    puts $figures [format "setup_tns_ps  %10.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-    puts $figures [format "hold_wns_ps   %10.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-    close $figures
-}
 
 # ------------------------------------------------------------------------------
 # Global route
@@ -103,18 +83,10 @@ check_antennas -report_file $reports/antenna.rpt
 # ------------------------------------------------------------------------------
 # Checkpoint
 # ------------------------------------------------------------------------------
-write_db  $build/route/opm.odb
-write_def $build/route/opm.def
-write_verilog $build/route/opm.v
+write_checkpoint route -verilog
 
 # ------------------------------------------------------------------------------
 # Reports on extracted wires
 # ------------------------------------------------------------------------------
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold.rpt
-report_clock_skew > $reports/skew.rpt
-report_clock_skew -hold >> $reports/skew.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
-report_design_area > $reports/area.rpt
-write_figures $reports/figures.rpt
+write_reports route -fields -skew -electrical

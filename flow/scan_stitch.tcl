@@ -3,12 +3,9 @@
 # ==============================================================================
 
 source flow/settings.tcl
-set_thread_count $threads
+source flow/stage.tcl
 
-read_lef $tech_lef
-foreach lef $cell_lefs { read_lef $lef }
-read_lef $macro_lef
-read_db $build/global_place/opm.odb
+load_design $build/global_place/opm.odb
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -171,6 +168,4 @@ global_connect
 # ------------------------------------------------------------------------------
 # Checkpoint
 # ------------------------------------------------------------------------------
-write_db  $build/scan_stitch/opm.odb
-write_def $build/scan_stitch/opm.def
-write_verilog $build/scan_stitch/opm.v
+write_checkpoint scan_stitch -verilog

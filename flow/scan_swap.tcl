@@ -3,12 +3,9 @@
 # ==============================================================================
 
 source flow/settings.tcl
-set_thread_count $threads
+source flow/stage.tcl
 
-read_lef $tech_lef
-foreach lef $cell_lefs { read_lef $lef }
-read_lef $macro_lef
-read_db $build/power/opm.odb
+load_design $build/power/opm.odb
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -52,5 +49,4 @@ global_connect
 # ------------------------------------------------------------------------------
 # Checkpoint
 # ------------------------------------------------------------------------------
-write_db  $build/scan_swap/opm.odb
-write_def $build/scan_swap/opm.def
+write_checkpoint scan_swap

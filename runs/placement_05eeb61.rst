@@ -98,7 +98,7 @@ and 25 and the row compare, and arrives at 803.0 ps through 23 cells, with
 
 ``make ci-flow`` passed in both modes and proved the stitched netlist equal to
 the RTL with ``scan_en`` at 0. ``make check-floorplan`` passed at the
-floorplan and after placement, and ``make eqcheck`` proved the placed netlist.
+floorplan and after placement, and ``make equivalence`` proved the placed netlist.
 
 6. Not run
 ----------

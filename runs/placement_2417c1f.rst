@@ -13,7 +13,7 @@ the 15 flops that the two ECOs change or join: the ready flop and the
 hazard-hold flop of the tracker, the control unit's flops beside the
 load/unload arbiter, and the hazard flag flops of the status word on both
 sides of the status synchronizer. The run went through ``make place``,
-``make ci-flow``, ``make check-floorplan`` and ``make eqcheck``, with ideal
+``make ci-flow``, ``make check-floorplan`` and ``make equivalence``, with ideal
 clocks at SS, 5% derates and 30 ps of setup uncertainty.
 
 2. Results
@@ -76,7 +76,7 @@ slack to the clock.
 
 ``make ci-flow`` passed in both modes and proved the stitched netlist equal to
 the RTL. ``make check-floorplan`` passed at the floorplan and after placement,
-with the ECO room, and ``make eqcheck`` proved the placed netlist.
+with the ECO room, and ``make equivalence`` proved the placed netlist.
 
 5. Failed and not run
 ---------------------

@@ -107,7 +107,7 @@ to 14 hold 913 or 914 clk flops and chain 15 the 75 reg_clk flops.
 
 ``make ci-flow`` passed on the adopted placement in both modes (no unmatched
 constraint, no unconstrained endpoint, legal macros, no open supply pin), as
-did ``make check-floorplan``. ``make eqcheck`` proved the placed netlist equal
+did ``make check-floorplan``. ``make equivalence`` proved the placed netlist equal
 to the RTL with ``scan_en`` held at 0, with both clocks listed and the pulse
 rule off.
 

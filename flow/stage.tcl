@@ -1,0 +1,131 @@
+# ==============================================================================
+# stage.tcl : loading, checkpoints and reports of the layout stages
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Loading
+# ------------------------------------------------------------------------------
+# With -corners slow no corners are defined, so the slow libraries load into
+# the default corner. -clock_tree is for stages after the tree is built: the
+# port budgets come from its mean arrival and the clocks are propagated.
+proc load_design {input args} {
+    set corners    {}
+    set timing     0
+    set clock_tree 0
+    set dont_use   0
+    set layers     0
+    while {[llength $args]} {
+        set args [lassign $args option]
+        switch -- $option {
+            -corners    { set args [lassign $args corners] }
+            -timing     { set timing 1 }
+            -clock_tree { set clock_tree 1 }
+            -dont_use   { set dont_use 1 }
+            -layers     { set layers 1 }
+            default     { error "load_design: unknown option $option" }
+        }
+    }
+
+    set_thread_count $::threads
+
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs { read_lef $lef }
+    read_lef $::macro_lef
+
+    switch -- $corners {
+        {} {}
+        slow {
+            foreach lib $::slow_libs { read_liberty $lib }
+        }
+        {slow fast} {
+            define_corners slow fast
+            foreach lib $::slow_libs { read_liberty -corner slow $lib }
+            foreach lib $::fast_libs { read_liberty -corner fast $lib }
+        }
+        default { error "load_design: unknown corners $corners" }
+    }
+
+    if {[file extension $input] eq ".v"} {
+        read_verilog $input
+        link_design opm
+    } else {
+        read_db $input
+    }
+
+    if {$clock_tree} { set ::clock_tree_built 1 }
+    if {$timing} {
+        read_sdc $::sdc_func
+        if {$clock_tree} { set_propagated_clock [all_clocks] }
+        source $::platform/setRC.tcl
+    }
+    if {$dont_use} { set_dont_use $::dont_use }
+    if {$layers} { set_routing_layers -signal $::signal_layers -clock $::clock_layers }
+}
+
+# ------------------------------------------------------------------------------
+# Checkpoint
+# ------------------------------------------------------------------------------
+# -remove_cells also writes the netlist, without the cells it lists.
+proc write_checkpoint {stage args} {
+    set verilog      0
+    set remove_cells {}
+    while {[llength $args]} {
+        set args [lassign $args option]
+        switch -- $option {
+            -verilog      { set verilog 1 }
+            -remove_cells { set args [lassign $args remove_cells]; set verilog 1 }
+            default       { error "write_checkpoint: unknown option $option" }
+        }
+    }
+
+    set directory $::build/$stage
+    write_db  $directory/opm.odb
+    write_def $directory/opm.def
+    if {[llength $remove_cells]} {
+        write_verilog -remove_cells $remove_cells $directory/opm.v
+    } elseif {$verilog} {
+        write_verilog $directory/opm.v
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+proc write_figures {file} {
+    set figures [open $file w]
+    puts $figures [format "setup_wns_ps  %10.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    puts $figures [format "setup_tns_ps  %10.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    puts $figures [format "hold_wns_ps   %10.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    close $figures
+}
+
+# The parasitics are the caller's to set before the reports are written.
+proc write_reports {stage args} {
+    set hold_paths 10
+    set fields     {}
+    set skew       0
+    set electrical 0
+    while {[llength $args]} {
+        set args [lassign $args option]
+        switch -- $option {
+            -hold_paths { set args [lassign $args hold_paths] }
+            -fields     { set fields {-fields {fanout cap slew}} }
+            -skew       { set skew 1 }
+            -electrical { set electrical 1 }
+            default     { error "write_reports: unknown option $option" }
+        }
+    }
+
+    set reports $::build/$stage
+    report_checks -path_delay max -group_path_count 10 {*}$fields -digits 1 > $reports/setup.rpt
+    report_checks -path_delay min -group_path_count $hold_paths -digits 1 > $reports/hold.rpt
+    if {$skew} {
+        report_clock_skew > $reports/skew.rpt
+        report_clock_skew -hold >> $reports/skew.rpt
+    }
+    if {$electrical} {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+    }
+    report_design_area > $reports/area.rpt
+    write_figures $reports/figures.rpt
+}
