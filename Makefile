@@ -280,51 +280,79 @@ ci-early: $(BUILD)/detail_place/opm.odb
 # ------------------------------------------------------------------------------
 # Hand-off
 # ------------------------------------------------------------------------------
-# The views are taken from the finish stage as it stands, which make finish gds
-# builds. They never rebuild it, so a missing input stops the step.
-.PHONY: handoff handoff-check handoff-check-bad
+# The views of a revision are taken from its final layout as it stands, which
+# make finish gds builds for the base. They never rebuild it, so a missing
+# input stops the step. handoff-eco takes the layout with ECO A and ECO B.
+.PHONY: handoff handoff-check handoff-check-bad handoff-eco handoff-eco-check
 
-HANDOFF         ?= $(BUILD)/handoff
-HANDOFF_THREADS  = 2
-HANDOFF_CORNERS  = SS FF TT
-FINAL            = $(BUILD)/finish
-FINAL_VIEWS      = $(FINAL)/opm.odb $(FINAL)/opm.gds $(FINAL)/opm.v $(FINAL)/opm.def $(FINAL)/opm.spef
-HANDOFF_LAYOUT   = OPM_HANDOFF=$(HANDOFF) OPM_THREADS=$(HANDOFF_THREADS) $(LAYOUT) flow/handoff.tcl
-HANDOFF_CHECK    = openroad -no_splash -threads $(HANDOFF_THREADS) -exit scripts/check_handoff.tcl
-HANDOFF_TIMING   = sta -no_splash -exit scripts/check_handoff_liberty.tcl
-HANDOFF_GDS      = klayout -zz -rd gds=$(HANDOFF)/opm.gds -r scripts/check_handoff_gds.py
+HANDOFF_REVISION ?= base
+FINAL            ?= $(BUILD)/finish
+HANDOFF          ?= $(BUILD)/handoff
+ECO_FINAL        ?= $(BUILD)/eco_b
+ECO_HANDOFF      ?= $(BUILD)/handoff_eco
+HANDOFF_LOGS      = $(HANDOFF)/logs
+HANDOFF_THREADS   = 2
+HANDOFF_CORNERS   = SS FF TT
+FINAL_VIEWS       = $(FINAL)/opm.odb $(FINAL)/opm.gds $(FINAL)/opm.v $(FINAL)/opm.def $(FINAL)/opm.spef
+HANDOFF_LAYOUT    = OPM_HANDOFF=$(HANDOFF) OPM_FINAL=$(FINAL) OPM_REVISION=$(HANDOFF_REVISION) \
+                    OPM_THREADS=$(HANDOFF_THREADS) $(LAYOUT) flow/handoff.tcl
+HANDOFF_CHECK     = openroad -no_splash -threads $(HANDOFF_THREADS) -exit scripts/check_handoff.tcl
+HANDOFF_TIMING    = sta -no_splash -exit scripts/check_handoff_liberty.tcl
+HANDOFF_GDS       = klayout -zz -rd gds=$(HANDOFF)/opm.gds -r scripts/check_handoff_gds.py
+HANDOFF_SDC       = OPM_CHECK_HANDOFF=$(HANDOFF) OPM_THREADS=$(HANDOFF_THREADS) $(LAYOUT) scripts/check_handoff_sdc.tcl
+
+# Each mode's handed-over constraint file with the project file that it resolves
+HANDOFF_SDC_VIEWS = func:$(SDC_FUNC) shift:$(SDC_SHIFT)
 
 handoff:
 	@for input in $(FINAL_VIEWS) $(SDC_FUNC) $(SDC_SHIFT); do \
 	  test -s $$input || { echo "handoff: $$input is missing"; exit 1; }; done
-	@mkdir -p $(HANDOFF)
-	cp $(FINAL)/opm.gds $(FINAL)/opm.v $(FINAL)/opm.def $(FINAL)/opm.spef $(HANDOFF)/
-	cp $(SDC_FUNC)  $(HANDOFF)/opm_func.sdc
-	cp $(SDC_SHIFT) $(HANDOFF)/opm_shift.sdc
-	OPM_HANDOFF_VIEW=abstract $(HANDOFF_LAYOUT) > $(HANDOFF)/abstract.log 2>&1 \
-	  || (tail -20 $(HANDOFF)/abstract.log; exit 1)
-	@for corner in $(HANDOFF_CORNERS); do \
-	  echo "timing model $$corner"; \
-	  OPM_HANDOFF_VIEW=$$corner $(HANDOFF_LAYOUT) > $(HANDOFF)/model_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/model_$$corner.log; exit 1; }; done
+	@mkdir -p $(HANDOFF_LOGS)
+	cp $(FINAL_VIEWS) $(HANDOFF)/
+	@for view in abstract func shift $(HANDOFF_CORNERS); do \
+	  echo "handoff: $$view"; \
+	  OPM_HANDOFF_VIEW=$$view $(HANDOFF_LAYOUT) > $(HANDOFF_LOGS)/$$view.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/$$view.log; exit 1; }; done
 	@ls -l $(HANDOFF)
 
+# Each mode's constraints are timed twice on the handed-over layout, the
+# project's with the SDC procedures and then the handed-over file without it. The
+# models' constraints are read alone and held to the functional file.
 handoff-check:
-	@mkdir -p $(CHECKS)
+	@mkdir -p $(HANDOFF_LOGS)
 	@status=0; \
-	OPM_CHECK_HANDOFF=$(HANDOFF) $(HANDOFF_CHECK) > $(CHECKS)/handoff.log 2>&1 || status=1; \
-	grep '^check_handoff' $(CHECKS)/handoff.log || tail -20 $(CHECKS)/handoff.log; \
+	OPM_CHECK_HANDOFF=$(HANDOFF) $(HANDOFF_CHECK) > $(HANDOFF_LOGS)/check.log 2>&1 || status=1; \
+	grep '^check_handoff' $(HANDOFF_LOGS)/check.log || tail -20 $(HANDOFF_LOGS)/check.log; \
 	OPM_CHECK_HANDOFF=$(HANDOFF) OPM_CHECK_MODELS="$(HANDOFF_CORNERS)" $(HANDOFF_TIMING) \
-	  > $(CHECKS)/handoff_liberty.log 2>&1 || status=1; \
-	grep '^check_handoff_liberty' $(CHECKS)/handoff_liberty.log || tail -20 $(CHECKS)/handoff_liberty.log; \
-	$(HANDOFF_GDS) > $(CHECKS)/handoff_gds.log 2>&1 || status=1; \
-	grep '^check_handoff_gds' $(CHECKS)/handoff_gds.log || tail -20 $(CHECKS)/handoff_gds.log; \
+	  > $(HANDOFF_LOGS)/check_liberty.log 2>&1 || status=1; \
+	grep '^check_handoff_liberty' $(HANDOFF_LOGS)/check_liberty.log || tail -20 $(HANDOFF_LOGS)/check_liberty.log; \
+	$(HANDOFF_GDS) > $(HANDOFF_LOGS)/check_gds.log 2>&1 || status=1; \
+	grep '^check_handoff_gds' $(HANDOFF_LOGS)/check_gds.log || tail -20 $(HANDOFF_LOGS)/check_gds.log; \
+	for pair in $(HANDOFF_SDC_VIEWS); do \
+	  view=$${pair%%:*}; log=$(HANDOFF_LOGS)/check_sdc_$$view; rm -f $$log.table; \
+	  OPM_CHECK_ROLE=reference OPM_CHECK_VIEW=$$view OPM_CHECK_SDC=$${pair#*:} OPM_CHECK_TABLE=$$log.table \
+	    $(HANDOFF_SDC) > $${log}_reference.log 2>&1 || status=1; \
+	  grep '^check_handoff_sdc' $${log}_reference.log || tail -20 $${log}_reference.log; \
+	  OPM_CHECK_ROLE=standalone OPM_CHECK_VIEW=$$view OPM_CHECK_SDC=$(HANDOFF)/opm_$$view.sdc OPM_CHECK_TABLE=$$log.table \
+	    $(HANDOFF_SDC) > $$log.log 2>&1 || status=1; \
+	  grep '^check_handoff_sdc' $$log.log || tail -20 $$log.log; done; \
+	OPM_CHECK_ROLE=standalone OPM_CHECK_VIEW=model OPM_CHECK_SDC=$(HANDOFF)/opm_model.sdc OPM_CHECK_TABLE= \
+	  $(HANDOFF_SDC) > $(HANDOFF_LOGS)/check_sdc_model.log 2>&1 || status=1; \
+	grep '^check_handoff_sdc' $(HANDOFF_LOGS)/check_sdc_model.log || tail -20 $(HANDOFF_LOGS)/check_sdc_model.log; \
 	exit $$status
 
-# The abstract loses one pin and the SS model is cut short, as the case file
-# says, and each check must fail for that reason.
-HANDOFF_CASE = tests/cases/handoff_views_broken.txt
-HANDOFF_BAD  = $(CHECKS)/handoff_bad
+handoff-eco:
+	$(MAKE) --no-print-directory handoff FINAL=$(ECO_FINAL) HANDOFF=$(ECO_HANDOFF) HANDOFF_REVISION=eco
+
+handoff-eco-check:
+	$(MAKE) --no-print-directory handoff-check HANDOFF=$(ECO_HANDOFF)
+
+# The abstract loses one pin and the SS model is cut short, and the functional
+# constraints are broken three ways, as the case files say. Each check must
+# fail for that reason.
+HANDOFF_CASE     = tests/cases/handoff_views_broken.txt
+HANDOFF_SDC_CASE = tests/cases/handoff_sdc_broken.txt
+HANDOFF_BAD      = $(HANDOFF_LOGS)/bad
 
 handoff-check-bad:
 	@mkdir -p $(HANDOFF_BAD)
@@ -342,6 +370,25 @@ handoff-check-bad:
 	    > $(HANDOFF_BAD)/check_liberty.log 2>&1; then echo "check_handoff_liberty passed a cut model"; exit 1; fi; \
 	grep 'opm_SS.lib does not read' $(HANDOFF_BAD)/check_liberty.log || exit 1; \
 	echo "the hand-off checks failed on the broken abstract and model, as they must"
+	@test -s $(HANDOFF)/opm_func.sdc || { echo "no constraints in $(HANDOFF) to break"; exit 1; }; \
+	awk '$$1 == "prepend" { sub(/^prepend +/, ""); print }' $(HANDOFF_SDC_CASE) > $(HANDOFF_BAD)/source.sdc; \
+	cat $(HANDOFF)/opm_func.sdc >> $(HANDOFF_BAD)/source.sdc; \
+	cp $(HANDOFF)/opm_func.sdc $(HANDOFF_BAD)/port.sdc; \
+	awk '$$1 == "append" { sub(/^append +/, ""); print }' $(HANDOFF_SDC_CASE) >> $(HANDOFF_BAD)/port.sdc; \
+	from=$$(awk '$$1 == "budget" { print $$2 }' $(HANDOFF_SDC_CASE)); \
+	to=$$(awk '$$1 == "budget" { print $$3 }' $(HANDOFF_SDC_CASE)); \
+	sed "s/-max $$from /-max $$to /" $(HANDOFF)/opm_func.sdc > $(HANDOFF_BAD)/budget.sdc; \
+	for bad in source port budget; do \
+	  cmp -s $(HANDOFF)/opm_func.sdc $(HANDOFF_BAD)/$$bad.sdc && { echo "$(HANDOFF_SDC_CASE) leaves $$bad.sdc unbroken"; exit 1; }; done; \
+	OPM_CHECK_ROLE=reference OPM_CHECK_VIEW=func OPM_CHECK_SDC=$(SDC_FUNC) OPM_CHECK_TABLE=$(HANDOFF_BAD)/func.table \
+	  $(HANDOFF_SDC) > $(HANDOFF_BAD)/sdc_reference.log 2>&1 || { tail -20 $(HANDOFF_BAD)/sdc_reference.log; exit 1; }; \
+	for bad in source port budget; do \
+	  if OPM_CHECK_ROLE=standalone OPM_CHECK_VIEW=func OPM_CHECK_SDC=$(HANDOFF_BAD)/$$bad.sdc OPM_CHECK_TABLE=$(HANDOFF_BAD)/func.table \
+	      $(HANDOFF_SDC) > $(HANDOFF_BAD)/sdc_$$bad.log 2>&1; then echo "check_handoff_sdc passed $$bad.sdc"; exit 1; fi; done; \
+	grep -F 'source.sdc sources /opt/signoff/sdc.tcl' $(HANDOFF_BAD)/sdc_source.log || exit 1; \
+	grep -F "port 'opd_spare' not found" $(HANDOFF_BAD)/sdc_port.log || exit 1; \
+	grep -m 3 'ps from the project constraints' $(HANDOFF_BAD)/sdc_budget.log || exit 1; \
+	echo "the constraint check failed on the three broken files, as it must"
 
 # ------------------------------------------------------------------------------
 # Ready flop input path
@@ -358,3 +405,9 @@ check-ready-bad: $(BUILD)/detail_place/opm.odb
 	  echo "check_ready_path passed a 300 ps budget"; exit 1; fi
 	@grep 'OVER' $(BUILD)/check_ready_bad.log
 	@echo "check_ready_path failed on a 300 ps budget, as it must"
+
+# ------------------------------------------------------------------------------
+# ECO revisions
+# ------------------------------------------------------------------------------
+include mk/eco_src.mk
+include mk/eco_flow.mk

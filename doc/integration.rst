@@ -11,49 +11,139 @@ northeast quarter left free for the twiddle generator. The block places no
 cell, wire, pin or power strap in that quarter, so the twiddle generator may
 use every layer there.
 
-2 Views
+2 Revisions
+===========
+
+Two revisions of the block are handed over. The base revision is built from
+the frozen RTL. The ECO revision is the base with ECO A and then ECO B applied
+as scripts to its routed database. Macros, pins, power grid and clock tree are
+the same in both, so one floorplan of the chip serves either revision.
+
+The base revision is the one for the current stepping. ECO A is planned for the
+next stepping, because the owners of the load-store unit have not yet approved
+its rule. ECO B is held until the radar customer who requested it approves it.
+
+Neither ECO adds or removes a port. The table below summarizes what they change
+at the ports and in the registers, and section 7 of the interface specification
+gives the exact behavior.
+
+=== ============================== ===========================================
+ECO Port or register               Change
+=== ============================== ===========================================
+A   ``opd_req_ready``              held at 0 for one cycle in sixteen while a
+                                   load/unload request waits, so the load-store
+                                   unit is never starved
+B   STATUS bit 6 (HAZARD_FLAG)     sticky, set when the lanes offer a set and
+                                   are held, cleared by the CLEAR command. It
+                                   reads 0 in the base.
+=== ============================== ===========================================
+
+3 Views
 =======
 
-``make handoff`` builds the views below from the filled layout of the finish
-stage, which it reads and never rebuilds. None of them is kept in the
-repository.
+Each revision has its own folder of views, which make builds from that
+revision's final layout. The layout is read and never rebuilt. The table below
+gives the command, the layout and the folder of each revision, with the make
+variable that moves each folder.
 
-=============================== ===============================================
-View                            Content
-=============================== ===============================================
-build/opm/handoff/opm.gds       layout, with the cells and the macro abstracts
-build/opm/handoff/opm.def       placed and routed layout with fill
-build/opm/handoff/opm.lef       abstract, pins on their edges, obstructions
-build/opm/handoff/opm_SS.lib    timing model at SS, 0.63 V, 100 C
-build/opm/handoff/opm_TT.lib    timing model at TT, 0.70 V, 25 C
-build/opm/handoff/opm_FF.lib    timing model at FF, 0.77 V, 0 C
-build/opm/handoff/opm.v         final netlist with scan, without fill and taps
-build/opm/handoff/opm.spef      parasitics of the final layout
-build/opm/handoff/opm_func.sdc  functional constraints
-build/opm/handoff/opm_shift.sdc scan shift constraints
-build/opm/handoff/opm_model.sdc functional constraints of the timing models
-=============================== ===============================================
+========= ======================= ================================ =====================================
+Revision  Command                 Layout                           Views
+========= ======================= ================================ =====================================
+base      ``make handoff``        build/opm/finish (``FINAL``)     build/opm/handoff (``HANDOFF``)
+ECO       ``make handoff-eco``    build/opm/eco_b (``ECO_FINAL``)  build/opm/handoff_eco (``ECO_HANDOFF``)
+========= ======================= ================================ =====================================
 
-The abstract obstructs every layer up to M9 over the L outline and leaves
-the notch free. The parasitics are extracted from the filled layout with the
-platform's RC rules.
+Every folder holds the files below. None of them is kept in the repository.
+
+=============== ===============================================================
+File            Content
+=============== ===============================================================
+opm.odb         routed database with fill
+opm.gds         layout, with the cells and the macro abstracts
+opm.def         placed and routed layout with fill
+opm.lef         abstract, pins on their edges, obstructions
+opm_SS.lib      timing model at SS, 0.63 V, 100 C
+opm_TT.lib      timing model at TT, 0.70 V, 25 C
+opm_FF.lib      timing model at FF, 0.77 V, 0 C
+opm.v           final netlist with scan, without fill and taps
+opm.spef        parasitics of the final layout
+opm_func.sdc    functional constraints
+opm_shift.sdc   scan shift constraints
+opm_model.sdc   functional constraints of the timing models
+=============== ===============================================================
+
+The build logs are kept in the folder's ``logs`` subfolder.
+
+3.1 Layout, netlist and parasitics
+----------------------------------
+
+The database, GDS, DEF, netlist and parasitics are copies of the final layout.
+The database is written in the schema of the flow's router (revision 0.139),
+which OpenROAD 26Q2 cannot read. The DEF holds the same layout for other tools.
+The parasitics are extracted from the filled layout with the platform's RC
+rules.
+
+3.2 Abstract
+------------
+
+The abstract obstructs every layer up to M9 over the L outline and leaves the
+notch free.
+
+3.3 Constraints
+---------------
+
+The project constraints place each port delay at the mean clock arrival of the
+port registers by the SDC procedures of the sign-off command, which finds at run time
+the register whose clock pin is nearest that mean. An integrator does not have
+the procedures, so the handed-over files are written without them. The layout is
+loaded with its parasitics at SS, the project file of each mode is read, and
+the file is written out again with every port delay given its clock and that
+register's clock pin as ``-reference_pin``. The clocks are set as propagated
+in the file. The register is chosen at SS, and at the other corners the port
+delays follow that register's own latency, which has not been compared with
+the mean at those corners. The banner of each file names the script and the
+layout that wrote it. The timer's own SDC writer is not used, because it
+drops the written reasons of the timing exceptions.
+
+The models' constraints are the functional file without its driving cells.
+
+3.4 Timing models
+-----------------
 
 Each timing model is written in a session with only its own corner loaded,
-from the functional constraints without driving cells, so that the fast model
-does not carry slow clock-to-output figures and no arc carries the driver's
-delay. The bank macros have a typical view only, which every model uses.
-``scan_en`` is held at 0, so the models have no arcs from it.
+from the models' constraints, so that the fast model does not carry slow
+clock-to-output figures and no arc carries the driver's delay. ``scan_en`` is
+held at 0, so the models have no arcs from it.
 
-The constraints source the sign-off command's SDC helper, which places the
-port delays at the mean clock arrival of the port registers (section 4).
+The bank macros have a typical view only. Every model uses it, with the 10%
+derate of the constraints. Every arc of a model that starts or ends at a bank
+is therefore an estimate, at every corner, and so are the setup and hold
+figures of bank paths given for the block.
 
-``make handoff-check`` reads every view back and fails where one does not
-read or does not match the netlist's ports. The abstract, netlist, parasitics
-and both constraint files are read in OpenROAD, the timing models in OpenSTA
-and the GDS in KLayout. ``make handoff-check-bad`` removes a pin from the abstract and cuts
-the SS model short, and passes only when the check fails on both.
+3.5 Checks
+----------
 
-3 Clocks and resets
+``make handoff-check`` reads every view of the base revision back, and
+``make handoff-eco-check`` those of the ECO revision. The abstract, netlist
+and parasitics are read in OpenROAD, the timing models in OpenSTA, the GDS in
+KLayout, and the database in the flow's router. The check fails where a view
+does not read or does not match the netlist's ports.
+
+The constraints of each mode are timed twice on the handed-over database with
+its parasitics at SS, once from the project file with the SDC procedures and once from
+the handed-over file in a session without them. The check compares the arrival
+and required time at every port for every clock edge, each clock's period and
+the worst setup and hold slack. It fails on a difference over 1 ps, on a file
+that sources another, and on a command that fails or warns. The models'
+constraints are read alone in the same way and must equal the functional file
+without its driving cells, line for line.
+
+``make handoff-check-bad`` removes a pin from the abstract, cuts the SS model
+short, and breaks the functional constraints three ways (they source the
+procedures, name a port that does not exist, and move the 350 ps budgets by 2 ps).
+It passes only when each check fails for its own reason.
+
+4 Clocks and resets
 ===================
 
 ``clk`` runs at 1.0 GHz and ``reg_clk`` at up to 100 MHz, asynchronous to each
@@ -66,13 +156,14 @@ the load-store unit must be reset with ``rst_n``, and must drop any write-back
 beat or request that they hold across it. The register-port master must be
 reset with ``reg_rst_n``.
 
-4 Port timing
+5 Port timing
 =============
 
 Every output comes from a flip-flop and every input goes to a flip-flop
 through a short path, so the budgets below are the share of the cycle that
 the block leaves to the neighbor's wire and logic. They count from the mean
-clock arrival at the block's port registers.
+clock arrival at the block's port registers, which the handed-over constraints
+give as the clock pin of the register nearest that mean (section 3.3).
 
 =============================== ========== ========== ==========================
 Interface                       Clock      Budget     Edge
@@ -86,15 +177,16 @@ scan_*                          both       50%        east, below the notch
 The port budgets assume a ``BUFx4_ASAP7_75t_L`` driver and loads of 4 fF on
 the butterfly and register ports and 10 fF on the load/unload port.
 
-5 Power
+6 Power
 =======
 
 VDD and VSS enter on M9 pins over the block's M8 and M9 mesh. The chip grid
 must feed them from straps no further apart than the block's own. The block's
 power at the SS corner and the IR drop with its own grid are given in the
-README with the run that measured them. Each bank macro is counted at 3 mW.
+README with the run that measured them. Each bank macro is counted at 3 mW at
+full activity, as the specification assumes, so both figures are estimates.
 
-6 Test
+7 Test
 ======
 
 The block has 16 scan chains. Chains 0 to 14 are clocked by ``clk`` and chain
@@ -103,8 +195,16 @@ The block has 16 scan chains. Chains 0 to 14 are clocked by ``clk`` and chain
 bit leaves a chain inverted once per flip-flop that it passes. Every clock gate
 is transparent while ``scan_en`` is 1.
 
-7 Known limits
+8 Known limits
 ==============
 
 The block is not signed off until the README says so. The open items stand in
 ``signoff/pending`` with their figures.
+
+The base views were built and checked on the layout of the frozen RTL (run
+freeze_b1c42e4). Their constraints gave the same arrival and required times as
+the project constraints at all 6,628 compared entries of each mode, within
+0.001 ps, and every broken input of ``make handoff-check-bad`` failed its
+check. The ECO revision's views have not
+been built, because its layout does not exist yet. Until both revisions are
+signed off, the views are handed over from the best routed database of each.

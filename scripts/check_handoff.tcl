@@ -13,7 +13,7 @@ proc fail {message} {
     incr ::failures
 }
 
-foreach view [list $abstract $handoff/opm.v $handoff/opm.spef $handoff/opm_func.sdc $handoff/opm_shift.sdc $handoff/opm.gds] {
+foreach view [list $abstract $handoff/opm.v $handoff/opm.spef $handoff/opm.gds $handoff/opm.odb $handoff/opm.def] {
     if {![file exists $view]} { fail "$view is missing" }
 }
 if {$failures} { exit 1 }
@@ -57,16 +57,6 @@ foreach line [split $annotation \n] {
 }
 if {[llength $missing]} { fail "[llength $missing] loaded drivers have no parasitics: [lrange $missing 0 4]" }
 puts "check_handoff: parasitics on every loaded driver, $unloaded drivers without a load"
-
-# ------------------------------------------------------------------------------
-# Constraints
-# ------------------------------------------------------------------------------
-foreach mode {func shift} {
-    read_sdc $handoff/opm_$mode.sdc
-    set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
-    if {$clocks ne {clk reg_clk}} { fail "opm_$mode.sdc gives the clocks {$clocks}" }
-}
-puts "check_handoff: both modes read, clocks clk and reg_clk"
 
 # ------------------------------------------------------------------------------
 # Abstract
