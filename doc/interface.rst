@@ -63,7 +63,9 @@ scan_in        in    16     .         scan chain inputs
 scan_out       out   16     .         scan chain outputs
 ============== ===== ====== ========= =================================================
 
-All outputs come straight from flip-flops. The ready outputs (``opd_req_ready``,
+All outputs come straight from flip-flops, except ``scan_out``. It is 0 in
+the RTL, and in the netlist each bit is the last flip-flop of its chain, so its
+value in functional use is not specified. The ready outputs (``opd_req_ready``,
 ``wb_ready``, ``ls_req_ready``) are 0 while the core is in reset, and
 ``reg_ack`` is 0 while the register side is in reset.
 
@@ -84,8 +86,9 @@ The register port uses a request/acknowledge handshake on ``reg_clk``. The
 requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` stable and holds them until it samples ``reg_ack`` = 1. The
 block raises ``reg_ack`` for exactly one cycle per request, with ``reg_rdata``
-valid in that cycle for a read (0 for a write). At the edge where the
-requester samples ``reg_ack`` = 1 the block ignores ``reg_req``. The requester
+valid in that cycle for a read (0 for a write). ``reg_rdata`` is 0 in every
+other cycle, with one exception at a register-port reset (section 6.3). At
+the edge where the requester samples ``reg_ack`` = 1 the block ignores ``reg_req``. The requester
 then lowers ``reg_req`` or keeps it high with the fields of its next request,
 which the block samples from the following edge on. A read, or a write to any
 register but COMMAND, is acknowledged within 3 ``reg_clk`` cycles of
@@ -264,6 +267,12 @@ Lanes without a point carry 0 in ``opd_data``. ``opd_bfly`` lets the lanes
 select twiddles for every butterfly, whether the set's butterflies are
 consecutive or taken from the grouping table.
 
+Outside its valid cycles each of these outputs keeps the value of the last
+cycle in which ``opd_valid`` was 1. They change only at an edge after which
+``opd_valid`` is 1, or during a core reset, which sets them as section 6.2
+gives. Until the first set after a core reset they keep the values of the
+reset's last edge.
+
 3.5 Write-back
 --------------
 
@@ -318,7 +327,11 @@ request every four cycles.
 
 Requests are served in acceptance order, one at a time. An unload's response
 carries the 8 points in ``ls_rsp_data``, and responses return in request
-order. The block holds up to five responses, counting those being read, and
+order. ``ls_rsp_data`` changes only at an edge after which ``ls_rsp_valid``
+is 1, or during a core reset (section 6.2). Outside valid cycles it keeps the
+last response presented, also after that response was taken, and after a core
+reset it keeps the value of the reset's last edge until the first response.
+The block holds up to five responses, counting those being read, and
 issues an unload to the banks only when a response place is free, so a low
 ``ls_rsp_ready`` never loses a beat. The load-store unit may hold
 ``ls_rsp_ready`` low for any time. It must not make ``ls_rsp_ready`` depend on
@@ -464,6 +477,11 @@ It is held off by the ready outputs (or a withheld ``reg_ack``) until the
 synchronized reset has released the logic, at most 5 cycles of the reset's
 own clock.
 
+The edges of a reset are counted in its own clock. Edge 1 is the first edge
+that samples the reset pin low, and the last edge is the third edge that
+samples it high again. The synchronized reset acts at edges 4 to the last
+edge.
+
 6.2 Core reset alone
 --------------------
 
@@ -476,6 +494,58 @@ the core is reset, so no transfer is taken on the edge that applies the reset.
 The register side stays out of reset: CONFIG keeps its value, STATUS.CORE_RESET
 reads 1, and a pending command is discarded as in section 5.3.
 
+``opd_lanes``, ``opd_stage``, ``opd_radix`` and ``opd_bfly`` are 0 from edge 4
+of the reset until the first ``opd_valid`` after it. ``opd_data`` and
+``ls_rsp_data`` are not cleared. The read path keeps loading at every edge of
+the reset from edge 4 on, as if an unload of the beat on ``ls_req_addr`` were
+issued at each edge, except that no bank is read. The beat is mapped with the
+2,048-point map, and lanes 8 to 15 select no bank. Each bank therefore
+supplies its held word, which is the word returned by its last read. A bank
+is read at the second edge after an operand set that has a point in it is
+accepted, or after an unload of a beat with a point in it is issued. Reads of
+sets accepted and unloads issued at edge 3 of the reset or later do not take
+place. After power-up the held word is unknown until the bank's first read.
+
+The following table gives ``opd_data`` after each edge of the reset. A lane
+with a selected bank shows that bank's held word, and a lane with none shows 0.
+A select left by an earlier reset counts as that of an unload of the beat that
+it selected.
+
+=========== ==================================================================
+Edge        ``opd_data`` after the edge
+=========== ==================================================================
+4           the read crossbar register, that is the operands of the last set,
+            or the 8 points of the last unload with lanes 8 to 15 at 0, that
+            reached the crossbar (third edge after acceptance or issue) at
+            edge 3 or earlier
+5           the held words as before edge 4, selected as for the last set
+            accepted or unload issued at edge 1 or earlier
+6           selected as for the last set accepted or unload issued at edge 2
+            or earlier
+7           selected as for the last set accepted or unload issued at edge 3
+            or earlier
+8           lanes 0 to 7 select the banks of the beat of the last load/unload
+            request taken at edge 2 or earlier, mapped with the core's size
+            of that time, and none for an address out of range
+9           lanes 0 to 7 select the banks of the beat of the last request taken
+            at edge 3 or earlier, mapped with the core's size before the reset,
+            and none for an address out of range
+k ≥ 10      lane e (0 to 7) holds the held word of the bank of point 8a+e of
+            2,048 points, where a is ``ls_req_addr`` at edge k−6
+=========== ==================================================================
+
+From edge 8 on, lanes 8 to 15 are 0. With a reset of the minimum length the
+last edge is at least edge 34, so after the reset ``opd_data`` shows, until the
+first set, the held words of the beat that ``ls_req_addr`` gave six edges
+before the last edge. A testbench that holds ``ls_req_addr`` at a during the
+whole reset sees in each lane e from edge 10 on the word of the bank of point
+8a+e that was read last, and in lanes 8 to 15 the value 0.
+
+``ls_rsp_data`` takes, at edge 4, the oldest response that was waiting behind
+the one presented, if there was one, and otherwise the same value as
+``opd_data`` bits 511:0. From edge 5 on it equals ``opd_data`` bits 511:0 in
+every cycle until the first response or the first set after the reset.
+
 A write-back beat taken at one of the first three edges after ``rst_n`` is
 first sampled low may be written or discarded, and one taken at the third is
 discarded. The neighbors' ports must be reset with ``rst_n``. A write-back beat that a
@@ -486,9 +556,181 @@ lane still holds across the reset is discarded with WB_ERROR set.
 
 ``reg_rst_n`` clears the register side: CONFIG, CMD_DROPPED, the captured
 status word and the register side's end of both handshakes, and it returns the
-core's end of both handshakes to idle. It does not stop a running transform.
+core's end of both handshakes to idle. It does not stop a running transform,
+and it leaves the core's outputs as they are. ``reg_rdata`` is 0 from edge 4
+of the reset until the first read is acknowledged after it. A read that would
+be acknowledged at edge 3 is not acknowledged, because ``reg_ack`` is already
+held at 0, but its data is on ``reg_rdata`` for the one cycle after edge 3.
+When both resets are asserted together, the core's outputs follow section 6.2
+and the register port's follow this section.
 After it, STATUS reads STALE until a status word arrives, and STARTED in that
 word tells whether the last START was executed. A command write that was
 interrupted by ``reg_rst_n`` was executed if and only if the core had taken it
 before the reset reached the core. Software that needs to know reads STATUS
 once STALE is 0.
+
+7 ECO revisions
+===============
+
+7.1 Revisions
+-------------
+
+Two functional changes are made to the frozen design for the next stepping,
+each as a patch to its RTL. Revision a adds the port turn of ECO A to the
+base, and revision b adds the hazard flag of ECO B to revision a. Sections 1
+to 6 hold for every revision except where this section states otherwise. The
+revisions are listed below.
+
+======== ================================================ ===============
+Revision Change against the base                          Sections
+======== ================================================ ===============
+base     none                                             1 to 6
+a        port turn on ``opd_req_ready``, unloads hold     7.2 to 7.4
+         back operand sets
+b        revision a, and STATUS.HAZARD_FLAG               7.2 to 7.6
+======== ================================================ ===============
+
+The ID register reads 0x4F50_1001 in every revision, so software cannot tell
+the revisions apart by it.
+
+7.2 Port turn (revisions a and b)
+---------------------------------
+
+A load/unload request is waiting at an edge when it was taken at an earlier
+edge and has not been issued to the banks at an earlier edge. For a request
+taken at edge T, ``opd_req_ready`` is 0 in the cycle after each edge T + 16k
+(k = 1, 2, ...) at which the request is waiting, so no operand set is accepted
+at the edges T + 17, T + 33, T + 49 and so on. The count of 16 starts at the
+edge that takes the request and runs until the request is issued. The next
+request starts its own count at the edge that takes it.
+
+The dropped cycle is not moved when ``opd_req_ready`` is 0 in it for another
+reason. It also follows an edge T + 16k at which the request is issued, since
+the request was still waiting at that edge.
+
+An unload holds back operand sets as a load does. From the second cycle after
+its acceptance until it is issued, ``opd_req_ready`` is 0 while the next set
+reads one of the unload's points. The hold is needed, because without it the
+lanes can keep a point of the unload in flight across every dropped cycle and
+the unload then waits until the transform ends.
+
+In revisions a and b, ``opd_req_ready`` is therefore also 0 in the cases
+below, in addition to those of section 3.6:
+
+- the next set reads a point of an unload that has been accepted but not
+  issued, from the second cycle after its acceptance;
+- the cycle follows an edge T + 16k at which a request taken at T is waiting.
+
+Because of the unload's hold, an unload during a transform is ordered like a
+load. Its response carries the contents after the write-back of every set
+accepted up to the edge after the unload's acceptance edge, and every set
+accepted later reads the points after the unload has read them. This replaces
+the free order of the unload row in the table of section 4.2.
+
+7.3 Longest wait (revisions a and b)
+------------------------------------
+
+The longest wait of a request, counted from the edge T that takes it, is
+given below. It holds while the lanes return each beat within 8 cycles of
+sampling ``opd_valid`` (section 3.5), ``ls_rsp_ready`` is held at 1 and no
+reset is applied. Lanes that request less often, and sets that wait for a
+hazard or a full tracker, only shorten the wait.
+
+======= ============== ==================================================
+Request Issued by edge At the ports
+======= ============== ==================================================
+unload  T + 17         response taken at edge T + 22 at the latest
+load    T + 136        written at edge T + 137 at the latest
+======= ============== ==================================================
+
+The figures follow from the rules of sections 3.5, 3.6 and 4.2.
+
+- Sets accepted at T and T + 1 can still read points of the request. The
+  later of them returns its beat by T + 14 and is written at T + 16, so from
+  edge T + 17 no point of the request is in flight.
+- An unload issues at an edge that accepts no set. The cycle after T + 16 is
+  dropped, so edge T + 17 accepts no set and the unload issues there. Its
+  data is in ``ls_rsp_data`` with ``ls_rsp_valid`` from edge T + 21 on.
+- A load issues at an edge that follows an edge at which no write-back beat
+  was taken. For the edges T + 16 to B to take a beat each, the sets accepted
+  at T + 3 to B − 6 must number at least B − T − 15. Those are B − T − 8
+  edges, so at most seven of them can accept no set. The dropped cycles leave
+  the edges T + 17, T + 33, ... T + 129 without a set, eight of them up to
+  T + 129, so B is at most T + 134. One of the edges T + 16 to T + 135 takes
+  no beat, and the load issues at the edge after it, T + 136 at the latest.
+
+With a drop period of P cycles and beats returned within R cycles of
+``opd_valid``, the same steps give T + P·⌈(R + 8) / P⌉ + 1 for an unload and
+T + R·P + 8 for a load.
+
+Both bounds can be reached. The unload waits until T + 17 when a set accepted
+at T + 1 reads one of its points and returns its beat at T + 14. The load
+waits until T + 136 when the lanes return the beat of the set accepted at
+T + 3 at edge T + 16 and one beat at each later edge while they can, and no
+set reads a point of the load.
+
+7.4 Resets and the port turn (revisions a and b)
+------------------------------------------------
+
+``rst_n`` discards a waiting request together with its count (section 6.2).
+No cycle is dropped for it after the reset, and a request taken after the
+reset starts a new count. ``reg_rst_n`` alone has no effect on the request,
+its count or the dropped cycles.
+
+7.5 HAZARD_FLAG (revision b)
+----------------------------
+
+In revision b, STATUS bit 6 is HAZARD_FLAG. In the base and in revision a it
+is reserved and reads 0, as in section 5.2. The field is described below.
+
+===== ============ ============================================================
+Bits  Field        Meaning
+===== ============ ============================================================
+6     HAZARD_FLAG  sticky: the lanes were held at least once since the last
+                   CLEAR or ``rst_n``
+===== ============ ============================================================
+
+A hold is an edge at which ``opd_req_valid`` is 1 and ``opd_req_ready`` is 0
+while the next set of a transform is offered. The first set is offered from
+the fifth edge after the edge that executes START, and the last set is
+offered up to the edge that accepts it. Every reason for ``opd_req_ready`` = 0
+in that time is a hold:
+
+- a point of the next set is in a set awaiting its bank write, also across a
+  stage boundary;
+- 18 sets await their bank write;
+- the next set reads a point of a load that has been accepted but not written,
+  or of an unload that has been accepted but not issued;
+- the port turn of section 7.2.
+
+A request of the lanes while no transform runs, before the first set is
+offered or after the last set has been accepted is not a hold. A hold at edge
+e sets the flag at e, and the flag stays 1 until it is cleared.
+
+A CLEAR command clears HAZARD_FLAG at the edge that executes it, as it clears
+WB_ERROR and CMD_ERROR. When that edge is itself a hold, the flag stays 1, so
+no hold is lost to a CLEAR. START does not change the flag. Writes to other
+registers, and writes to STATUS, leave it unchanged.
+
+7.6 Reading HAZARD_FLAG (revision b)
+------------------------------------
+
+HAZARD_FLAG comes from the core in the status word, like WB_ERROR, and is
+refreshed as section 5.2 states. It is not forced while STALE is 1, unlike
+BUSY and DONE. A read after a CLEAR can therefore return 1 from a word sampled
+before the CLEAR was executed, as long as STALE is 1. Software that clears the
+flag reads STATUS until STALE is 0, and the flag then reports every hold from
+the edge that executed the CLEAR up to the sampling of that word.
+
+Each reset alone acts on the flag as the table gives.
+
+=========== =====================================================================
+Reset       HAZARD_FLAG
+=========== =====================================================================
+rst_n       The core's flag is 0 from the fourth edge of the reset. While STALE
+            is 1, STATUS can still show the value from before the reset. Once
+            STALE is 0 it shows the holds since the reset, 0 if there were none.
+reg_rst_n   The core keeps its flag. STATUS reads 0 until the first status word
+            after the reset arrives, with STALE at 1, and then the core's flag,
+            which includes holds from before the reset.
+=========== =====================================================================

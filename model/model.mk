@@ -21,7 +21,7 @@ MODEL_RUMUR   := rumur --threads $(MODEL_THREADS) --pack-state off \
 MODEL_RUNS := \
   messages:opm_messages: \
   pipeline:opm_pipeline: \
-  pipeline_eco:opm_pipeline:ROUND_TRIP=4,ECO_PERIOD=4,WAIT_LIMIT=32,STRAY_BEATS=false \
+  pipeline_eco:opm_pipeline:ROUND_TRIP=4,ECO_PERIOD=4,PORT_DELAYS=true,STARVATION=true,STRAY_BEATS=false \
   messages_load_fail:opm_messages:LOAD_COMPARE=false \
   messages_beat_fail:opm_messages:BEAT_AFTER_DATA=false \
   messages_held_fail:opm_messages:STRAY_HELD=true \
@@ -29,7 +29,7 @@ MODEL_RUNS := \
   pipeline_beat_fail:opm_pipeline:ROUND_TRIP=2,BEAT_AFTER_DATA=false \
   pipeline_load_fail:opm_pipeline:ROUND_TRIP=2,LOAD_COMPARE=false \
   pipeline_block_fail:opm_pipeline:ROUND_TRIP=2,LOAD_BLOCKS_SET=false \
-  pipeline_unload_fail:opm_pipeline:ROUND_TRIP=4,ECO_PERIOD=4,WAIT_LIMIT=32,STRAY_BEATS=false,UNLOAD_BLOCKS_SET=false
+  pipeline_unload_fail:opm_pipeline:ROUND_TRIP=4,ECO_PERIOD=4,PORT_DELAYS=true,STARVATION=true,STRAY_BEATS=false,UNLOAD_BLOCKS_SET=false
 
 model_data_error := invariant "data: banks match request order outside rows in flight" failed
 
@@ -40,7 +40,7 @@ MODEL_EXPECT_pipeline_count_fail  := two sets in flight own one row
 MODEL_EXPECT_pipeline_beat_fail   := stray write-back beat taken for a set whose data was not sent
 MODEL_EXPECT_pipeline_load_fail   := $(model_data_error)
 MODEL_EXPECT_pipeline_block_fail  := $(model_data_error)
-MODEL_EXPECT_pipeline_unload_fail := load/unload request starved
+MODEL_EXPECT_pipeline_unload_fail := invariant "starvation: an unload issues within UNLOAD_LIMIT edges" failed
 
 MODEL_NAMES := $(foreach run,$(MODEL_RUNS),$(word 1,$(subst :, ,$(run))))
 

@@ -18,8 +18,17 @@ const
 
   -- ready drops one cycle in ECO_PERIOD while a load or unload waits (0: off)
   ECO_PERIOD   : 0;
-  -- longest wait of a load or unload, in cycles (0: not checked)
-  WAIT_LIMIT   : 0;
+  -- port with the RTL's delays: issue from the third edge after the take, a
+  -- registered compare, and sets held from the second cycle
+  PORT_DELAYS  : false;
+  -- longest waits of a load or unload checked (ECO A)
+  STARVATION   : false;
+
+  -- longest waits in edges from take to issue, for a drop period P and a
+  -- round trip R: P * ceil((R + 8) / P) + 1 for an unload, R * P + 8 for a
+  -- load (17 and 136 in the design)
+  UNLOAD_LIMIT : ECO_PERIOD * ((ROUND_TRIP + 7 + ECO_PERIOD) / (ECO_PERIOD = 0 ? 1 : ECO_PERIOD)) + 1;
+  LOAD_LIMIT   : ROUND_TRIP * ECO_PERIOD + 8;
 
   -- rule switches, each set as decided for the design
   COUNT_TAKEN       : true;   -- ready input sees the set and load taken on its edge
@@ -100,6 +109,7 @@ var
   responses : slots_t;
   eco_phase : eco_t;
   waited    : wait_t;
+  dropped   : boolean;
 
   -- environment stops new requests until the block is empty
   draining  : boolean;
@@ -245,10 +255,20 @@ var
   write_rows : rowset_t;
   fresh      : entry_t;
   taken_load : boolean;
+  eligible   : boolean;
+  first      : count_t;
+  dropping   : boolean;
   before     : array [bank_t] of array [row_t] of boolean;
 begin
   before := memory;
   accept := running & valid & opd_ready;
+
+  -- The turn is decided from the count before this edge, so it also follows
+  -- an edge that issues the request.
+  dropping := false;
+  if ECO_PERIOD > 0 & request.valid then
+    dropping := eco_phase = ECO_PERIOD - 1;
+  end;
 
   -- what is at the macros on this edge
   release := count > 0 & tracker[0].phase = WB_DATA;
@@ -266,12 +286,16 @@ begin
   end;
 
   -- port arbitration
+  -- With the port's delays the compare is registered one edge early, so an
+  -- entry released on this edge still counts.
   issue_unld := false;
   issue_load := false;
-  if request.valid & !request.load then
-    issue_unld := !accept & !owned(request.rows, release ? 1 : 0, count);
+  eligible := request.valid & (!PORT_DELAYS | waited >= 2);
+  first := (release & !PORT_DELAYS) ? 1 : 0;
+  if eligible & !request.load then
+    issue_unld := !accept & !owned(request.rows, first, count);
   end;
-  if request.valid & request.load then
+  if eligible & request.load then
     issue_load := true;
     for i: index_t do
       if i < count then
@@ -287,7 +311,7 @@ begin
     if LOAD_READ_DELAY & unload[0].valid & overlap(request.rows, unload[0].rows) then
       issue_load := false;
     end;
-    if LOAD_COMPARE & owned(request.rows, release ? 1 : 0, count) then
+    if LOAD_COMPARE & owned(request.rows, first, count) then
       issue_load := false;
     end;
   end;
@@ -429,18 +453,15 @@ begin
     if ECO_PERIOD > 0 then
       eco_phase := 0;
     end;
-    if WAIT_LIMIT > 0 then
+    if PORT_DELAYS | STARVATION then
       waited := 0;
     end;
   elsif request.valid then
     if ECO_PERIOD > 0 then
       eco_phase := (eco_phase + 1) % ECO_PERIOD;
     end;
-    if WAIT_LIMIT > 0 then
+    if (PORT_DELAYS | STARVATION) & waited < 63 then
       waited := waited + 1;
-      if waited >= WAIT_LIMIT then
-        error "load/unload request starved";
-      end;
     end;
   end;
   if !request.valid then
@@ -496,19 +517,18 @@ begin
       opd_ready := false;
     end;
     if LOAD_BLOCKS_SET & request.valid & request.load & (COUNT_TAKEN | !taken_load)
-       & overlap(offered, request.rows) then
+       & (!PORT_DELAYS | ls_pick = 0) & overlap(offered, request.rows) then
       opd_ready := false;
     end;
     if UNLOAD_BLOCKS_SET & request.valid & !request.load
-       & overlap(offered, request.rows) then
+       & (!PORT_DELAYS | ls_pick = 0) & overlap(offered, request.rows) then
       opd_ready := false;
     end;
-    if ECO_PERIOD > 0 & request.valid then
-      if eco_phase = ECO_PERIOD - 1 then
-        opd_ready := false;
-      end;
+    if dropping then
+      opd_ready := false;
     end;
   end;
+  dropped := dropping;
   ls_ready := !request.valid & reserved < SLOTS;
 
   if draining & count = 0 & !request.valid & responses = 0
@@ -549,6 +569,7 @@ begin
   responses := 0;
   undefine eco_phase;
   undefine waited;
+  dropped := false;
   draining := false;
 end;
 
@@ -576,7 +597,13 @@ invariant "slots: responses never exceed reserved slots"
   responses <= reserved;
 
 invariant "deadlock: an empty running block takes the next set"
-  (running & count = 0 & !request.valid) -> opd_ready;
+  (running & count = 0 & !request.valid & !dropped) -> opd_ready;
+
+invariant "starvation: an unload issues within UNLOAD_LIMIT edges"
+  (STARVATION & request.valid & !request.load) -> waited < UNLOAD_LIMIT;
+
+invariant "starvation: a load issues within LOAD_LIMIT edges"
+  (STARVATION & request.valid & request.load) -> waited < LOAD_LIMIT;
 
 -- ----------------------------------------------------------------------------
 -- Drain
