@@ -90,3 +90,52 @@ the stage boundaries of each size with no stall (worked through by an
 enumeration of every boundary with 20 sets in flight), the 1,200-point map,
 pins per edge, macro fit in each quadrant and the scan plan with synchronous
 resets.
+
+5 Findings of the ECO review
+============================
+
+The specification of the ECO revisions (interface section 7) was reviewed in
+the same way before the patches were released, and its findings are listed
+below. Cases name the edge T that takes a load/unload request and the edge S
+that executes START. The covering runs are those of the ECO revision's bench.
+
+==== ========= ============================================= ================================================ ==========================================
+No.  Severity  Failing case                                  Fix                                              Covered by
+==== ========= ============================================= ================================================ ==========================================
+E1   serious   SIZE 0, ``ls_rsp_ready`` held at 0 with five  ``ls_req_ready`` stays 0 while five unloads are  ECO bench, run ``loadunload``
+               responses held, an unload of beat 254 taken:  outstanding, so a taken unload always has a
+               the lanes stop at set 126 of stage 0 for as   place and issues by T + 17, and the lanes never
+               long as the load-store unit stalls            wait for ``ls_rsp_ready`` (interface 4.1, 7.2)
+E2   serious   clearing HAZARD_FLAG needs CLEAR, which also  COMMAND bit 2 CLEAR_HAZARD clears the flag alone ECO bench, run ``registers``
+               clears DONE and the error flags and copies    through the command handshake. CLEAR still
+               SIZE before the results are unloaded          clears it with the other flags (7.5)
+E3   serious   the hold window opens at S + 5, a figure      first acceptance at S + 5 derived from the       ECO bench, run ``workload``
+               derived nowhere, and S is not seen at the     generator's registers and stated in 3.6. The
+               ports, so a testbench cannot tell a hold from window is also given by the first ready at the
+               pipeline fill                                 ports (7.6)
+E4   minor     the flag counts every hold, not only row      7.5 states that every hold sets it, the port     ECO bench, run ``loadunload``
+               hits, and the kept row-hit flop would report  turn's dropped cycle included. The flag takes
+               a hold one edge late, against the same-edge   the hold at its own edge, and the row-hit flop
+               rule for a clear                              is removed
+E5   minor     SIZE 0, stage 1, a load of beat 0 taken at T: one rule in 7.2: at T + 2 a set that reads row   ECO bench, run ``loadunload``
+               whether set 4 is held at T + 2 is stated      ⌊a/2⌋ in any bank is held, from T + 3 to I + 1 a
+               three ways                                    set that reads a point of the beat
+E6   minor     SIZE 2, unload of beat 200 with the lanes     a request at or above N/8 waits for an edge of   ECO bench, run ``loadunload``
+               requesting every cycle: its issue edge and    its kind, holds no set, and counts and drops
+               dropped cycles are not stated                 cycles as any request (7.2)
+E7   minor     flag rules given by the edge that executes a  port-level rules in 7.6: holds before the        ECO bench, run ``soak``
+               CLEAR, which no testbench sees                clear's ``reg_req`` are cleared, after its
+                                                             ``reg_ack`` reported, in between free, and a
+                                                             read reports holds 11 ``reg_clk`` cycles old
+E8   minor     software cannot tell a part without           ID reads 0x4F50_1002 in revision b. Revision a   ECO bench, run ``registers``
+               HAZARD_FLAG from one with no holds            is not released alone and keeps 0x4F50_1001
+E9   minor     4.2 still allows an unbounded wait in         7.1 lists every base sentence that section 7     ECO bench, runs ``loadunload`` and
+               revision a, and section 7 replaces only one   replaces in revisions a and b                    ``core_reset``
+               table row
+==== ========= ============================================= ================================================ ==========================================
+
+The review found sound the longest waits of T + 17 for an unload and T + 136
+for a load, the unchanged stage figure and read latency, the count of 16 and
+its restart, the resets' effect on the port turn and the flag, and the
+700 ps budget of the ready flop's input, which the drop enters only through a
+term built from registers.

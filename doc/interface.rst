@@ -310,6 +310,15 @@ A read of a row therefore always returns the row as written by every earlier
 accepted set. The first ready after a set's write edge comes one cycle later,
 because ready comes from a flip-flop. Sets within a stage never share a point.
 
+The first set of a transform can be accepted at edge S + 5, where S is the
+edge that executes START. The walk registers take the transform at S, and the
+first set passes the address generator's digit, lane, after and next
+registers at the edges S + 1 to S + 4. ``opd_req_ready`` is 0 up to edge
+S + 4 and is 1 in the cycle after it, unless a reason above holds for the
+first set. S lies between the ``reg_req`` and the ``reg_ack`` of the START
+write. With no load waiting, the transform's first cycle with
+``opd_req_ready`` at 1 follows edge S + 4, which places S at the ports.
+
 A transform ends when its last set's write-back has been written. STATUS.DONE
 is then set, and DONE is never seen while a write is pending.
 
@@ -335,7 +344,9 @@ The block holds up to five responses, counting those being read, and
 issues an unload to the banks only when a response place is free, so a low
 ``ls_rsp_ready`` never loses a beat. The load-store unit may hold
 ``ls_rsp_ready`` low for any time. It must not make ``ls_rsp_ready`` depend on
-``ls_req_ready``.
+``ls_req_ready``. In revisions a and b, ``ls_req_ready`` also waits for a free
+response place (section 7.2), so a low ``ls_rsp_ready`` holds back the
+load-store unit's own requests but never the lanes.
 
 4.2 Outcomes against the lanes
 ------------------------------
@@ -581,76 +592,117 @@ base, and revision b adds the hazard flag of ECO B to revision a. Sections 1
 to 6 hold for every revision except where this section states otherwise. The
 revisions are listed below.
 
-======== ================================================ ===============
-Revision Change against the base                          Sections
-======== ================================================ ===============
-base     none                                             1 to 6
-a        port turn on ``opd_req_ready``, unloads hold     7.2 to 7.4
-         back operand sets
-b        revision a, and STATUS.HAZARD_FLAG               7.2 to 7.6
-======== ================================================ ===============
+======== ================================================ ============ ===========
+Revision Change against the base                          ID           Sections
+======== ================================================ ============ ===========
+base     none                                             0x4F50_1001  1 to 6
+a        port turn on ``opd_req_ready``, loads and        0x4F50_1001  7.2 to 7.4
+         unloads hold back operand sets, ``ls_req_ready``
+         waits for a response place
+b        revision a, HAZARD_FLAG and CLEAR_HAZARD         0x4F50_1002  7.2 to 7.6
+======== ================================================ ============ ===========
 
-The ID register reads 0x4F50_1001 in every revision, so software cannot tell
-the revisions apart by it.
+Revision a is not released alone, so it keeps the base's ID. Revision b
+raises the ID's revision field (bits 3:0) to 2, so software can tell from ID
+whether HAZARD_FLAG and CLEAR_HAZARD exist and whether an unload during a
+transform is ordered.
+
+In revisions a and b this section replaces the base text listed below.
+
+======= ================================================= ===================
+Section Base text                                         Replaced by
+======= ================================================= ===================
+3.6     the reason "the next set reads a row of a load    request hold, 7.2
+        that has been accepted but not written"
+4.2     "The lanes have priority." and "While a transform port turn, 7.2,
+        runs with the lanes requesting every cycle, a     and longest wait,
+        request can therefore wait until the transform    7.3
+        ends."
+4.2     "A load then also holds back every operand set    request hold, 7.2
+        that reads one of its points, from the second
+        cycle after its acceptance until it is written."
+4.2     the outcome of "unload during a transform"        unload order, 7.2
+5.1     the ID value and the COMMAND bits (revision b)    7.5
+5.2     bit 6 "reserved, reads 0" (revision b)            7.5
+5.3     the command table (revision b)                    7.5
+======= ================================================= ===================
 
 7.2 Port turn (revisions a and b)
 ---------------------------------
 
-A load/unload request is waiting at an edge when it was taken at an earlier
-edge and has not been issued to the banks at an earlier edge. For a request
-taken at edge T, ``opd_req_ready`` is 0 in the cycle after each edge T + 16k
-(k = 1, 2, ...) at which the request is waiting, so no operand set is accepted
-at the edges T + 17, T + 33, T + 49 and so on. The count of 16 starts at the
-edge that takes the request and runs until the request is issued. The next
-request starts its own count at the edge that takes it.
+A load/unload request taken at edge T waits until the edge I that issues it
+to the banks. ``opd_req_ready`` is 0 in the cycle after every edge T + 16k
+(k = 1, 2, ...) up to and including I, so no operand set is accepted at
+T + 16k + 1. A request issued at T + 16k therefore still drops the next
+cycle, because the drop is decided from registers only. The count of
+16 starts at the edge that takes the request, and the next request starts
+its own count at the edge that takes it. A dropped cycle is not moved when
+``opd_req_ready`` is 0 in it for another reason.
 
-The dropped cycle is not moved when ``opd_req_ready`` is 0 in it for another
-reason. It also follows an edge T + 16k at which the request is issued, since
-the request was still waiting at that edge.
+A waiting request also holds back operand sets, an unload as a load does.
+For a request of beat a taken at T and issued at I, no set is accepted that
+reads:
 
-An unload holds back operand sets as a load does. From the second cycle after
-its acceptance until it is issued, ``opd_req_ready`` is 0 while the next set
-reads one of the unload's points. The hold is needed, because without it the
-lanes can keep a point of the unload in flight across every dropped cycle and
-the unload then waits until the transform ends.
+- row ⌊a/2⌋ in any bank, at edge T + 2;
+- a point of the beat, at the edges T + 3 to I + 1.
 
-In revisions a and b, ``opd_req_ready`` is therefore also 0 in the cases
-below, in addition to those of section 3.6:
+Sets accepted at T and T + 1 are not held. Every point of beat a lies in row
+⌊a/2⌋ in all three maps, so the first rule is the wider one. The hold is
+needed for unloads, because without it the lanes can keep a point of the
+unload in flight across every dropped cycle, and the unload then waits until
+the transform ends. In revisions a and b, ``opd_req_ready`` is 0 in the cases
+of section 3.6 (less its load reason) and in the dropped cycles and request
+holds of this section.
 
-- the next set reads a point of an unload that has been accepted but not
-  issued, from the second cycle after its acceptance;
-- the cycle follows an edge T + 16k at which a request taken at T is waiting.
+A request issues from edge T + 3 on, under the conditions of section 4.2. An
+unload issues at an edge that accepts no set, and a load in a cycle in
+which no write-back beat writes the banks. Both wait while a point of their beat
+is in a set awaiting its bank write. A request at or above N/8 (section 4.1)
+has no point, so it waits for no set in flight and holds back no set, but it
+still waits for an edge of its kind, counts and drops cycles as above.
 
-Because of the unload's hold, an unload during a transform is ordered like a
-load. Its response carries the contents after the write-back of every set
-accepted up to the edge after the unload's acceptance edge, and every set
-accepted later reads the points after the unload has read them. This replaces
-the free order of the unload row in the table of section 4.2.
+The block keeps a response place for every unload that it takes. An unload
+is outstanding from the edge that takes it until the edge that takes its
+response. ``ls_req_ready`` is 0 in the cycle after edge e when the unloads
+taken up to e, less the responses taken before e, number five. Otherwise it
+follows section 4.1. A taken unload therefore never waits for
+``ls_rsp_ready``, and a load-store unit that holds ``ls_rsp_ready`` low stops
+its own requests, loads included, but never the lanes.
+
+Because of the hold, an unload during a transform is ordered like a load. Its
+response carries the contents after the write-back of every set accepted up
+to T + 1, and every set accepted later reads the beat's points after the
+unload has read them.
 
 7.3 Longest wait (revisions a and b)
 ------------------------------------
 
 The longest wait of a request, counted from the edge T that takes it, is
 given below. It holds while the lanes return each beat within 8 cycles of
-sampling ``opd_valid`` (section 3.5), ``ls_rsp_ready`` is held at 1 and no
-reset is applied. Lanes that request less often, and sets that wait for a
-hazard or a full tracker, only shorten the wait.
+sampling ``opd_valid`` (section 3.5) and no reset is applied, whatever
+``ls_rsp_ready`` does. Lanes that request less often, sets that wait for a
+hazard or a full tracker, and requests at or above N/8 only shorten the wait.
+The time before T is set by ``ls_req_ready`` (section 7.2) and is not bounded
+by the block.
 
 ======= ============== ==================================================
 Request Issued by edge At the ports
 ======= ============== ==================================================
-unload  T + 17         response taken at edge T + 22 at the latest
+unload  T + 17         ``ls_rsp_valid`` from edge T + 21, response taken
+                       at T + 22 when ``ls_rsp_ready`` is 1 from T + 21
+                       and no earlier response waits
 load    T + 136        written at edge T + 137 at the latest
 ======= ============== ==================================================
 
-The figures follow from the rules of sections 3.5, 3.6 and 4.2.
+The figures follow from the rules of sections 3.5, 4.2 and 7.2.
 
 - Sets accepted at T and T + 1 can still read points of the request. The
   later of them returns its beat by T + 14 and is written at T + 16, so from
   edge T + 17 no point of the request is in flight.
-- An unload issues at an edge that accepts no set. The cycle after T + 16 is
-  dropped, so edge T + 17 accepts no set and the unload issues there. Its
-  data is in ``ls_rsp_data`` with ``ls_rsp_valid`` from edge T + 21 on.
+- An unload issues at an edge that accepts no set, and its response place is
+  already kept. The cycle after T + 16 is dropped, so edge T + 17 accepts no
+  set and the unload issues there. Its data is in ``ls_rsp_data`` with
+  ``ls_rsp_valid`` from edge T + 21 on.
 - A load issues at an edge that follows an edge at which no write-back beat
   was taken. For the edges T + 16 to B to take a beat each, the sets accepted
   at T + 3 to B − 6 must number at least B − T − 15. Those are B − T − 8
@@ -672,55 +724,86 @@ set reads a point of the load.
 7.4 Resets and the port turn (revisions a and b)
 ------------------------------------------------
 
-``rst_n`` discards a waiting request together with its count (section 6.2).
-No cycle is dropped for it after the reset, and a request taken after the
-reset starts a new count. ``reg_rst_n`` alone has no effect on the request,
-its count or the dropped cycles.
+``rst_n`` discards a waiting request together with its count, and the
+responses in the places (section 6.2), so the count of outstanding unloads
+starts again at 0. No cycle is dropped for the discarded request after the
+reset, and a request taken after the reset starts a new count. ``reg_rst_n``
+alone has no effect on the request, its count, the dropped cycles or the
+outstanding unloads.
 
-7.5 HAZARD_FLAG (revision b)
-----------------------------
+7.5 HAZARD_FLAG and CLEAR_HAZARD (revision b)
+---------------------------------------------
 
-In revision b, STATUS bit 6 is HAZARD_FLAG. In the base and in revision a it
-is reserved and reads 0, as in section 5.2. The field is described below.
+Revision b changes the registers of section 5 as the table gives. In the base
+and in revision a, STATUS bit 6 reads 0, and COMMAND bit 2 is ignored.
 
-===== ============ ============================================================
-Bits  Field        Meaning
-===== ============ ============================================================
-6     HAZARD_FLAG  sticky: the lanes were held at least once since the last
-                   CLEAR or ``rst_n``
-===== ============ ============================================================
+======== ===== ============ ==================================================
+Register Bits  Field        Revision b
+======== ===== ============ ==================================================
+ID       31:0  .            0x4F50_1002 (block code, 16 banks, revision 2)
+COMMAND  2     CLEAR_HAZARD clears HAZARD_FLAG and nothing else, reads 0
+STATUS   6     HAZARD_FLAG  sticky: the lanes were held at least once since
+                            the last CLEAR_HAZARD, CLEAR or ``rst_n``
+======== ===== ============ ==================================================
 
 A hold is an edge at which ``opd_req_valid`` is 1 and ``opd_req_ready`` is 0
-while the next set of a transform is offered. The first set is offered from
-the fifth edge after the edge that executes START, and the last set is
-offered up to the edge that accepts it. Every reason for ``opd_req_ready`` = 0
-in that time is a hold:
+while a set of a transform is offered, that is from edge S + 5 (section 3.6)
+up to and including the edge that accepts the transform's last set. Every
+hold sets the flag, whatever made ``opd_req_ready`` 0:
 
 - a point of the next set is in a set awaiting its bank write, also across a
   stage boundary;
 - 18 sets await their bank write;
-- the next set reads a point of a load that has been accepted but not written,
-  or of an unload that has been accepted but not issued;
-- the port turn of section 7.2.
+- the request hold of a waiting load or unload (section 7.2);
+- a dropped cycle of the port turn (section 7.2).
 
-A request of the lanes while no transform runs, before the first set is
-offered or after the last set has been accepted is not a hold. A hold at edge
-e sets the flag at e, and the flag stays 1 until it is cleared.
+The flag therefore reports every stall of the lanes, including those caused
+by load/unload traffic, and not only row hazards. An unload issued while sets
+are offered and the lanes request on every edge always sets it, because it
+issues only at an edge that accepts no set. No other edge is a hold: a request of the lanes while no transform runs, up to
+S + 4, or after the last set has been accepted leaves the flag unchanged. A
+hold at edge e sets the flag at e, so a status word sampled at a later edge
+reports it.
 
-A CLEAR command clears HAZARD_FLAG at the edge that executes it, as it clears
-WB_ERROR and CMD_ERROR. When that edge is itself a hold, the flag stays 1, so
-no hold is lost to a CLEAR. START does not change the flag. Writes to other
-registers, and writes to STATUS, leave it unchanged.
+A CLEAR_HAZARD or CLEAR command clears the flag at the edge that executes it.
+When that edge is itself a hold, the flag stays 1, so no hold is lost to a
+clear. CLEAR_HAZARD leaves DONE, WB_ERROR, CMD_ERROR, CMD_DROPPED, STARTED
+and the core's SIZE unchanged, and a running transform goes on. It is a
+command like START and CLEAR: it is acknowledged as section 2.2 gives for
+COMMAND writes, is discarded with CMD_DROPPED set under the rules of section
+5.3, and sets STALE, so BUSY reads 1 and DONE reads 0 until a word sampled
+after it arrives (section 5.2). With START it acts first, so COMMAND = 5
+starts a transform with a clean flag and keeps the error flags. START alone
+leaves the flag unchanged, and so do writes to other registers and to STATUS.
 
 7.6 Reading HAZARD_FLAG (revision b)
 ------------------------------------
 
 HAZARD_FLAG comes from the core in the status word, like WB_ERROR, and is
 refreshed as section 5.2 states. It is not forced while STALE is 1, unlike
-BUSY and DONE. A read after a CLEAR can therefore return 1 from a word sampled
-before the CLEAR was executed, as long as STALE is 1. Software that clears the
-flag reads STATUS until STALE is 0, and the flag then reports every hold from
-the edge that executed the CLEAR up to the sampling of that word.
+BUSY and DONE, so a read soon after a clear can still return 1 from a word
+sampled before the clear was executed. Neither the executing edge of a
+command nor the sampling of a status word is seen at the ports. A testbench
+checks the flag by the rules below, in which a hold is placed by its edge
+and a clearing command by its ``reg_req`` and ``reg_ack``. They hold while
+no reset is applied between the events that they compare.
+
+- A hold before the clearing command's ``reg_req`` rises is cleared. No read
+  with STALE at 0 after the command's ``reg_ack`` reports it.
+- A hold after the clearing command's ``reg_ack`` is reported by every read
+  with STALE at 0 after the ``reg_ack`` of a later command (a COMMAND write
+  of 0 will do). It is also reported by every read whose ``reg_req`` is first
+  sampled at least 11 ``reg_clk`` cycles after the hold, which covers the
+  refresh of section 5.2 and the synchronization of the word.
+- A hold between the clearing command's ``reg_req`` and ``reg_ack`` may or
+  may not be reported, so the order is free.
+- An edge with ``opd_req_valid`` at 1 and ``opd_req_ready`` at 0 is a hold
+  when it follows the first cycle of the transform with ``opd_req_ready`` at
+  1 and does not follow the acceptance of the last set. With no load/unload
+  request waiting at S, the first ready of the transform is in the cycle
+  after S + 4, and no earlier edge of the transform is a hold. With a request
+  waiting, the first set can be held at S + 5 or later, and a testbench that
+  does not know S accepts either value for those edges.
 
 Each reset alone acts on the flag as the table gives.
 

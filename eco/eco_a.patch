@@ -88,7 +88,24 @@
  
    output logic [ROW_WIDTH-1:0]                    access_row,
    output logic [BANKS-1:0]                        access_bank_mask,
-@@ -96,6 +97,7 @@
+@@ -54,6 +55,7 @@
+   logic       checked_q;
+   logic       take;
+   logic       issue;
++  logic       place_left;
+   logic       request_gated_clk;
+ 
+   assign take  = ls_req_valid & ls_req_ready;
+@@ -75,7 +77,7 @@
+   end
+ 
+   always_ff @(posedge clk) begin
+-    ls_req_ready <= reset_early_n & reset_n & ~take & ~(request_valid_q & ~issue);
++    ls_req_ready <= reset_early_n & reset_n & ~take & ~(request_valid_q & ~issue) & place_left;
+   end
+ 
+   opm_clock_gate u_request_gate (
+@@ -96,6 +98,7 @@
    assign load_eligible   = checked_q & request_write_q;
    assign unload_eligible = checked_q & ~request_write_q;
    assign access_row      = request_addr_q[7:1];
@@ -96,7 +113,7 @@
  
    // ==========================================================================
    // Beat map
-@@ -159,17 +161,19 @@
+@@ -159,17 +162,19 @@
      load_select      <= bank_select;
    end
  
@@ -121,3 +138,16 @@
        hold_bank_mask <= mapped_q ? access_bank_mask : bank_mask;
      end else begin
        hold_bank_mask <= '0;
+@@ -206,6 +211,12 @@
+   assign out_load   = from_ring | direct;
+   assign ring_write = unload_arrive & ~direct;
+ 
++  // A request is taken only while a place is left once a waiting unload has
++  // issued, so a taken unload never waits for ls_rsp_ready. A response taken
++  // at the same edge is not counted, which keeps ls_rsp_ready off the path.
++  assign place_left = (reserved_q < 3'(PLACES - 1)) |
++                      ((reserved_q == 3'(PLACES - 1)) & ~(request_valid_q & ~request_write_q));
++
+   always_ff @(posedge clk) begin
+     if (!reset_n) begin
+       reserved_q   <= '0;
