@@ -4,7 +4,7 @@
 
 TOP      = opm
 BUILD   ?= build/$(TOP)
-THREADS ?= 8
+THREADS ?= 10
 
 include tools/tools.mk
 
@@ -226,7 +226,7 @@ check-slew-bad:
 # ------------------------------------------------------------------------------
 # Back end
 # ------------------------------------------------------------------------------
-.PHONY: cts route finish gds picture-routed signoff
+.PHONY: cts route finish gds picture-routed picture-final signoff check-floorplan-final
 
 $(eval $(call layout_stage,cts,$(BUILD)/detail_place/opm.odb))
 $(eval $(call layout_stage,route,$(BUILD)/cts/opm.odb))
@@ -250,14 +250,27 @@ runs/opm_routed.png: $(BUILD)/finish/opm.odb flow/picture_routed.tcl
 
 picture-routed: runs/opm_routed.png
 
-# Sign-off runs on the GDS and the final DEF, and every own check runs after
-# it even when one fails, so that one call lists every miss.
-OWN_CHECKS = check-floorplan check-ready check-scan check-xprop check-clocks check-slew
+# Cells and banks of the final layout without wires, so the floorplan reads
+runs/opm_final.png: $(BUILD)/finish/opm.odb flow/picture_final.tcl
+	QT_QPA_PLATFORM=offscreen OPM_PICTURE=$@ openroad -no_splash -exit flow/picture_final.tcl \
+	  > $(BUILD)/picture_final.log 2>&1 || (tail -20 $(BUILD)/picture_final.log; exit 1)
+
+picture-final: runs/opm_final.png
+
+# Sign-off runs on the GDS and the final DEF and records its figures in
+# runs/signoff.csv. Every own check then runs on the final layout and its
+# netlist, even when one fails, so that one call lists every miss.
+OWN_CHECKS   = check-floorplan check-floorplan-final check-ready check-scan check-xprop check-clocks check-slew
+FINAL_CHECKS = SCAN_NETLIST=$(BUILD)/finish/opm.v XPROP_NETLIST=$(BUILD)/finish/opm.v
 
 signoff: $(BUILD)/finish/opm.gds
-	@status=0; signoff run signoff/opm.toml -D build=$(BUILD) || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	@status=0; signoff run signoff/opm.toml -D build=$(BUILD) --record || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(FINAL_CHECKS) || status=1; done; \
 	exit $$status
+
+# The floorplan targets on the final layout, fill and all
+check-floorplan-final: $(BUILD)/finish/opm.odb
+	OPM_CHECK_STAGE=placed OPM_CHECK_DEF=$(BUILD)/finish/opm.def $(CHECK_FLOORPLAN)
 
 # ------------------------------------------------------------------------------
 # CI
@@ -405,12 +418,6 @@ check-ready-bad: $(BUILD)/detail_place/opm.odb
 	  echo "check_ready_path passed a 300 ps budget"; exit 1; fi
 	@grep 'OVER' $(BUILD)/check_ready_bad.log
 	@echo "check_ready_path failed on a 300 ps budget, as it must"
-
-# ------------------------------------------------------------------------------
-# ECO revisions
-# ------------------------------------------------------------------------------
-include mk/eco_src.mk
-include mk/eco_flow.mk
 
 # ------------------------------------------------------------------------------
 # ECO revisions

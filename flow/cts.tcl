@@ -7,6 +7,13 @@ source flow/stage.tcl
 
 load_design $build/detail_place/opm.odb -corners {slow fast} -timing -dont_use -layers
 
+# ------------------------------------------------------------------------------
+# ECO room
+# ------------------------------------------------------------------------------
+# Padding is a setting of the session and not of the database, so each stage
+# that legalizes sets it again, or repair cells fill the room.
+set_placement_padding -left $eco_room_sites -right $eco_room_sites -instances [get_cells $eco_room_cells]
+
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
@@ -118,9 +125,7 @@ if {![llength $clk_leaves]} { error "no ungated clk leaf found for the banks" }
 # Banks on the register tree
 # ------------------------------------------------------------------------------
 # Each bank's two clock pins load 50 fF, as much as 50 flops, so a bank gets a
-# clock buffer of its own beside its pins. The buffer hangs on the net that
-# feeds the nearest ungated leaf buffer, so the bank is clocked at the depth
-# of that leaf's registers.
+# clock buffer of its own beside its pins.
 set banks {}
 foreach entry $bank_pins {
     set inst [[lindex $entry 0] getInst]
@@ -145,6 +150,18 @@ dict for {name pins} $banks {
     }
     set parent [[$best findITerm A] getNet]
 
+    # The bank's write-data and read-address registers sit below its own
+    # clock gates, which the tree places well above its leaves. The bank is
+    # clocked from the net that feeds its write gate, at about their depth,
+    # which spares the delay cells that its 50 ps input hold would otherwise
+    # take on every pin.
+    regsub {u_ram$} $name {u_write_gate.u_icg} gate_name
+    set gate [$block findInst $gate_name]
+    if {$gate ne "NULL"} {
+        set parent [[$gate findITerm CLK] getNet]
+        set best $gate
+    }
+
     # The buffer stands 1.5 um outside the pin edge of the bank.
     lassign [center $inst] bank_x
     set outward [expr {[lindex $here 0] < $bank_x ? -1 : 1}]
@@ -157,7 +174,7 @@ dict for {name pins} $banks {
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $bank_net
     foreach pin $pins { $pin connect $bank_net }
-    puts [format "bank %s: clock buffer %s on %s, beside leaf %s (%.1f um)" $name [$buffer getName] \
+    puts [format "bank %s: clock buffer %s on %s, beside %s (nearest leaf %.1f um)" $name [$buffer getName] \
         [$parent getName] [$best getName] [ord::dbu_to_microns $best_distance]]
     incr bank_count
 }
@@ -214,6 +231,11 @@ dict for {net_name flops} $groups {
 }
 global_connect
 detailed_placement
+
+# ------------------------------------------------------------------------------
+# Scan chains in tree order
+# ------------------------------------------------------------------------------
+source flow/scan_order.tcl
 
 # ------------------------------------------------------------------------------
 # Port budgets from the built tree

@@ -7,6 +7,13 @@ source flow/stage.tcl
 
 load_design $build/cts/opm.odb -corners {slow fast} -clock_tree -timing -dont_use -layers
 
+# ------------------------------------------------------------------------------
+# ECO room
+# ------------------------------------------------------------------------------
+# Padding is a setting of the session and not of the database, so each stage
+# that legalizes sets it again, or repair cells fill the room.
+set_placement_padding -left $eco_room_sites -right $eco_room_sites -instances [get_cells $eco_room_cells]
+
 set reports $build/route
 set block   [ord::get_db_block]
 
@@ -56,7 +63,10 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_pin_swap
+
+# The repair aims 20 ps above zero, since the detailed route and the repair
+# rounds after it lengthen some wires that the global route had short.
+repair_timing -setup -setup_margin 20 -skip_pin_swap
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5
 set_dont_use $dont_use
@@ -78,6 +88,42 @@ if {$setup_wns < -50.0 || $hold_wns < -20.0} {
 # Detailed route
 # ------------------------------------------------------------------------------
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# ------------------------------------------------------------------------------
+# Repair of the last violations
+# ------------------------------------------------------------------------------
+# M6 is the only free horizontal layer over the banks next to the hub, and the
+# router can stop there with a few hundred violations that its own rounds do
+# not move. Each repair round takes the wires of every net in the report off
+# the database and routes those nets again around the rest.
+proc report_nets {file} {
+    set names [dict create]
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+            if {$name ni {VDD VSS}} { dict set names $name 1 }
+        }
+    }
+    close $channel
+    dict keys $names
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+    set names [report_nets $reports/drc.rpt]
+    if {![llength $names]} break
+    set destroyed 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "repair round $round: the report names net $name, which the design lacks" }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "repair round $round: wires of $destroyed nets taken off"
+    detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+}
 check_antennas -report_file $reports/antenna.rpt
 
 # ------------------------------------------------------------------------------

@@ -23,3 +23,17 @@ route_25530ae_buffers,2026-12-24,25530ae,detailed route,35.2,0.0,3.4,0,0,,82098,
 signoff_electrical,2026-12-24,25530ae,sign-off,28.9,0.0,3.3,0,,,82098,"--only electrical,slack on the rebuilt layout; slew passes; rst_n and reg_rst_n still without buffers"
 route_25530ae_resets,2026-12-24,25530ae,detailed route,45.5,0.0,2.3,0,0,,,"the resets buffered at their pins; not signed off"
 freeze_b1c42e4,2026-12-24,b1c42e4,sign-off (routed and filled),36.0,0.0,4.5,0,0 new-rule markers,17016,56893 at synthesis,"frozen RTL; box 198.72 um with 4.32 um steps and 0.6 um M8 straps; whole sign-off in both modes: slack at SS and FF, IR 1.59%, DRC, LVS, gatesim (separate run) pass; mutants 24 of 30 open; clocks, sdc, constrained, exceptions of this run not finished at the time of recording"
+refactor_77f61e4,2026-12-24,b1c42e4,sign-off inputs (routed and filled),38.2,0.0,3.1,,0,17016,,"flow/stage.tcl factoring rerun from the frozen netlist at 10 threads; every stage's DEF and database byte for byte equal to run freeze_b1c42e4"
+cts_tree_order,2026-12-24,b1c42e4,clock tree,23.0,0.0,7.0,,,,,"chains restitched leaf by leaf in tree order: 1,288 leaf changes, 6,060 delay cells after the tree against 13,463"
+cts_clusters32,2026-12-24,b1c42e4,clock tree,16.3,0.0,7.0,,,,,"sink clusters of 32 within 50 um: 6,376 delay cells, insertion unchanged; not adopted"
+cts_bufx16,2026-12-24,b1c42e4,clock tree,3.6,0.0,6.2,,,,,"BUFx16f root and stages: 6,057 delay cells, insertion unchanged; not adopted"
+cts_gate_clones,2026-12-24,b1c42e4,clock tree,23.0,0.0,7.0,,,,,"gate cloning allowed: identical to cts_tree_order"
+cts_bank_grandparent,2026-12-24,b1c42e4,clock tree,12.8,0.0,7.0,,,,,"banks one stage higher: 5,246 delay cells; not adopted"
+cts_bank_gate,2026-12-24,b1c42e4,clock tree,26.8,0.0,7.0,,,,,"banks from the net of their write gate: 4,193 delay cells, adopted"
+route_tree_order,2026-12-24,b1c42e4,detailed route,,,,8101,602,,,"leaf-by-leaf chains, 56 mm of scan wiring; router stopped with 602 violations"
+route_tiles216,2026-12-24,b1c42e4,detailed route,34.7,0.0,7.1,,0,,,"21.6 um tiles, 45 mm of scan wiring, 2,242 leaf changes; routed clean, 6,886 delay cells"
+route_tiles108,2026-12-24,b1c42e4,detailed route,,,,,541,,,"10.8 um tiles, 35 mm of scan wiring; router stopped with 541 violations, also with a time limit"
+route_padding,2026-12-24,b1c42e4,detailed route,,,,,522,,,"ECO room padding in every stage; router stopped with 522 violations in the strip beside the hub"
+route_repair_rounds,2026-12-24,b1c42e4,detailed route,11.1,0.0,5.8,,0,,,"two repair rounds took the 522 violations to 0; worst setup ls_req_valid to hold_bank_mask"
+clock_hold,2026-12-24,b1c42e4,detailed route (filled),32.5,0.0,6.1,,0,16354,72494,"setup repaired with 20 ps margin on global routes, two repair rounds; 7,860 delay cells against 15,952; adopted"
+mutants_patience4,2026-12-24,b1c42e4,mutants,,,,,,,,"patience 4 changes nothing: the command tries no survivor for unused differences on a design this large; 24 of 30"

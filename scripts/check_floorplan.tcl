@@ -67,11 +67,12 @@ if {abs($side - $box_side) > 0.001 || abs($top - $box_side) > 0.001} {
 # ------------------------------------------------------------------------------
 # Utilization of the L
 # ------------------------------------------------------------------------------
+# Taps and, on the final layout, filler cells are not counted.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match TAPCELL* [$master getName]]} continue
+    if {[regexp {^(TAPCELL|FILLER)} [$master getName]]} continue
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -127,15 +128,44 @@ foreach net [$block getNets] {
             }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        lassign [box_um [$wire getBBox]] wx0 wy0 wx1 wy1
-        if {[overlap [list $wx0 $wy0 $wx1 $wy1] $notch] > 0} {
-            incr intruders
-            if {$intruders <= 5} { fail "wires of [$net getName] enter the notch" }
+}
+
+# Routed wires are read from the DEF's NETS section, since the database gives
+# no wire box here. A wire that enters the notch, which the die's north and
+# east edges close, has a point inside it. A '*' repeats the coordinate of
+# the point before.
+set micron  [$block getDefUnits]
+set notch_x [expr {round($half_x * $micron)}]
+set notch_y [expr {round($half_y * $micron)}]
+set scan {
+    /^NETS / { nets = 1; next }
+    /^END NETS/ { ended = 1; exit }
+    !nets { next }
+    $1 == "-" { name = $2 }
+    {
+        for (i = 1; i + 2 <= NF; i++) {
+            if ($i != "(") continue
+            if ($(i + 1) != "*") x = $(i + 1)
+            if ($(i + 2) != "*") y = $(i + 2)
+            points++
+            if (x + 0 > nx && y + 0 > ny && !(name in seen)) { seen[name] = 1; print "INSIDE " name }
         }
     }
+    END { print "POINTS " points + 0 " " ended + 0 }
 }
+set wire_points 0
+set ended 0
+foreach line [split [exec awk -v nx=$notch_x -v ny=$notch_y $scan $def] \n] {
+    if {[regexp {^INSIDE (\S+)} $line -> name]} {
+        incr intruders
+        if {$intruders <= 5} { fail "wires of $name enter the notch" }
+    } elseif {[regexp {^POINTS (\d+) (\d+)} $line -> wire_points ended]} {
+    } elseif {$line ne ""} {
+        fail "unread line from the DEF scan: $line"
+    }
+}
+if {!$ended} { fail "$def has no complete NETS section" }
+puts "notch: $wire_points points of routed wires read"
 puts "notch: $intruders cells, straps or wires inside"
 
 # ------------------------------------------------------------------------------
@@ -186,18 +216,24 @@ puts "pins: [llength [$block getBTerms]] ports, $misplaced off their edge"
 if {![regexp {^M([1-9])-M([1-9])$} $signal_layers -> lowest highest] || $lowest < 1 || $highest != 7} {
     fail "signals route on $signal_layers; they must stay within M1 to M7 and reach M7"
 }
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set op [$decoder next]] ne "END_DECODE"} {
-        set layer [$decoder getLayer]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
-            fail "net [$net getName] routes on [$layer getName]"
-            break
+foreach line [split [exec awk {
+    /^NETS / { nets = 1; next }
+    /^END NETS/ { exit }
+    !nets { next }
+    $1 == "-" { name = $2 }
+    {
+        for (i = 1; i < NF; i++) {
+            if (($i == "ROUTED" || $i == "NEW" || $i == "FIXED") && $(i + 1) ~ /^M[89]$/ && !(name in seen)) {
+                seen[name] = 1
+                print "ABOVE " name " " $(i + 1)
+            }
         }
+    }
+} $def] \n] {
+    if {[regexp {^ABOVE (\S+) (\S+)} $line -> name layer]} {
+        fail "net $name routes on $layer"
+    } elseif {$line ne ""} {
+        fail "unread line from the DEF scan: $line"
     }
 }
 puts "routing layers: $signal_layers"
@@ -231,7 +267,7 @@ foreach row [$block getRows] {
 }
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [string match FILLER* [$master getName]]} continue
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2}]
     set y [expr {($y0 + $y1) / 2}]
@@ -292,7 +328,7 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[crossbar_cell $inst]} {
         incr crossbar
-    } elseif {![string match TAPCELL* $master] && !([regexp {^(BUF|HB|INV|CKINV|CKBUF)} $master] && [serves_crossbar $inst])} {
+    } elseif {![regexp {^(TAPCELL|FILLER)} $master] && !([regexp {^(BUF|HB|INV|CKINV|CKBUF)} $master] && [serves_crossbar $inst])} {
         incr strangers
         if {$strangers <= 5} { fail "[$inst getName] ($master) lies in the hub" }
     }
@@ -309,7 +345,7 @@ set site_width [expr {[llength $rows] ? [um [[[lindex $rows 0] getSite] getWidth
 set room [expr {$eco_room_sites * $site_width - 0.001}]
 set row_cells {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [string match FILLER* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
     dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
