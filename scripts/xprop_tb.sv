@@ -13,10 +13,7 @@ module xprop_tb;
   localparam int REGISTER_ACTING_EDGE  = 5;
   localparam int IDLE_CYCLES           = 400;
 
-  logic          clk = 1'b0;
-  logic          reg_clk = 1'b0;
-  logic          rst_n = 1'b0;
-  logic          reg_rst_n = 1'b0;
+  `include "tb/opm_clocks.svh"
 
   logic          opd_req_ready;
   logic          opd_valid;
@@ -32,13 +29,6 @@ module xprop_tb;
   logic          reg_ack;
   logic [31:0]   reg_rdata;
   logic [15:0]   scan_out;
-
-  // reg_clk starts 0.3 ns late, so its edges never meet those of clk
-  always #0.5 clk = ~clk;
-  initial begin
-    #0.3;
-    forever #5 reg_clk = ~reg_clk;
-  end
 
   opm dut (
     .clk           (clk),
@@ -78,21 +68,7 @@ module xprop_tb;
   // ==========================================================================
   // Resets at their minimum lengths
   // ==========================================================================
-  int core_edges     = 0;
-  int register_edges = 0;
-
-  always @(posedge clk)     core_edges++;
-  always @(posedge reg_clk) register_edges++;
-
-  initial begin
-    wait (register_edges == REGISTER_RESET_CYCLES);
-    @(negedge reg_clk) reg_rst_n = 1'b1;
-  end
-
-  initial begin
-    wait (core_edges >= CORE_RESET_CYCLES && register_edges >= REGISTER_RESET_CYCLES);
-    @(negedge clk) rst_n = 1'b1;
-  end
+  initial power_up_resets(CORE_RESET_CYCLES, REGISTER_RESET_CYCLES);
 
   // ==========================================================================
   // Unknown control outputs
@@ -113,36 +89,36 @@ module xprop_tb;
   endfunction
 
   always @(negedge clk) begin
-    if (core_edges >= CORE_ACTING_EDGE) begin
-      check("opd_req_ready", 32'(opd_req_ready), core_edges);
-      check("opd_valid", 32'(opd_valid), core_edges);
-      check("opd_lanes", 32'(opd_lanes), core_edges);
-      check("opd_stage", 32'(opd_stage), core_edges);
-      check("opd_radix", 32'(opd_radix), core_edges);
-      check("wb_ready", 32'(wb_ready), core_edges);
-      check("ls_req_ready", 32'(ls_req_ready), core_edges);
-      check("ls_rsp_valid", 32'(ls_rsp_valid), core_edges);
+    if (clk_edges >= CORE_ACTING_EDGE) begin
+      check("opd_req_ready", 32'(opd_req_ready), clk_edges);
+      check("opd_valid", 32'(opd_valid), clk_edges);
+      check("opd_lanes", 32'(opd_lanes), clk_edges);
+      check("opd_stage", 32'(opd_stage), clk_edges);
+      check("opd_radix", 32'(opd_radix), clk_edges);
+      check("wb_ready", 32'(wb_ready), clk_edges);
+      check("ls_req_ready", 32'(ls_req_ready), clk_edges);
+      check("ls_rsp_valid", 32'(ls_rsp_valid), clk_edges);
       for (int chain = 0; chain < 15; chain++) begin
-        check($sformatf("scan_out[%0d]", chain), 32'(scan_out[chain]), core_edges);
+        check($sformatf("scan_out[%0d]", chain), 32'(scan_out[chain]), clk_edges);
       end
     end
   end
 
   always @(negedge reg_clk) begin
-    if (register_edges >= REGISTER_ACTING_EDGE) begin
-      check("reg_ack", 32'(reg_ack), register_edges);
-      check("scan_out[15]", 32'(scan_out[15]), register_edges);
+    if (reg_clk_edges >= REGISTER_ACTING_EDGE) begin
+      check("reg_ack", 32'(reg_ack), reg_clk_edges);
+      check("scan_out[15]", 32'(scan_out[15]), reg_clk_edges);
     end
   end
 
   initial begin
-    wait (rst_n && core_edges >= CORE_RESET_CYCLES + IDLE_CYCLES);
+    wait (rst_n && clk_edges >= CORE_RESET_CYCLES + IDLE_CYCLES);
     foreach (samples[name]) begin
       $display("check_xprop: %s is unknown in %0d cycles, first after edge %0d of its clock",
                name, samples[name], first_edge[name]);
     end
     $display("check_xprop: %0d unknown control output samples in %0d clk and %0d reg_clk cycles",
-             unknown, core_edges, register_edges);
+             unknown, clk_edges, reg_clk_edges);
     if (unknown != 0) $error("check_xprop: control outputs are unknown after reset");
     $finish;
   end

@@ -13,10 +13,7 @@ module opm_tb;
   // Ports and clocks
   // ==========================================================================
 
-  logic          clk = 1'b0;
-  logic          reg_clk = 1'b0;
-  logic          rst_n = 1'b0;
-  logic          reg_rst_n = 1'b0;
+  `include "tb/opm_clocks.svh"
 
   logic          opd_req_valid = 1'b0;
   logic          opd_req_ready;
@@ -82,22 +79,8 @@ module opm_tb;
     .scan_out      (scan_out)
   );
 
-  real   period_ns = 1.0;
-  real   reg_period_ns = 10.0;
-  real   reg_phase_ns;
   string test_name = "workload";
   int    seed = 1;
-
-  initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
-  end
-
-  initial begin
-    #0;
-    #(reg_phase_ns);
-    forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
-  end
 
   // ==========================================================================
   // Checks and figures
@@ -179,6 +162,8 @@ module opm_tb;
     int          wait_count [8];
     int          freeze_edge [8];
     bit   [7:0]  unchecked;
+    bit          presented;
+    int          source;
   } unload_t;
 
   unload_t     unloads [int];
@@ -394,6 +379,7 @@ module opm_tb;
     if (stage_first_accept[set.stage] < 0)
       stage_first_accept[set.stage] = edge_number;
     flights[id] = f;
+    note_operand_reads(id);
     await_opd.push_back(id);
     await_beat.push_back(id);
     accepted++;
@@ -472,6 +458,7 @@ module opm_tb;
                      edge_number, flights[id].index, set.stage, l, set.point[l], x / ROWS, x % ROWS, value,
                      flights[id].expected[l]));
     end
+    note_operands_seen(id, set.lanes);
     if (flights[id].optional) begin
       flights.delete(id);
       return;
@@ -537,6 +524,7 @@ module opm_tb;
 
   ls_item_t    ls_q [$];
   int          ls_percent = 100;
+  int          idle_addr = -1;           // ls_req_addr between requests, random when negative
   int          rsp_ready_percent = 100;
   bit          ls_presenting = 1'b0;
   int          last_ls_accept = -10;
@@ -603,6 +591,7 @@ module opm_tb;
           unloads[id].unchecked[e] = 1'b1;
       end
     end
+    note_unload(id);
     unload_q.push_back(id);
   endfunction
 
@@ -740,6 +729,350 @@ module opm_tb;
   endfunction
 
   // ==========================================================================
+  // Outputs outside their valid cycles
+  // ==========================================================================
+
+  localparam int NEVER = 32'h7fff_ffff;
+
+  // last word read from each bank, which the read path shows during a core reset
+  logic [63:0] held [BANKS];
+  bit          held_known [BANKS];
+  logic [63:0] held_before_edge4 [BANKS];
+  bit          held_before_edge4_known [BANKS];
+  int          held_flight [BANKS];
+  int          held_lane [BANKS];
+  int          operand_read_edge [BANKS];
+  int          unload_reads [BANKS];       // unloads of the bank whose read may still be to come
+
+  typedef struct {
+    int          read_edge;
+    int          bank;
+    int          flight;
+    int          lane;
+    logic [63:0] value;
+    bit          known;
+  } bank_read_t;
+
+  bank_read_t  bank_reads [$];
+
+  // A set or unload that loads the read crossbar, with the range of edges at which it can be issued.
+  // A bank of -1 is a lane with no point, and -2 a lane whose select is not known.
+  typedef struct {
+    int          id;
+    int          first_issue;
+    int          last_issue;
+    int          flight;
+    int          bank [LANES];
+    logic [63:0] value [LANES];
+    bit   [15:0] known;
+  } read_source_t;
+
+  read_source_t sources [$];
+  int           next_source = 0;
+
+  // what edges 4 to 9 of the running core reset show
+  read_source_t reset_sources [4];
+  bit           reset_source_known [4];
+  int           reset_beat_bank [8];
+  bit           reset_beat_known = 1'b0;
+  bit           reset_response_known = 1'b0;
+  bit           response_follows_operands = 1'b1;
+
+  // last load/unload request taken
+  int           request_edge = -1;
+  logic [7:0]   request_addr;
+  int           request_size;
+
+  logic [7:0]   addr_at_edge [16];
+  logic [1023:0] previous_opd_data;
+  logic [15:0]  previous_opd_lanes;
+  logic [3:0]   previous_opd_stage;
+  logic [2:0]   previous_opd_radix;
+  logic [87:0]  previous_opd_bfly;
+  logic [511:0] previous_rsp_data;
+  bit           outputs_sampled = 1'b0;
+  int           reset_lanes_checked = 0;
+
+  function automatic void note_operand_reads(int id);
+    read_source_t source;
+    opd_set_t     set = walks[walk_size][flights[id].index];
+    source.id = next_source++;
+    source.first_issue = edge_number;
+    source.last_issue = edge_number;
+    source.flight = id;
+    source.known = '1;
+    for (int l = 0; l < LANES; l++) begin
+      int x = flights[id].loc[l];
+      source.bank[l] = -1;
+      source.value[l] = '0;
+      if (!set.lanes[l])
+        continue;
+      source.bank[l] = x / ROWS;
+      source.value[l] = flights[id].expected[l];
+      source.known[l] = mem_defined[x] && mem_maybe[x].size() == 0;
+      bank_reads.push_back('{read_edge: edge_number + 2, bank: x / ROWS, flight: id, lane: l,
+                             value: source.value[l], known: source.known[l]});
+    end
+
+    // sources issued before this set for certain no longer count
+    sources = sources.find(item) with (item.last_issue >= edge_number);
+    sources.push_back(source);
+  endfunction
+
+  function automatic void note_unload(int id);
+    read_source_t source;
+    source.id = next_source++;
+    source.first_issue = edge_number + 3;
+    source.last_issue = NEVER;
+    source.flight = -1;
+    source.known = 16'hFF00;
+    for (int l = 0; l < LANES; l++) begin
+      source.bank[l] = -1;
+      source.value[l] = '0;
+    end
+    for (int e = 0; e < 8; e++) begin
+      // An unload out of range is answered with 0, but the lanes that it selects are not specified.
+      if (!unloads[id].in_range) begin
+        source.bank[e] = -2;
+        continue;
+      end
+      source.bank[e] = unloads[id].loc[e] / ROWS;
+      unload_reads[source.bank[e]]++;
+      held_known[source.bank[e]] = 1'b0;
+    end
+    unloads[id].presented = 1'b0;
+    unloads[id].source = source.id;
+    sources.push_back(source);
+  endfunction
+
+  function automatic void apply_bank_reads();
+    while (bank_reads.size() > 0 && bank_reads[0].read_edge < edge_number) begin
+      bank_read_t read = bank_reads.pop_front();
+      held[read.bank] = read.value;
+      held_known[read.bank] = read.known && unload_reads[read.bank] == 0;
+      held_flight[read.bank] = read.flight;
+      held_lane[read.bank] = read.lane;
+      operand_read_edge[read.bank] = read.read_edge;
+    end
+  endfunction
+
+  function automatic void note_operands_seen(int id, bit [15:0] lanes);
+    for (int l = 0; l < LANES; l++) begin
+      int b;
+      if (!lanes[l])
+        continue;
+      b = flights[id].loc[l] / ROWS;
+      if (held_flight[b] == id && held_lane[b] == l && unload_reads[b] == 0) begin
+        held[b] = opd_data[64 * l +: 64];
+        held_known[b] = 1'b1;
+      end
+      foreach (sources[i])
+        if (sources[i].flight == id) begin
+          sources[i].value[l] = opd_data[64 * l +: 64];
+          sources[i].known[l] = 1'b1;
+        end
+    end
+  endfunction
+
+  // The response shows that its read took place at least five edges before.
+  function automatic void note_response_presented();
+    int id;
+    if (unload_q.size() == 0)
+      return;
+    id = unload_q[0];
+    if (unloads[id].presented)
+      return;
+    unloads[id].presented = 1'b1;
+    foreach (sources[i])
+      if (sources[i].id == unloads[id].source) begin
+        sources[i].last_issue = edge_number - 5;
+        if (unloads[id].in_range)
+          for (int e = 0; e < 8; e++) begin
+            sources[i].value[e] = ls_rsp_data[64 * e +: 64];
+            sources[i].known[e] = 1'b1;
+          end
+      end
+    if (!unloads[id].in_range)
+      return;
+    for (int e = 0; e < 8; e++) begin
+      int b = unloads[id].loc[e] / ROWS;
+      unload_reads[b]--;
+      if (unload_reads[b] == 0 && operand_read_edge[b] < unloads[id].accept_edge + 5) begin
+        held[b] = ls_rsp_data[64 * e +: 64];
+        held_known[b] = 1'b1;
+        held_flight[b] = -1;
+      end
+    end
+  endfunction
+
+  // the source issued for certain at edge x, after every other that may have been issued by then
+  function automatic int last_source(int x);
+    for (int i = 0; i < sources.size(); i++) begin
+      bit last = sources[i].last_issue <= x;
+      foreach (sources[j])
+        if (j != i && sources[j].first_issue <= x && sources[j].last_issue >= sources[i].first_issue)
+          last = 1'b0;
+      if (last)
+        return i;
+    end
+    return -1;
+  endfunction
+
+  // at the edge that asserts rst_n, before the model drops the unloads
+  function automatic void plan_reset_outputs();
+    read_source_t cut;
+    for (int k = 0; k < 4; k++) begin
+      int found = last_source(edge_number - 1 + k);
+      reset_source_known[k] = found >= 0;
+      if (found >= 0)
+        reset_sources[k] = sources[found];
+    end
+
+    // a select left by an earlier reset is not checked
+    reset_beat_known = request_edge >= 0 && request_edge > reset_release_edge && request_size == core_size &&
+                       !command_window;
+    for (int e = 0; e < 8; e++)
+      reset_beat_bank[e] = (request_addr < size_points(request_size) / 8) ?
+                           location_of(request_size, 8 * request_addr + e) / ROWS : -1;
+
+    reset_response_known = unload_q.size() == 0 || (unload_q.size() == 1 && unloads[unload_q[0]].presented);
+    response_follows_operands = 1'b1;
+
+    // An unload not yet presented may read its banks up to edge 4 or never, so they stay unknown. Its
+    // count is cleared at the release.
+    foreach (unload_q[i])
+      if (!unloads[unload_q[i]].presented && unloads[unload_q[i]].in_range)
+        for (int e = 0; e < 8; e++)
+          held_known[unloads[unload_q[i]].loc[e] / ROWS] = 1'b0;
+
+    // the select that the reset leaves
+    cut.id = next_source++;
+    cut.first_issue = edge_number + 3;
+    cut.last_issue = edge_number + 3;
+    cut.flight = -1;
+    cut.known = '0;
+    for (int l = 0; l < LANES; l++) begin
+      cut.bank[l] = -2;
+      cut.value[l] = '0;
+    end
+    sources = {cut};
+  endfunction
+
+  function automatic void release_reset_outputs();
+    for (int b = 0; b < BANKS; b++)
+      unload_reads[b] = 0;
+  endfunction
+
+  // outputs loaded at edges 4 to the last edge of the latest core reset
+  function automatic bit reset_loads_outputs();
+    if (edge_number < reset_assert_edge + 4)
+      return 1'b0;
+    return core_resetting || edge_number <= reset_release_edge + 3;
+  endfunction
+
+  // opd_data after edge k of the core reset, as far as it is known
+  function automatic void check_reset_operands(int k);
+    logic [63:0] expected [LANES];
+    bit   [15:0] known = '0;
+    for (int l = 0; l < LANES; l++)
+      expected[l] = '0;
+
+    // Edges 4 to 9 follow the sets, unloads and requests before the reset. A source that cannot be told,
+    // such as an unload in flight, leaves them unchecked.
+    if (k >= 4 && k <= 7 && reset_source_known[k - 4]) begin
+      read_source_t source = reset_sources[k - 4];
+      for (int l = 0; l < LANES; l++) begin
+        int b = source.bank[l];
+        if (k == 4) begin
+          expected[l] = source.value[l];
+          known[l] = source.known[l];
+        end else if (b == -1) begin
+          known[l] = 1'b1;
+        end else if (b >= 0 && k == 5) begin
+          expected[l] = held_before_edge4[b];
+          known[l] = held_before_edge4_known[b];
+        end else if (b >= 0) begin
+          expected[l] = held[b];
+          known[l] = held_known[b];
+        end
+      end
+    end
+    if (k == 8 || k == 9) begin
+      known[15:8] = '1;
+      for (int e = 0; e < 8 && reset_beat_known; e++) begin
+        int b = reset_beat_bank[e];
+        expected[e] = (b >= 0) ? held[b] : '0;
+        known[e] = (b >= 0) ? held_known[b] : 1'b1;
+      end
+    end
+    if (k >= 10) begin
+      logic [7:0] a = addr_at_edge[(edge_number - 7) % 16];
+      known[15:8] = '1;
+      for (int e = 0; e < 8; e++) begin
+        int b = location_of(0, 8 * a + e) / ROWS;
+        expected[e] = held[b];
+        known[e] = held_known[b];
+      end
+    end
+
+    reset_lanes_checked += $countones(known);
+    if (verbose && k <= 10)
+      $display("[%0t] edge %0d: opd_data lanes %h checked after edge %0d of the core reset", $realtime, edge_number,
+               known, k);
+    for (int l = 0; l < LANES; l++)
+      if (known[l] && opd_data[64 * l +: 64] !== expected[l])
+        fail($sformatf("edge %0d: opd_data lane %0d is %h after edge %0d of the core reset, model %h (interface 6.2)",
+                       edge_number, l, opd_data[64 * l +: 64], k, expected[l]));
+  endfunction
+
+  // every cycle, before the inputs of the coming edge are driven
+  function automatic void check_quiet_outputs();
+    int k = edge_number - reset_assert_edge;
+    bit resetting = reset_loads_outputs();
+
+    if (core_resetting && k == 3) begin
+      held_before_edge4 = held;
+      held_before_edge4_known = held_known;
+    end
+
+    // Outside valid cycles and the reset they hold their values. scan_out is not judged: the same runs
+    // check the netlist, where it is the last flop of a chain.
+    if (outputs_sampled && !resetting) begin
+      if (!opd_valid && {opd_data, opd_lanes, opd_stage, opd_radix, opd_bfly} !==
+                        {previous_opd_data, previous_opd_lanes, previous_opd_stage, previous_opd_radix,
+                         previous_opd_bfly})
+        fail($sformatf("edge %0d: operand outputs changed with opd_valid 0 (interface 3.4)", edge_number));
+      if (!ls_rsp_valid && ls_rsp_data !== previous_rsp_data)
+        fail($sformatf("edge %0d: ls_rsp_data changed with ls_rsp_valid 0 (interface 4.1)", edge_number));
+    end
+
+    // values set by the core reset
+    if (resetting) begin
+      if (opd_lanes !== '0 || opd_stage !== '0 || opd_radix !== '0 || opd_bfly !== '0)
+        fail($sformatf("edge %0d: operand sideband lanes %h stage %0d radix %0d bfly %h, not 0, after edge %0d of the core reset (interface 6.2)",
+                       edge_number, opd_lanes, opd_stage, opd_radix, opd_bfly, k));
+      check_reset_operands(k);
+      if (k == 4 && reset_response_known && ls_rsp_data !== opd_data[511:0])
+        fail($sformatf("edge %0d: ls_rsp_data %h after edge 4 of the core reset, not opd_data bits 511:0 (interface 6.2)",
+                       edge_number, ls_rsp_data[63:0]));
+    end
+    if (k >= 5 && (opd_valid || ls_rsp_valid))
+      response_follows_operands = 1'b0;
+    if (k >= 5 && response_follows_operands && ls_rsp_data !== opd_data[511:0])
+      fail($sformatf("edge %0d: ls_rsp_data differs from opd_data bits 511:0 %0d edges after the core reset began (interface 6.2)",
+                     edge_number, k));
+
+    if (resetting)
+      outputs_sampled = 1'b1;
+    previous_opd_data = opd_data;
+    previous_opd_lanes = opd_lanes;
+    previous_opd_stage = opd_stage;
+    previous_opd_radix = opd_radix;
+    previous_opd_bfly = opd_bfly;
+    previous_rsp_data = ls_rsp_data;
+  endfunction
+
+  // ==========================================================================
   // Core-side cycle
   // ==========================================================================
 
@@ -751,6 +1084,7 @@ module opm_tb;
 
   always @(negedge clk) begin
     edge_number++;
+    apply_bank_reads();
 
     // reset requests from the test
     if (core_reset_request > 0 && !core_resetting) begin
@@ -769,6 +1103,7 @@ module opm_tb;
       opd_req_valid = 1'b0;
       ls_req_valid = 1'b0;
       ls_rsp_ready = 1'b0;
+      plan_reset_outputs();
       model_core_reset();
       if (keeper) begin
         keeper_holding = 1'b1;
@@ -778,13 +1113,17 @@ module opm_tb;
       end else
         wb_valid = 1'b0;
     end else if (core_resetting) begin
-      reset_cycles_left--;
-      if (reset_cycles_left <= 0) begin
-        rst_n = 1'b1;
+      if (reset_cycles_left > 0) begin
+        reset_cycles_left--;
+        if (reset_cycles_left == 0)
+          rst_n = 1'b1;
+      end
+      if (rst_n) begin
         rst_change_time = $realtime;
         last_reset_time = $realtime;
         core_resetting = 1'b0;
         reset_release_edge = edge_number;
+        release_reset_outputs();
         if (verbose)
           $display("[%0t] edge %0d: core reset released", $realtime, edge_number);
         if (after_reset_access) begin
@@ -793,6 +1132,8 @@ module opm_tb;
         end
       end
     end
+
+    check_quiet_outputs();
 
     // ready outputs during and right after a reset
     if (core_resetting && edge_number >= reset_assert_edge + 3) begin
@@ -839,7 +1180,7 @@ module opm_tb;
       end else if (!ls_presenting) begin
         ls_req_valid = 1'b0;
         ls_req_write = $urandom;
-        ls_req_addr = $urandom;
+        ls_req_addr = (idle_addr >= 0) ? 8'(idle_addr) : 8'($urandom);
       end
     end
     if (ls_req_valid && ls_req_ready) begin
@@ -849,6 +1190,9 @@ module opm_tb;
       if (in_reset_window())
         fail($sformatf("edge %0d: load/unload request taken while the core is in reset", edge_number));
       last_ls_accept = edge_number;
+      request_edge = edge_number;
+      request_addr = ls_req_addr;
+      request_size = core_size;
       ls_presenting = 1'b0;
       if (ls_req_write)
         accept_load(ls_req_addr, ls_req_data);
@@ -914,6 +1258,10 @@ module opm_tb;
     end
 
     // unload responses
+    if (ls_rsp_valid && unload_q.size() == 0 && !in_reset_window())
+      fail($sformatf("edge %0d: ls_rsp_valid with no unload outstanding (interface 4.1)", edge_number));
+    if (ls_rsp_valid)
+      note_response_presented();
     if (ls_rsp_valid) begin
       if (rsp_was_waiting && ls_rsp_data !== rsp_was_data)
         fail($sformatf("edge %0d: ls_rsp_data changed while waiting for ls_rsp_ready (interface 2.2)", edge_number));
@@ -925,6 +1273,7 @@ module opm_tb;
       check_response();
     rsp_was_waiting = ls_rsp_valid && !ls_rsp_ready;
     rsp_was_data = ls_rsp_data;
+    addr_at_edge[edge_number % 16] = ls_req_addr;
   end
 
   function automatic void check_ready();
@@ -966,12 +1315,24 @@ module opm_tb;
   realtime reg_reset_assert_time = 0.0;      // reg_rst_n is low from time 0
   realtime reg_reset_release_time = -1000.0;
 
+  int reg_reset_edges = 0;                   // reg_clk edges that sampled reg_rst_n low, 0 once it is high
+  bit reg_outputs_settled = 1'b0;
+
+  always @(posedge reg_clk)
+    reg_reset_edges = reg_rst_n ? 0 : reg_reset_edges + 1;
+
   // an access cut by reg_rst_n may still be acknowledged before the reset reaches the logic
   always @(negedge reg_clk) begin
     if (!reg_rst_n && ($realtime - reg_reset_assert_time) > 3.0 * reg_period_ns && reg_ack)
       fail("reg_ack high three edges into the register reset (interface 6.1)");
     else if (!reg_busy && reg_ack && ($realtime - reg_reset_assert_time) > 3.5 * reg_period_ns)
       fail("reg_ack high with no request (interface 2.2)");
+
+    // A read that edge 3 of the register reset would have acknowledged leaves its data for one cycle.
+    if (reg_reset_edges >= 4)
+      reg_outputs_settled = 1'b1;
+    if (reg_outputs_settled && !reg_ack && reg_rdata !== '0 && reg_reset_edges != 3)
+      fail($sformatf("reg_rdata %h with reg_ack 0 (interface 2.2, 6.3)", reg_rdata));
   end
 
   // one access, from a falling edge of reg_clk to the falling edge after its acknowledge
@@ -1174,15 +1535,12 @@ module opm_tb;
     wait (!core_resetting);
   endtask
 
+  // power-up: the clock include releases both resets, and the core-side cycle notes the release
   task automatic reset_both();
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
     core_resetting = 1'b1;
     reset_assert_edge = edge_number;
-    reset_cycles_left = 40;
-    repeat (5) @(posedge reg_clk);
-    #(reg_period_ns * 0.2);
-    reg_rst_n = 1'b1;
+    reset_cycles_left = 0;
+    power_up_resets(40, 5);
     wait (!core_resetting);
     last_reset_time = $realtime;
     repeat (10) @(posedge clk);
@@ -1322,6 +1680,16 @@ module opm_tb;
       flag_known[i] = 1'b1;
       flag_time[i] = 0;
     end
+    for (int b = 0; b < BANKS; b++) begin
+      held_known[b] = 1'b0;
+      held_before_edge4_known[b] = 1'b0;
+      held_flight[b] = -1;
+      held_lane[b] = -1;
+      operand_read_edge[b] = -1;
+      unload_reads[b] = 0;
+    end
+    for (int k = 0; k < 4; k++)
+      reset_source_known[k] = 1'b0;
     for (int s = 0; s < 3; s++)
       build_walk(s, walks[s]);
   endtask
@@ -1612,6 +1980,32 @@ module opm_tb;
 
     load_beats(256);
     wait_ls_idle();
+
+    // Through a core reset with ls_req_addr held, lanes 0 to 7 show the words that the banks of that beat
+    // last read. The unloads before it leave those words known.
+    ls_q.push_back('{write: 1'b0, addr: 8'd5, data: '0});
+    ls_q.push_back('{write: 1'b0, addr: 8'd9, data: '0});
+    wait_ls_idle();
+    idle_addr = 5;
+    wait_edges(2);
+    core_reset();
+    wait_edges(20);
+
+    // The same in mid-transform, where sets made the last reads. The lanes pause first, so no set reaches
+    // the operand register at edge 4 and the reset alone must clear the sideband.
+    lanes_percent = 100;
+    trip_min = 1;
+    trip_max = 8;
+    start_transform(0);
+    wait (accepted >= 300);
+    lanes_percent = 0;
+    idle_addr = 21;
+    wait (!opd_request);
+    wait_edges(3);
+    core_reset();
+    idle_addr = -1;
+    wait_edges(20);
+
     keeper = 1'b1;
     after_reset_access = 1'b1;
     ls_percent = 100;
@@ -1934,7 +2328,8 @@ module opm_tb;
                      await_beat.size()));
     if (max_read_latency >= 0)
       $display("FIGURE read_latency %0d", max_read_latency);
-    $display("opm_tb: %0d sets checked, %0d unloads checked, %0d errors", sets_seen, unloads_checked, errors);
+    $display("opm_tb: %0d sets checked, %0d unloads checked, %0d operand lanes checked in core resets, %0d errors",
+             sets_seen, unloads_checked, reset_lanes_checked, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
