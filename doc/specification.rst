@@ -304,7 +304,18 @@ Two clocks are defined, ``clk`` (1.0 ns) and ``reg_clk`` (10 ns), asynchronous
 to each other. The modes are ``func`` and ``shift``. In ``shift`` both clocks
 run at 10 ns, ``scan_en`` is 1 by case analysis, and every port budget is 50%
 of the period. The bank macros' ``rclk`` and ``wclk`` take ``clk`` and hang on
-the register tree.
+the register tree. Each bank has a buffer of its own beside its pins, fed from
+the net that feeds the bank's write gate, so that the bank is clocked at about
+the depth of the registers that drive its inputs and the 50 ps hold of its
+inputs costs few delay cells.
+
+The tree has seven stages from the ``clk`` port to a gated flop at SS: three
+buffers, the clock gate and three buffers below it. About 14,500 sinks in
+clusters of 24 need about 600 leaves, and each stage costs 30 to 45 ps at SS
+with the sink slew held to 55 ps, so the insertion is about 310 ps at SS and
+180 ps at FF (run ``clock_hold``). Common path pessimism removal gives back the
+derates of the shared part of two flops' clock paths, 44 ps at SS between two
+flops of one leaf.
 
 8.2 Clock gating
 ----------------
@@ -323,8 +334,13 @@ Every flip-flop is a scan flip-flop (``SDFHx*``, which has only QN, so chains
 invert). There are 16 chains, 15 on ``clk`` and one on ``reg_clk``, so no
 chain crosses a domain, and no chain ends on a synchronizer's first stage.
 The flip-flops are swapped after the floorplan and stitched by location after
-a first global placement. ``scan_in`` and ``scan_out`` stand in the RTL, with
-``scan_out`` tied low until the chains are stitched.
+a first global placement. Once the clock tree stands, the chains are stitched
+again in the tree's order: flops are taken in tiles of 21.6 um, leaf by leaf
+within a tile, so that most chain neighbours share a leaf and their scan path
+needs no delay cell. Each chain ends on a flop that the synchronized reset
+clears, so that ``scan_out`` is known after reset in functional mode.
+``scan_in`` and ``scan_out`` stand in the RTL, with ``scan_out`` tied low until
+the chains are stitched.
 
 9 Floorplan
 ===========
