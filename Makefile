@@ -423,6 +423,7 @@ check-ready-bad: $(BUILD)/detail_place/opm.odb
 # ECO revisions
 # ------------------------------------------------------------------------------
 include mk/eco_src.mk
+include mk/eco_flow.mk
 
 # ------------------------------------------------------------------------------
 # Protocol models

@@ -37,3 +37,5 @@ route_padding,2026-12-24,b1c42e4,detailed route,,,,,522,,,"ECO room padding in e
 route_repair_rounds,2026-12-24,b1c42e4,detailed route,11.1,0.0,5.8,,0,,,"two repair rounds took the 522 violations to 0; worst setup ls_req_valid to hold_bank_mask"
 clock_hold,2026-12-24,b1c42e4,detailed route (filled),32.5,0.0,6.1,,0,16354,72494,"setup repaired with 20 ps margin on global routes, two repair rounds; 7,860 delay cells against 15,952; adopted"
 mutants_patience4,2026-12-24,b1c42e4,mutants,,,,,,,,"patience 4 changes nothing: the command tries no survivor for unused differences on a design this large; 24 of 30"
+eco_a_8ef31d7,2026-12-24,8ef31d7,ECO A (routed and filled),6.7,0.0,1.7,0,0,17020,82499,"ECO A on the frozen layout; 48 cells added, 38 removed, 62 resized, 16 moved; equivalence to its synthesis, frozen, equiv, placement and routing pass; slack from the flow's reports, sign-off slack not run"
+eco_b_8ef31d7,2026-12-24,8ef31d7,ECO B (routed and filled),13.3,0.0,0.9,0,0,17022,82507,"ECO B on the layout with ECO A; 28 cells added, 20 removed (two renamed flops among them), 12 resized, 3 moved; equivalence to its synthesis, frozen, equiv, placement and routing pass; slack from the flow's reports, sign-off slack not run"
