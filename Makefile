@@ -259,18 +259,23 @@ picture-final: runs/opm_final.png
 
 # Sign-off runs on the GDS and the final DEF and records its figures in
 # runs/signoff.csv. Every own check then runs on the final layout and its
-# netlist, even when one fails, so that one call lists every miss.
+# netlist, even when one fails, so that one call lists every miss. The ECO
+# revision follows, built on this base, with its own sign-off and checks.
 OWN_CHECKS   = check-floorplan check-floorplan-final check-ready check-scan check-xprop check-clocks check-slew
 FINAL_CHECKS = SCAN_NETLIST=$(BUILD)/finish/opm.v XPROP_NETLIST=$(BUILD)/finish/opm.v
 
 signoff: $(BUILD)/finish/opm.gds
 	@status=0; signoff run signoff/opm.toml -D build=$(BUILD) --record || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(FINAL_CHECKS) || status=1; done; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # The floorplan targets on the final layout, fill and all
+FINAL_STAGE ?= placed
+FINAL_DEF   ?= $(BUILD)/finish/opm.def
+
 check-floorplan-final: $(BUILD)/finish/opm.odb
-	OPM_CHECK_STAGE=placed OPM_CHECK_DEF=$(BUILD)/finish/opm.def $(CHECK_FLOORPLAN)
+	OPM_CHECK_STAGE=$(FINAL_STAGE) OPM_CHECK_DEF=$(FINAL_DEF) $(CHECK_FLOORPLAN)
 
 # ------------------------------------------------------------------------------
 # CI
@@ -408,8 +413,10 @@ handoff-check-bad:
 # ------------------------------------------------------------------------------
 # The ready flop's input is budgeted at 700 ps at SS, so that ECO A's gate
 # fits. The failing case times the same layout against 300 ps.
+READY_DB ?= $(BUILD)/detail_place/opm.odb
+
 check-ready: $(BUILD)/detail_place/opm.odb
-	OPM_READY_BUDGET=700 $(LAYOUT) scripts/check_ready_path.tcl > $(BUILD)/check_ready.log 2>&1 \
+	OPM_READY_DB=$(READY_DB) OPM_READY_BUDGET=700 $(LAYOUT) scripts/check_ready_path.tcl > $(BUILD)/check_ready.log 2>&1 \
 	  || (grep -E 'ready path|FAIL|Error' $(BUILD)/check_ready.log; exit 1)
 	grep -E 'ready path|check_ready_path' $(BUILD)/check_ready.log
 

@@ -29,6 +29,7 @@ global_route -start_incremental
 read_synth_netlist $build/$stage/synth/opm.v
 set eco_prefix $stage
 lassign [take_cones] changed added removed
+buffer_inputs $eco_prefix
 
 # ------------------------------------------------------------------------------
 # Placement and repair

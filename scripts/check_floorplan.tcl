@@ -1,7 +1,8 @@
 # ==============================================================================
 # check_floorplan.tcl : floorplan and scan targets of opm
 # ==============================================================================
-# Run in openroad with OPM_CHECK_DEF and OPM_CHECK_STAGE (floorplan or placed).
+# Run in openroad with OPM_CHECK_DEF and OPM_CHECK_STAGE (floorplan, placed or
+# eco, the final layout of the ECO revision).
 
 set ::env(OPM_BUILD)   [expr {[info exists ::env(OPM_BUILD)] ? $::env(OPM_BUILD) : "build/opm"}]
 set ::env(OPM_THREADS) 1
@@ -9,6 +10,10 @@ source flow/settings.tcl
 
 set def   $::env(OPM_CHECK_DEF)
 set stage $::env(OPM_CHECK_STAGE)
+if {$stage ni {floorplan placed eco}} {
+    puts "check_floorplan: FAIL, unknown stage $stage"
+    exit 1
+}
 if {![file exists $def]} {
     puts "check_floorplan: FAIL, $def does not exist"
     exit 1
@@ -340,38 +345,44 @@ puts "hub: $crossbar fenced cells, $strangers others"
 # ECO room
 # ------------------------------------------------------------------------------
 # Each flop named for ECO room keeps its padding free on both sides in its row.
-set rows [$block getRows]
-set site_width [expr {[llength $rows] ? [um [[[lindex $rows 0] getSite] getWidth]] : 0.054}]
-set room [expr {$eco_room_sites * $site_width - 0.001}]
-set row_cells {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [string match FILLER* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set eco_count 0
-foreach pattern $eco_room_cells {
-    set matched 0
+# In the ECO revision (stage eco) the room holds the ECO's own cells, so it is
+# not checked there.
+if {$stage eq "eco"} {
+    puts "eco room: holds the ECO cells in this revision, not checked"
+} else {
+    set rows [$block getRows]
+    set site_width [expr {[llength $rows] ? [um [[[lindex $rows 0] getSite] getWidth]] : 0.054}]
+    set room [expr {$eco_room_sites * $site_width - 0.001}]
+    set row_cells {}
     foreach inst [$block getInsts] {
-        if {![string match $pattern [$inst getName]]} continue
-        incr matched
-        incr eco_count
+        if {[[$inst getMaster] isBlock] || [string match FILLER* [[$inst getMaster] getName]]} continue
         set box [$inst getBBox]
-        set left 1000000000
-        set right 1000000000
-        foreach entry [dict get $row_cells [$box yMin]] {
-            lassign $entry x0 x1 other
-            if {$other eq $inst} continue
-            if {$x1 <= [$box xMin]} { set left [expr {min($left, [$box xMin] - $x1)}] }
-            if {$x0 >= [$box xMax]} { set right [expr {min($right, $x0 - [$box xMax])}] }
-        }
-        if {[um $left] < $room || [um $right] < $room} {
-            fail [format "%s has %.2f um free on the left and %.2f on the right, under %.2f" [$inst getName] [um $left] [um $right] $room]
-        }
+        dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
     }
-    if {!$matched} { fail "no cell matches the ECO room pattern $pattern" }
+    set eco_count 0
+    foreach pattern $eco_room_cells {
+        set matched 0
+        foreach inst [$block getInsts] {
+            if {![string match $pattern [$inst getName]]} continue
+            incr matched
+            incr eco_count
+            set box [$inst getBBox]
+            set left 1000000000
+            set right 1000000000
+            foreach entry [dict get $row_cells [$box yMin]] {
+                lassign $entry x0 x1 other
+                if {$other eq $inst} continue
+                if {$x1 <= [$box xMin]} { set left [expr {min($left, [$box xMin] - $x1)}] }
+                if {$x0 >= [$box xMax]} { set right [expr {min($right, $x0 - [$box xMax])}] }
+            }
+            if {[um $left] < $room || [um $right] < $room} {
+                fail [format "%s has %.2f um free on the left and %.2f on the right, under %.2f" [$inst getName] [um $left] [um $right] $room]
+            }
+        }
+        if {!$matched} { fail "no cell matches the ECO room pattern $pattern" }
+    }
+    puts "eco room: $eco_count cells checked"
 }
-puts "eco room: $eco_count cells checked"
 
 # ------------------------------------------------------------------------------
 # Scan chains
@@ -462,8 +473,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts [format "scan chain %2d: %5d flops on %s" $chain $length [dict keys $clocks]]
 }
 if {$chained != $scan_flops} { fail "the chains hold $chained of $scan_flops scan flops" }
+# The ECOs stitch their few new flops into the chains beside their neighbours,
+# so in the ECO revision the core chains may differ by up to 8 flops.
 set core_lengths [lrange $lengths 0 end-1]
-if {[llength $core_lengths] && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
+set spread [expr {$stage eq "eco" ? 8 : 1}]
+if {[llength $core_lengths] && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > $spread} {
     fail "chains 0 to 14 are unbalanced: [tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] flops"
 }
 

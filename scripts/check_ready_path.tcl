@@ -13,7 +13,7 @@ read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_lef $macro_lef
 foreach lib $slow_libs { read_liberty $lib }
-read_db $build/detail_place/opm.odb
+read_db [expr {[info exists ::env(OPM_READY_DB)] ? $::env(OPM_READY_DB) : "$build/detail_place/opm.odb"}]
 read_sdc $sdc_func
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

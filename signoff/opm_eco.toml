@@ -57,7 +57,7 @@ reason = "request and acknowledge of the command and status handshakes, each int
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_reg_port.held_start", "u_reg_port.held_clear", "u_reg_port.held_size"]
+from   = ["u_reg_port.held_start", "u_reg_port.held_clear", "u_reg_port.held_clear_hazard", "u_reg_port.held_size"]
 reason = "the command is held stable while its request is up, and the core loads it on the synchronized request"
 
 [[crossing]]
@@ -71,7 +71,7 @@ reason = "the status word is held while its request is up, and the register side
 [[allow]]
 what   = "unread_input"
 names  = ["reg_wdata"]
-reason = "CONFIG and COMMAND use write data bits 1:0, and the register map ignores the other bits of every write"
+reason = "CONFIG uses write data bits 1:0 and COMMAND bits 2:0, and the register map ignores the other bits of every write"
 
 # ------------------------------------------------------------------------------
 # ECO B against the layout with ECO A
@@ -92,17 +92,18 @@ except = [
   # renamed after their new enable and reset
   "u_cmd_sync.hazard_flag_q*", "u_hazard.hazard_hold_q*",
   # row hit flop, and the gates and buffers that fed only it and the old inputs
-  "u_hazard.row_hit_q*", "_44206_", "_44208_", "_44209_", "_44210_",
+  "u_hazard.row_hit_q*",
+  "_43201_", "_43751_", "_44206_", "_44208_", "_44209_", "_44210_",
   "_44211_", "_44212_", "_44213_", "_52876_", "_52877_", "_57970_",
-  "_62025_", "_62026_", "_62027_", "_62028_", "rebuffer10664",
-  "rebuffer2129", "rebuffer4688",
+  "_62025_", "_62026_", "_62027_", "_62028_", "rebuffer10706",
+  "rebuffer10708", "rebuffer2129",
   # resized by repair and legalized beside their place
-  "_59220_", "_65411_", "rebuffer6010"
+  "eco_a_cell_17", "eco_a_cell_9", "rebuffer343", "rebuffer4249"
 ]
 reason = "ECO B adds the hazard clear command flops on ECO leaves, renames the hazard flag and hazard-hold flops after their new enable and reset, removes the row hit flop with the gates that fed only it and the old inputs, and moves the cells that repair resized"
 
 # Each ECO adds or resizes at most 250 cells and moves at most 1% of the
-# 82,505 placed cells of the base, fill and taps aside.
+# 72,510 placed cells of the base, fill and taps aside.
 [[goal]]
 figure = "cells_added"
 max = 250
@@ -113,4 +114,4 @@ max = 250
 
 [[goal]]
 figure = "cells_moved"
-max = 825
+max = 725

@@ -88,23 +88,23 @@ except = [
   # wait count flops on clk_eco_leaf_0
   "u_hazard.wait_count_q*",
   # gates and buffers of the old ready, hold mask and request ready inputs
-  "_43201_", "_48636_", "_52548_", "_52549_", "_56747_", "_56748_",
-  "_56749_", "_61894_", "_61895_", "_61896_", "_65410_", "_65412_",
-  "_65413_", "_65460_", "_65508_", "_65509_", "_66833_", "_66844_",
-  "_66845_", "_66846_", "_66847_", "_66848_", "_66849_", "_66850_",
-  "_66851_", "_66852_", "_66853_", "_66854_", "_66867_", "_66868_",
-  "_66869_", "rebuffer10634", "rebuffer11673", "rebuffer27692",
-  "rebuffer5364", "rebuffer9032", "rebuffer9037", "rebuffer9038",
+  "_48636_", "_52548_", "_52549_", "_56747_", "_56748_", "_56749_",
+  "_61894_", "_61895_", "_61896_", "_65410_", "_65412_", "_65413_",
+  "_65460_", "_65508_", "_65509_", "_66833_", "_66844_", "_66845_",
+  "_66846_", "_66847_", "_66848_", "_66849_", "_66850_", "_66851_",
+  "_66852_", "_66853_", "_66854_", "_66867_", "_66868_", "_66869_",
+  "rebuffer4687", "rebuffer5211", "rebuffer5212", "rebuffer8608",
+  "rebuffer9032", "rebuffer9037", "rebuffer9038",
   # resized by repair and legalized beside their place
-  "_54852_", "_54864_", "_54871_", "_59212_", "_59226_", "_62795_",
-  "_64426_", "rebuffer11512", "rebuffer27761", "rebuffer3628",
-  "rebuffer3632", "rebuffer4141", "rebuffer4146", "rebuffer4184",
-  "rebuffer4771", "rebuffer5193"
+  "_54572_", "_54859_", "_54863_", "_54873_", "_59220_", "_59226_",
+  "_62813_", "_64427_", "input_buffer10514", "rebuffer3625", "rebuffer3628",
+  "rebuffer4184", "rebuffer4246", "rebuffer4249", "rebuffer5193",
+  "rebuffer5196", "rebuffer5208"
 ]
 reason = "ECO A adds the wait count flops on an ECO leaf of the clock tree, removes the gates and buffers that fed only the old ready, hold mask and request ready inputs, and moves the cells that repair resized"
 
 # Each ECO adds or resizes at most 250 cells and moves at most 1% of the
-# 82,505 placed cells of the base, fill and taps aside.
+# 72,510 placed cells of the base, fill and taps aside.
 [[goal]]
 figure = "cells_added"
 max = 250
@@ -115,4 +115,4 @@ max = 250
 
 [[goal]]
 figure = "cells_moved"
-max = 825
+max = 725
