@@ -39,3 +39,6 @@ clock_hold,2026-12-24,b1c42e4,detailed route (filled),32.5,0.0,6.1,,0,16354,7249
 mutants_patience4,2026-12-24,b1c42e4,mutants,,,,,,,,"patience 4 changes nothing: the command tries no survivor for unused differences on a design this large; 24 of 30"
 eco_a_8ef31d7,2026-12-24,8ef31d7,ECO A (routed and filled),6.7,0.0,1.7,0,0,17020,82499,"ECO A on the frozen layout; 48 cells added, 38 removed, 62 resized, 16 moved; equivalence to its synthesis, frozen, equiv, placement and routing pass; slack from the flow's reports, sign-off slack not run"
 eco_b_8ef31d7,2026-12-24,8ef31d7,ECO B (routed and filled),13.3,0.0,0.9,0,0,17022,82507,"ECO B on the layout with ECO A; 28 cells added, 20 removed (two renamed flops among them), 12 resized, 3 moved; equivalence to its synthesis, frozen, equiv, placement and routing pass; slack from the flow's reports, sign-off slack not run"
+signoff_76060e6_first,2026-12-24,b1c42e4,sign-off (routed and filled),34.7,0.0,6.8,0,0,11658,72494,"whole run from a clean checkout stopped by the kernel for memory during the clock audits, with a partial ECO run beside it; every finished check passed but mutants"
+signoff_76060e6,2026-12-24,b1c42e4,sign-off (routed and filled),34.7,0.0,6.8,0,0,11658,72494,"SIGNOFF OPEN, 26 passed, mutants 25 of 30 open; recorded in runs/signoff.csv; own checks: clock-pin slew 91.5 ps at TT and west band 61.5% fail"
+eco_rebuilt_base,2026-12-24,69d6c20,ECO A then ECO B (routed and filled),16.0,0.0,6.1,0,0,,,"on the base of signoff_76060e6; A 48 added 80 resized 17 moved, B 29 added 19 resized 4 moved; partial sign-off passed frozen, equiv, rtl, slack; electrical failed on reg_wdata[2], mended by an input buffer, not signed off again"

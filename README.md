@@ -10,46 +10,57 @@ in flight, a 512-bit port serves the load-store unit, and a register port on
 its own clock carries configuration, commands and status. The block is flat,
 in ASAP7, at 1.0 GHz at the SS corner.
 
-![Routed layout](runs/opm_routed.png)
+![Final layout, cells and banks](runs/opm_final.png)
 
 The outline is an L of 198.72 um by 198.72 um with the northeast quarter free
 for the twiddle generator. The banks stand in facing pairs in the northwest and
 southeast quadrants, the crossbars fill the fenced hub in the southwest, the
 butterfly buses enter on the west edge and the load/unload port on the south.
+The picture shows the final layout's cells and banks without wires.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at
-commit b1c42e4. Its layout (run `freeze_b1c42e4`) meets setup and hold in both
-modes at SS and FF, IR drop, DRC, LVS and routing, and the testbench,
-coverage and gate-level runs pass. The mutants check is open at 24 of 30
-caught against a bar of 26, and no run has yet been recorded with
-`--record`. Both stand in `signoff/pending`. The ECOs have not been started.
+The block is **not signed off**, in either revision. The RTL is frozen at
+commit b1c42e4. The base layout of record was built by `make gds` from a
+clean checkout of commit 76060e6 and signed off with `--record` (run
+`signoff_76060e6`, `runs/signoff_76060e6.rst`). Every check of that run that
+finished passed except mutants, which stands open at 25 of 30 caught against
+a bar of 26. The project's own checks on that layout found two misses (clock
+tree pin slew, west band density). The ECO revision (ECO A then ECO B) has
+passed its frozen, equivalence, slack, placement and routing checks in
+partial runs only (`runs/eco_rebuilt_base.rst`), and its testbench is not
+finished. Every miss stands in `signoff/pending` with its figure. Release 1.0
+has not been made.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure measured,
-with the run that made it. Runs are recorded in `runs/`.
+with the run that made it. Runs are recorded in `runs/`. Figures on paths that
+touch the banks rest on the banks' typical-only timing views and are
+estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Base (signoff_76060e6) | ECO revision (partial) |
 |---|---|---|---|
-| Core clock at SS, setup | 1.0 GHz, slack >= 0 | +36.0 ps | freeze_b1c42e4, sign-off |
-| Hold at FF and SS | slack >= 0 | +4.5 ps (FF), +8.1 ps (SS) | freeze_b1c42e4, sign-off |
-| Scan shift at 100 MHz | slack >= 0 | +813.8 ps setup, +4.5 ps hold | freeze_b1c42e4, sign-off |
-| Register clock 100 MHz, asynchronous | crossings listed | 6 of 6 crossing items pass | freeze_b1c42e4, sign-off |
-| Read latency | at most 7 cycles | 5 | bench, FIGURE read_latency |
-| 2,048-point radix-4 stage | at most 135 cycles | 133 | bench, FIGURE radix4_stage_cycles |
-| Cells | at most 104,000 | 56,893 at synthesis | freeze_b1c42e4 |
-| SLVT share | at most 35% of cells | 2.0% | backend_25530ae (freeze not measured) |
-| Starting utilization of the L | 46% | 45.55% (box 198.72 um) | freeze_b1c42e4 floorplan |
-| Routing layers | M1 to M7, M8 and M9 power | met (routing check) | freeze_b1c42e4, sign-off |
-| Static IR drop | at most 3% per rail | 1.59% | freeze_b1c42e4, sign-off |
-| Clock-pin slew at TT | at most 60 ps | 32.7 ps | signoff_first (25530ae layout) |
-| Port register skew | 5% or 30 ps | 21.6 ps | signoff_first (25530ae layout) |
-| Ready flop input | 700 ps budget | 691 ps at placement | ready_path, `make check-ready` |
-| DRC, LVS | no new class, clean | pass | freeze_b1c42e4, sign-off |
-| Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | tb, coverage check |
-| Mutants | 26 of 30, 14 of 20 | 24 of 30 (open), 16 of 20 | freeze_b1c42e4, sign-off |
+| Core clock at SS, setup | 1.0 GHz, slack >= 0 | +34.7 ps | +27.8 ps |
+| Hold at FF and SS | slack >= 0 | +6.8 ps (FF), +23.2 ps (SS) | +6.8 ps |
+| Scan shift at 100 MHz | slack >= 0 | +811.7 ps setup, +6.8 ps hold | in the slack figures |
+| Register clock 100 MHz, asynchronous | crossings listed | 6 of 6 crossing items pass | 6 of 6 pass |
+| Read latency | at most 7 cycles | 5 | not run |
+| 2,048-point radix-4 stage | at most 135 cycles | 133 | not run |
+| Die area | at most 39,490 um2 | 39,490 um2 (198.72 um box) | outline frozen |
+| Cells | at most 104,000 | 56,877 at synthesis, 72,494 placed | +77 added, 57 removed |
+| Starting utilization of the L | 46% | 45.55% | not applicable |
+| Static IR drop | at most 3% per rail | 1.59% | not run |
+| Clock slew (sign-off's clocks figure) | at most 60 ps at TT | 35.7 ps | not run |
+| Clock-pin slew, every tree pin (own check) | at most 60 ps at TT | 91.5 ps (open) | not run |
+| Port register skew | 5% or 30 ps | 18.7 ps | not run |
+| Ready flop input | 700 ps budget | 642.1 ps at placement, 628.4 ps on the final database | 789.1 ps (open) |
+| ECO cells added or resized | at most 250 each | not applicable | A 48 + 80, B 29 + 19 |
+| ECO cells moved | at most 1% (725) | not applicable | A 17, B 4 |
+| DRC, LVS | no new class, clean | pass | not run |
+| Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | not run |
+| Mutants | 26 of 30, 14 of 20 | 25 of 30 (open), 17 of 20 | not run |
+| Power (workload, TT) | estimate | 156.4 mW | not run |
 
 ## Building and testing
 
@@ -58,12 +69,14 @@ checks of the sign-off command (lock, design, bench, coverage, mutants), the flo
 placement with its constraint, macro and supply checks and the equivalence of
 the stitched netlist, detailed placement with the early sign-off, the
 floorplan and scan target check with its failing case, and the ready path
-check. From a clean clone with an empty HOME it took 16 minutes.
+check. From a clean clone with an empty HOME it passed in about 15 minutes (commit ff5675a).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
-sign-off command on it and then the project's own checks. `make handoff`
-builds the views for chip integration and `make model` runs the ordering
-models (outside CI).
+sign-off command on it with `--record` and then the project's own checks on
+the final layout and netlist, and then builds the ECO revision on that base
+(`make eco-gds`) and signs it off with its own checks (`make eco-signoff`).
+`make handoff` and `make handoff-eco` build the views of each revision for
+chip integration, and `make model` runs the ordering models (outside CI).
 
 The project needs these tools on the machine: the sign-off command `signoff`,
 the synthesis, layout, simulation and equivalence tools named in
