@@ -151,3 +151,651 @@
    always_ff @(posedge clk) begin
      if (!reset_n) begin
        reserved_q   <= '0;
+--- a/tb/opm_tb.sv
++++ b/tb/opm_tb.sv
+@@ -111,7 +111,6 @@
+   bit          armed = 1'b0;             // START issued and the transform not yet done
+   int          accepted = 0;
+   int          written = 0;
+-  int          transform_loads = 0;      // loads accepted since START
+   bit          exact_ready = 1'b0;
+   int          stage_first_accept [6];
+   int          stage_last_valid [6];
+@@ -164,6 +163,8 @@
+     bit   [7:0]  unchecked;
+     bit          presented;
+     int          source;
++    int          issue_edge;
++    bit          alone;
+   } unload_t;
+ 
+   unload_t     unloads [int];
+@@ -383,7 +384,7 @@
+     await_opd.push_back(id);
+     await_beat.push_back(id);
+     accepted++;
+-    if (accepted == 1 && transform_loads == 0)
++    if (accepted == 1)
+       exact_ready = 1'b1;
+   endfunction
+ 
+@@ -479,6 +480,8 @@
+     end
+     trip = trip_min + $urandom_range(0, trip_max - trip_min);
+     beat.due = edge_number + trip;
++    if (packed_beats)
++      beat.due = (last_beat_due >= edge_number) ? last_beat_due + 1 : edge_number + 8;
+     if (beat.due <= last_beat_due)
+       beat.due = last_beat_due + 1;
+     last_beat_due = beat.due;
+@@ -535,9 +538,6 @@
+     int id;
+     if (verbose)
+       $display("[%0t] edge %0d: load of beat %0d, size %0d", $realtime, edge_number, addr, core_size);
+-    transform_loads++;
+-    if (armed)
+-      exact_ready = 1'b0;
+     if (addr >= points_of_core() / 8)
+       return;
+     id = next_load++;
+@@ -576,6 +576,10 @@
+     unloads[id].accept_edge = edge_number;
+     unloads[id].in_range = addr < points_of_core() / 8;
+     unloads[id].unchecked = '0;
++    unloads[id].issue_edge = -1;
++    unloads[id].alone = 1'b0;
++    unloads_taken++;
++    ls_request.unload = id;
+     for (int e = 0; e < 8; e++) begin
+       int x = unloads[id].in_range ? location_of(core_size, 8 * addr + e) : -1;
+       unloads[id].loc[e] = x;
+@@ -603,6 +607,7 @@
+     end
+     id = unload_q.pop_front();
+     unloads_checked++;
++    responses_taken++;
+     for (int e = 0; e < 8; e++) begin
+       logic [63:0] value = ls_rsp_data[64 * e +: 64];
+       int          x = unloads[id].loc[e];
+@@ -618,10 +623,13 @@
+       foreach (unload_allowed[id * 8 + e][i])
+         if (unload_allowed[id * 8 + e][i] === value)
+           good = 1'b1;
++      // A set in flight on the point took its operand from the open values, so they stay open until it writes.
+       if (value_allowed(x, value)) begin
+         good = 1'b1;
+-        mem_cur[x] = value;
+-        mem_maybe[x] = {};
++        if (loc_busy[x] == 0) begin
++          mem_cur[x] = value;
++          mem_maybe[x] = {};
++        end
+       end
+       if (!good)
+         fail($sformatf("edge %0d: unload accepted at edge %0d, point %0d (bank %0d row %0d) returns %h, model %s",
+@@ -633,6 +641,184 @@
+     unloads.delete(id);
+   endfunction
+ 
++
++  // ==========================================================================
++  // Port turn
++  // ==========================================================================
++
++  typedef struct {
++    bit          valid;
++    bit          write;
++    logic [7:0]  addr;
++    bit          in_range;
++    int          take_edge;
++    int          issue_edge;
++    int          loc [8];
++    int          unload;
++    bit          bounded;
++  } port_request_t;
++
++  port_request_t ls_request;
++  bit          ready_seen = 1'b0;         // the transform has had a cycle with opd_req_ready at 1
++  bit          request_since_arm = 1'b0;  // a request waited before that cycle
++  realtime     start_edge_time = 0.0;     // edge S that the first ready places
++  bit          beat_taken_before = 1'b0;  // a write-back beat was taken at the previous edge
++  int          unloads_taken = 0;
++  int          responses_taken = 0;
++  int          outstanding_before = 0;    // unloads outstanding after the previous edge
++  int          longest_wait [2] = '{-1, -1};
++  int          drops_seen = 0;
++  int          holds_seen = 0;
++  bit          packed_beats = 1'b0;       // lanes return beats back to back, each 13 edges after its set at most
++  int          target_mode = 0;           // choose the next request's beat when it is taken
++
++  function automatic int wait_bound(bit write);
++    return write ? 136 : 17;
++  endfunction
++
++  function automatic void take_request(bit write, logic [7:0] addr);
++    if (ls_request.valid && (ls_request.issue_edge < 0 || ls_request.issue_edge >= edge_number))
++      fail($sformatf("edge %0d: request taken while the one taken at edge %0d still waits (interface 4.1)", edge_number,
++                     ls_request.take_edge));
++    ls_request.valid = 1'b1;
++    ls_request.write = write;
++    ls_request.addr = addr;
++    ls_request.in_range = addr < points_of_core() / 8;
++    ls_request.take_edge = edge_number;
++    ls_request.issue_edge = -1;
++    ls_request.unload = -1;
++    ls_request.bounded = trip_max <= 8;
++    for (int e = 0; e < 8; e++)
++      ls_request.loc[e] = ls_request.in_range ? location_of(core_size, 8 * addr + e) : -1;
++  endfunction
++
++  function automatic bit request_waits(int at_edge);
++    return ls_request.valid && (ls_request.issue_edge < 0 || ls_request.issue_edge >= at_edge);
++  endfunction
++
++  // the cycle after every edge T + 16k up to the issue is dropped
++  function automatic bit request_drop();
++    int since = edge_number - 1 - ls_request.take_edge;
++    return request_waits(edge_number - 1) && since > 0 && since % 16 == 0;
++  endfunction
++
++  // row of the beat at T + 2, points of the beat from T + 3 to the edge after the issue
++  function automatic bit request_holds(opd_set_t set);
++    int since = edge_number - ls_request.take_edge;
++    if (!ls_request.valid || !ls_request.in_range || since < 2)
++      return 1'b0;
++    if (since > 2 && !request_waits(edge_number - 1))
++      return 1'b0;
++    for (int l = 0; l < LANES; l++) begin
++      int x;
++      if (!set.lanes[l])
++        continue;
++      x = location_of(walk_size, set.point[l]);
++      if (since == 2 && x % ROWS == ls_request.addr / 2)
++        return 1'b1;
++      if (since > 2 && x inside {ls_request.loc})
++        return 1'b1;
++    end
++    return 1'b0;
++  endfunction
++
++  // The request issues at the first edge of its kind from T + 3 on with no point of its beat awaiting a bank
++  // write. An unload then reads the banks as every set accepted up to T + 1 left them.
++  function automatic void advance_request(bit set_taken);
++    bit ready_to_issue;
++    if (!ls_request.valid || ls_request.issue_edge >= 0)
++      return;
++    if (trip_max > 8)
++      ls_request.bounded = 1'b0;
++    ready_to_issue = edge_number >= ls_request.take_edge + 3 && !(ls_request.write ? beat_taken_before : set_taken);
++    foreach (ls_request.loc[e])
++      if (ls_request.loc[e] >= 0 && loc_busy[ls_request.loc[e]] > 0)
++        ready_to_issue = 1'b0;
++    if (!ready_to_issue) begin
++      if (ls_request.bounded && edge_number >= ls_request.take_edge + wait_bound(ls_request.write)) begin
++        fail($sformatf("edge %0d: %s of beat %0d taken at edge %0d not issued by edge T + %0d (interface 7.3)",
++                       edge_number, ls_request.write ? "load" : "unload", ls_request.addr, ls_request.take_edge,
++                       wait_bound(ls_request.write)));
++        ls_request.bounded = 1'b0;
++      end
++      return;
++    end
++
++    ls_request.issue_edge = edge_number;
++    if (ls_request.bounded && edge_number - ls_request.take_edge > longest_wait[ls_request.write])
++      longest_wait[ls_request.write] = edge_number - ls_request.take_edge;
++    if (verbose)
++      $display("[%0t] edge %0d: %s of beat %0d taken at edge %0d issues", $realtime, edge_number,
++               ls_request.write ? "load" : "unload", ls_request.addr, ls_request.take_edge);
++    if (ls_request.write || !unloads.exists(ls_request.unload))
++      return;
++    unloads[ls_request.unload].issue_edge = edge_number;
++    unloads[ls_request.unload].alone = unload_q.size() == 1;
++    if (!ls_request.in_range)
++      return;
++    for (int e = 0; e < 8; e++) begin
++      int x = ls_request.loc[e];
++      int slot = ls_request.unload * 8 + e;
++      unloads[ls_request.unload].freeze_edge[e] = 0;
++      unload_allowed[slot] = {};
++      unloads[ls_request.unload].unchecked[e] = !(mem_defined[x] || mem_maybe[x].size() > 0);
++      if (!unloads[ls_request.unload].unchecked[e])
++        unload_allowed[slot].push_back(mem_cur[x]);
++    end
++  endfunction
++
++  // a beat that no set reads from the sets in flight up to the given number of sets ahead
++  function automatic int quiet_beat(int window);
++    bit touched [int];
++    int beats = points_of_core() / 8;
++    int first = $urandom_range(0, beats - 1);
++    for (int i = accepted - DEPTH - 2; i < accepted + window; i++) begin
++      if (i < 0 || i >= walks[walk_size].size())
++        continue;
++      for (int l = 0; l < LANES; l++)
++        if (walks[walk_size][i].lanes[l])
++          touched[walks[walk_size][i].point[l] / 8] = 1'b1;
++    end
++    for (int k = 0; k < beats; k++)
++      if (!touched.exists((first + k) % beats))
++        return (first + k) % beats;
++    return first;
++  endfunction
++
++  // a beat in a row of the set offered the given number of edges on, which no set within 20 of it reads
++  function automatic int row_beat_of_set(int offset);
++    int index = accepted + ((opd_req_ready && (opd_request || lanes_percent == 100)) ? 1 : 0) + offset - 1;
++    bit touched [int];
++    if (!armed || index >= walks[walk_size].size())
++      return $urandom_range(0, points_of_core() / 8 - 1);
++    for (int i = index - 20; i <= index + 20; i++)
++      if (i >= 0 && i < walks[walk_size].size())
++        for (int l = 0; l < LANES; l++)
++          if (walks[walk_size][i].lanes[l])
++            touched[walks[walk_size][i].point[l] / 8] = 1'b1;
++    for (int l = 0; l < LANES; l++) begin
++      int row;
++      if (!walks[walk_size][index].lanes[l])
++        continue;
++      row = location_of(walk_size, walks[walk_size][index].point[l]) % ROWS;
++      for (int b = 2 * row; b <= 2 * row + 1; b++)
++        if (!touched.exists(b))
++          return b;
++    end
++    return walks[walk_size][index].point[0] / 8;
++  endfunction
++
++  // the beat of a point of the set that the lanes offer the given number of edges after this one
++  function automatic int beat_of_set(int offset);
++    int index = accepted + ((opd_req_ready && (opd_request || lanes_percent == 100)) ? 1 : 0) + offset - 1;
++    int lane = $urandom_range(0, LANES - 1);
++    if (!armed || index >= walks[walk_size].size())
++      return $urandom_range(0, points_of_core() / 8 - 1);
++    while (!walks[walk_size][index].lanes[lane])
++      lane = (lane + 1) % LANES;
++    return walks[walk_size][index].point[lane] / 8;
++  endfunction
++
+   // ==========================================================================
+   // Core reset
+   // ==========================================================================
+@@ -716,6 +902,10 @@
+     unload_q = {};
+     ls_q = {};
+     ls_presenting = 1'b0;
++    ls_request.valid = 1'b0;
++    unloads_taken = 0;
++    responses_taken = 0;
++    outstanding_before = 0;
+     beat_q = {};
+     armed = 1'b0;
+     exact_ready = 1'b0;
+@@ -883,6 +1073,13 @@
+     if (unloads[id].presented)
+       return;
+     unloads[id].presented = 1'b1;
++    if (unloads[id].issue_edge < 0)
++      fail($sformatf("edge %0d: response of the unload taken at edge %0d before the unload could issue (interface 7.2)",
++                     edge_number, unloads[id].accept_edge));
++    else if (edge_number < unloads[id].issue_edge + 5 ||
++             (unloads[id].alone && edge_number != unloads[id].issue_edge + 5))
++      fail($sformatf("edge %0d: ls_rsp_valid of the unload taken at edge %0d and issued at edge %0d, expected from edge %0d on (interface 7.3)",
++                     edge_number, unloads[id].accept_edge, unloads[id].issue_edge, unloads[id].issue_edge + 4));
+     foreach (sources[i])
+       if (sources[i].id == unloads[id].source) begin
+         sources[i].last_issue = edge_number - 5;
+@@ -1165,6 +1362,13 @@
+     // request ready against the walk
+     if (rst_n && !in_reset_window())
+       check_ready();
++    if (armed && rst_n && !in_reset_window() && !ready_seen) begin
++      request_since_arm |= request_waits(edge_number);
++      if (opd_req_ready) begin
++        ready_seen = 1'b1;
++        start_edge_time = $realtime + period_ns / 2.0 - 5.0 * period_ns;
++      end
++    end
+ 
+     // load/unload request
+     if (rst_n) begin
+@@ -1177,13 +1381,26 @@
+         ls_req_write = item.write;
+         ls_req_addr = item.addr;
+         ls_req_data = item.data;
++
++        // A chosen beat is placed against the walk on an idle port, which takes it at once.
++        case (target_mode)
++          1:       ls_req_addr = 8'(beat_of_set(1));
++          2:       ls_req_addr = 8'(row_beat_of_set(2));
++          3:       ls_req_addr = 8'(quiet_beat(140));
++          default: ;
++        endcase
++        target_mode = 0;
+       end else if (!ls_presenting) begin
+         ls_req_valid = 1'b0;
+         ls_req_write = $urandom;
+         ls_req_addr = (idle_addr >= 0) ? 8'(idle_addr) : 8'($urandom);
+       end
+     end
++    if (ls_req_ready && outstanding_before >= 5)
++      fail($sformatf("edge %0d: ls_req_ready high with %0d unloads outstanding (interface 7.2)", edge_number,
++                     outstanding_before));
+     if (ls_req_valid && ls_req_ready) begin
++      take_request(ls_req_write, ls_req_addr);
+       if (edge_number < last_ls_accept + 4)
+         fail($sformatf("edge %0d: load/unload request taken %0d edges after the last one (interface 4.1)", edge_number,
+                        edge_number - last_ls_accept));
+@@ -1218,6 +1435,8 @@
+       end
+       opd_req_valid = opd_request;
+     end
++    if (rst_n && !in_reset_window())
++      advance_request(opd_req_valid && opd_req_ready);
+     if (opd_req_valid && opd_req_ready) begin
+       opd_request = 1'b0;
+       if (in_reset_window())
+@@ -1245,6 +1464,7 @@
+         wb_data = {32{$urandom}};
+       end
+     end
++    beat_taken_before = wb_valid && wb_ready;
+     if (wb_valid && wb_ready) begin
+       if (edge_number >= reset_assert_edge + 3 && edge_number <= reset_release_edge + 2)
+         fail($sformatf("edge %0d: write-back beat taken while the core is in reset", edge_number));
+@@ -1269,8 +1489,11 @@
+       fail($sformatf("edge %0d: ls_rsp_valid dropped before its transfer (interface 2.2)", edge_number));
+     if (rst_n)
+       ls_rsp_ready = ($urandom_range(1, 100) <= rsp_ready_percent);
+-    if (ls_rsp_valid && ls_rsp_ready)
++    if (ls_rsp_valid && ls_rsp_ready) begin
+       check_response();
++      outstanding_before = unloads_taken - responses_taken + 1;
++    end else
++      outstanding_before = unloads_taken - responses_taken;
+     rsp_was_waiting = ls_rsp_valid && !ls_rsp_ready;
+     rsp_was_data = ls_rsp_data;
+     addr_at_edge[edge_number % 16] = ls_req_addr;
+@@ -1280,6 +1503,8 @@
+     opd_set_t set;
+     bit       hazard = 1'b0;
+     bit       full;
++    bit       drop;
++    bit       held;
+     if (!armed || accepted >= walks[walk_size].size()) begin
+       if (opd_req_ready && !armed && !command_window)
+         fail($sformatf("edge %0d: opd_req_ready high with no transform running (interface 3.6)", edge_number));
+@@ -1292,11 +1517,21 @@
+       if (set.lanes[l] && loc_busy[location_of(walk_size, set.point[l])] > 0)
+         hazard = 1'b1;
+     full = in_flight >= DEPTH;
++    drop = request_drop();
++    held = request_holds(set);
++    drops_seen += drop;
++    holds_seen += held;
+     if (opd_req_ready && (hazard || full) && accepted > 0)
+       fail($sformatf("edge %0d: opd_req_ready high for set %0d with %s (interface 3.6)", edge_number, accepted,
+                      hazard ? "a point awaiting its bank write" : "18 sets awaiting their bank write"));
+-    if (exact_ready && !opd_req_ready && !hazard && !full) begin
+-      fail($sformatf("edge %0d: opd_req_ready low for set %0d of stage %0d with no hazard and %0d sets in flight (interface 3.6)",
++    if (opd_req_ready && drop)
++      fail($sformatf("edge %0d: opd_req_ready high in the cycle after edge %0d, %0d edges after the request taken at edge %0d, which still waits (interface 7.2)",
++                     edge_number, edge_number - 1, edge_number - 1 - ls_request.take_edge, ls_request.take_edge));
++    if (opd_req_ready && held)
++      fail($sformatf("edge %0d: opd_req_ready high for set %0d, which reads beat %0d of the request taken at edge %0d (interface 7.2)",
++                     edge_number, accepted, ls_request.addr, ls_request.take_edge));
++    if (exact_ready && !opd_req_ready && !hazard && !full && !drop && !held) begin
++      fail($sformatf("edge %0d: opd_req_ready low for set %0d of stage %0d with no hazard, hold or dropped cycle and %0d sets in flight (interface 3.6, 7.2)",
+                      edge_number, accepted, set.stage, in_flight));
+       if (verbose)
+         foreach (flights[id])
+@@ -1310,6 +1545,8 @@
+   // ==========================================================================
+ 
+   bit reg_busy = 1'b0;
++  realtime access_req_time = 0.0;            // reg_req raised for the last access
++  realtime access_ack_time = 0.0;            // its reg_ack seen
+   bit command_window = 1'b0;
+ 
+   realtime reg_reset_assert_time = 0.0;      // reg_rst_n is low from time 0
+@@ -1351,6 +1588,7 @@
+       limit = 8;
+     reg_busy = 1'b1;
+     reg_req = 1'b1;
++    access_req_time = $realtime;
+     reg_write = write;
+     reg_addr = addr;
+     reg_wdata = write ? wdata : $urandom;
+@@ -1364,6 +1602,7 @@
+         return;
+       end
+       if (reg_ack) begin
++        access_ack_time = $realtime;
+         rdata = reg_rdata;
+         ok = 1'b1;
+         if (write && rdata !== '0)
+@@ -1405,10 +1644,13 @@
+       cfg_size = value[1:0];
+   endtask
+ 
+-  // START and CLEAR with their effect on the model
+-  task automatic command(input bit start, input bit clear, output bit ok, input bit chain = 1'b0);
++  // START and CLEAR with their effect on the model. COMMAND bit 2 is ignored.
++  task automatic command(input bit start, input bit clear, output bit ok, input bit chain = 1'b0,
++                         input bit bit2 = 1'b0);
+     logic [31:0] unused;
+     bit          resize;
++    bit          starting;
++    int          resets_before = core_reset_count;
+ 
+     // The beat map follows the core's copy of SIZE, so no load or unload may be on its way when it changes.
+     resize = (start || clear) && !armed && cfg_size != 3 && cfg_size != core_size;
+@@ -1429,6 +1671,7 @@
+       if (!start)
+         set_flag(ST_STARTED, 1'b0);
+     end
++    starting = start && !armed && cfg_size != 3;
+     if (start) begin
+       if (armed || cfg_size == 3) begin
+         set_flag(ST_CMD_ERROR, 1'b1);
+@@ -1439,25 +1682,42 @@
+     if (clear && !armed && cfg_size != 3)
+       core_size = cfg_size;
+     last_command_time = $realtime;
+-    reg_access(1'b1, REG_COMMAND, {30'd0, clear, start}, unused, ok, chain);
++    reg_access(1'b1, REG_COMMAND, {29'd0, bit2, clear, start}, unused, ok, chain);
+     if (verbose)
+-      $display("[%0t] edge %0d: command START %b CLEAR %b acknowledged %b, %0d sets accepted", $realtime,
+-               edge_number, start, clear, ok, accepted);
++      $display("[%0t] edge %0d: command %0d acknowledged %b, %0d sets accepted", $realtime, edge_number,
++               {bit2, clear, start}, ok, accepted);
++    if (starting && ok && resets_before == core_reset_count)
++      check_start_edge();
+     last_command_time = $realtime;
+     touch_flags();
+     command_window = 1'b0;
+     size_changing = 1'b0;
+   endtask
+ 
++  // With no request waiting, the first ready follows S + 4, and S lies between the START's reg_req and reg_ack.
++  task automatic check_start_edge();
++    realtime request_time = access_req_time;
++    realtime ack_time = access_ack_time;
++    wait_edges(6);
++    if (request_since_arm || !armed)
++      return;
++    if (!ready_seen)
++      fail($sformatf("edge %0d: no opd_req_ready 6 edges after the START acknowledge (interface 3.6)", edge_number));
++    else if (start_edge_time < request_time || start_edge_time > ack_time)
++      fail($sformatf("first opd_req_ready of the transform places START at %0t, outside its reg_req at %0t and reg_ack at %0t (interface 3.6)",
++                     start_edge_time, request_time, ack_time));
++  endtask
++
+   function automatic void arm(int size);
+     if (verbose)
+       $display("[%0t] edge %0d: START of size %0d", $realtime, edge_number, size);
++    ready_seen = 1'b0;
++    request_since_arm = request_waits(edge_number);
+     walk_size = size;
+     core_size = size;
+     armed = 1'b1;
+     accepted = 0;
+     written = 0;
+-    transform_loads = 0;
+     exact_ready = 1'b0;
+     for (int s = 0; s < 6; s++) begin
+       stage_first_accept[s] = -1;
+@@ -1634,6 +1894,26 @@
+     $display("FIGURE radix4_stage_cycles %0d", max_radix4_cycles);
+     if (max_radix4_cycles > 135 || max_radix4_cycles < 0)
+       fail($sformatf("radix-4 stage took %0d cycles, limit 135", max_radix4_cycles));
++
++    // the same transform with loads and unloads waiting all through it
++    max_radix4_cycles = -1;
++    lanes_percent = 100;
++    start_transform(0);
++    while (armed) begin
++      if (ls_q.size() == 0)
++        ls_q.push_back('{write: 1'($urandom), addr: 8'($urandom), data: {16{$urandom}}});
++      wait_edges(1);
++    end
++    finish_transform();
++    wait_ls_idle();
++    $display("FIGURE radix4_stage_cycles_traffic %0d", max_radix4_cycles);
++    if (max_radix4_cycles < 0)
++      fail("radix-4 stage with load/unload traffic not measured");
++    unloads_checked = 0;
++    unload_beats(256);
++    wait_ls_idle();
++    if (unloads_checked != 256)
++      fail($sformatf("%0d unload responses after the transform with traffic, 256 requested", unloads_checked));
+   endtask
+ 
+   task automatic run_size(int size);
+@@ -1832,6 +2112,77 @@
+       fail($sformatf("STATUS %h after CLEAR with START: WB_ERROR 0, STARTED 1 and DONE 1 expected", value));
+     if (value[15:12] != 4)
+       fail($sformatf("STATUS %h: STAGE %0d after a 1,200-point transform, expected 4", value, value[15:12]));
++
++    // COMMAND bit 2 alone is a command that changes no flag
++    command_bit2();
++  endtask
++
++  task automatic command_bit2();
++    logic [31:0] earlier;
++    logic [31:0] later;
++    bit          ok;
++    quiet_status(earlier);
++    command(1'b0, 1'b0, ok, 1'b0, 1'b1);
++    quiet_status(later);
++    if ((later & 32'h0000_F03F) !== (earlier & 32'h0000_F03F))
++      fail($sformatf("STATUS %h after COMMAND bit 2, %h before it (interface 7.5)", later, earlier));
++  endtask
++
++  // --------------------------------------------------------------------------
++  // Port turn cases
++  // --------------------------------------------------------------------------
++
++  // one request with its beat chosen against the walk, once the port is idle
++  task automatic chosen_request(int mode, bit write);
++    wait_ls_idle();
++    target_mode = mode;
++    ls_q.push_back('{write: write, addr: 8'd0, data: {16{$urandom}}});
++    wait (!ls_presenting && ls_q.size() == 0);
++  endtask
++
++  task automatic port_turn_cases();
++    int          taken;
++
++    // Longest waits, with each beat returned as late as the lanes may while they keep one beat on every edge.
++    // The unload's beat is read by the set at T + 1, and no set reads the load's beat from T - 20 on.
++    lanes_percent = 100;
++    trip_min = 8;
++    trip_max = 8;
++    packed_beats = 1'b1;
++    start_transform(0);
++    wait (accepted >= 168);
++    chosen_request(3, 1'b1);
++    finish_transform();
++    start_transform(0);
++    wait (accepted >= 40);
++    chosen_request(1, 1'b0);
++    wait (accepted >= 200);
++    chosen_request(2, 1'b1);
++    wait (accepted >= 400);
++    chosen_request(2, 1'b0);
++    finish_transform();
++    packed_beats = 1'b0;
++    wait_ls_idle();
++    $display("longest waits: unload %0d edges, load %0d edges", longest_wait[0], longest_wait[1]);
++    if (longest_wait[0] != 17 || longest_wait[1] != 136)
++      fail("test: the longest waits of interface 7.3 were not reached");
++
++    // Five unloads outstanding stop the load-store unit, and the lanes run a transform at full rate past its
++    // next request.
++    rsp_ready_percent = 0;
++    for (int i = 0; i < 7; i++)
++      ls_q.push_back('{write: 1'b0, addr: 8'($urandom), data: '0});
++    wait (unloads_taken - responses_taken == 5 && ls_presenting);
++    taken = unloads_taken;
++    max_radix4_cycles = -1;
++    whole_transform(0, 100, 8, 8);
++    if (unloads_taken != taken)
++      fail("a sixth unload was taken with five responses held (interface 7.2)");
++    if (max_radix4_cycles > 135)
++      fail($sformatf("radix-4 stage took %0d cycles with five responses held, limit 135", max_radix4_cycles));
++    rsp_ready_percent = 100;
++    wait_ls_idle();
++    rsp_ready_percent = 60;
+   endtask
+ 
+   // --------------------------------------------------------------------------
+@@ -1866,6 +2217,8 @@
+     wait_ls_idle();
+     rsp_ready_percent = 60;
+ 
++    port_turn_cases();
++
+     // requests at every offset across the stage boundaries of 1,200 points
+     for (int offset = -10; offset <= 10; offset++) begin
+       lanes_percent = 60;
+@@ -1892,13 +2245,16 @@
+       wait_ls_idle();
+     end
+ 
+-    // out-of-range beats of 1,200 points, also right after a core reset and a new START
++    // out-of-range beats of 1,200 points while the lanes request every cycle, right after a core reset
+     core_reset();
+-    whole_transform(2, 100, 1, 8);
++    lanes_percent = 100;
++    start_transform(2);
+     for (int i = 0; i < 6; i++) begin
+       ls_q.push_back('{write: 1'b1, addr: 8'($urandom_range(150, 255)), data: {16{$urandom}}});
+       ls_q.push_back('{write: 1'b0, addr: 8'($urandom_range(150, 255)), data: '0});
+     end
++    finish_transform();
++    wait_ls_idle();
+     unload_beats(150);
+     wait_ls_idle();
+   endtask
+@@ -2041,11 +2397,11 @@
+ 
+     // a command cut by the core reset before the core takes it
+     keeper = 1'b0;
+-    for (int trial = 0; trial < 3; trial++) begin
++    for (int trial = 0; trial < 4; trial++) begin
+       lanes_percent = 100;
+       set_size(0);
+       fork
+-        command(1'b1, 1'b0, ok);
++        command(trial < 3, 1'b0, ok, 1'b0, trial == 3);
+         begin
+           @(negedge reg_clk);
+           core_reset();
+@@ -2330,6 +2686,8 @@
+       $display("FIGURE read_latency %0d", max_read_latency);
+     $display("opm_tb: %0d sets checked, %0d unloads checked, %0d operand lanes checked in core resets, %0d errors",
+              sets_seen, unloads_checked, reset_lanes_checked, errors);
++    $display("opm_tb: %0d dropped cycles and %0d request holds checked, longest waits unload %0d load %0d edges",
++             drops_seen, holds_seen, longest_wait[0], longest_wait[1]);
+     if (errors == 0)
+       $display("BENCH PASS");
+     else

@@ -329,3 +329,439 @@
      end
    end
  
+--- a/tb/opm_ref_pkg.sv
++++ b/tb/opm_ref_pkg.sv
+@@ -572,8 +572,8 @@
+   localparam int ST_STALE       = 7;
+   localparam int ST_CORE_RESET  = 8;
+ 
+-  localparam logic [31:0] ID_VALUE      = 32'h4F50_1001;
+-  localparam logic [31:0] STATUS_ZEROES = 32'hFFFF_0E40;
++  localparam logic [31:0] ID_VALUE      = 32'h4F50_1002;
++  localparam logic [31:0] STATUS_ZEROES = 32'hFFFF_0E00;
+ 
+   localparam logic [5:0] REG_ID      = 6'h00;
+   localparam logic [5:0] REG_CONFIG  = 6'h01;
+--- a/tb/opm_tb.sv
++++ b/tb/opm_tb.sv
+@@ -820,6 +820,85 @@
+   endfunction
+ 
+   // ==========================================================================
++  // Hazard flag
++  // ==========================================================================
++
++  // A hold is placed by its clk edge, and a clearing command by its reg_req and reg_ack. The power-up reset
++  // counts as a clear at time 0.
++  localparam realtime NOT_YET = 1.0e15;
++
++  realtime hold_last = -1.0;               // latest hold, or edge that may be one
++  realtime hold_first_sure = NOT_YET;      // first hold after the reg_ack of the last clear
++  realtime clear_request = 0.0;            // reg_req of the last clear
++  bit      clear_open = 1'b0;              // a clear is between its reg_req and reg_ack
++  bit      clear_unsure = 1'b0;            // a clear was cut by the register reset
++  realtime command_request = -1.0;         // reg_req of the last acknowledged command
++  bit      reg_reset_fresh = 1'b0;         // no status word or command seen since the register reset
++  bit [3:0] ready_reasons = '0;            // hold, drop, full, hazard at this edge
++  bit [3:0] hold_kinds = '0;               // reasons met at holds since the test cleared them
++  int      holds_counted = 0;
++  int      flag_reads_checked = 0;
++  int      flag_reads_decided = 0;
++
++  // An offered set that is not accepted. Before the first ready of a transform with a request waiting, the
++  // edge may or may not be a hold.
++  function automatic void note_hold();
++    realtime at = $realtime + period_ns / 2.0;
++    if (!opd_req_valid || opd_req_ready || !armed || accepted >= walks[walk_size].size())
++      return;
++    if (!ready_seen) begin
++      if (request_since_arm || request_waits(edge_number))
++        hold_last = at;
++      return;
++    end
++    hold_last = at;
++    holds_counted++;
++    hold_kinds |= ready_reasons;
++    if (!clear_open && hold_first_sure == NOT_YET)
++      hold_first_sure = at;
++  endfunction
++
++  function automatic void clear_done(bit ok, realtime request_time);
++    clear_open = 1'b0;
++    hold_first_sure = NOT_YET;
++    clear_unsure = !ok;
++    if (ok && request_time > clear_request)
++      clear_request = request_time;
++  endfunction
++
++  function automatic void flag_core_reset(bit released);
++    hold_first_sure = NOT_YET;
++    reg_reset_fresh = 1'b0;
++    if (released)
++      clear_done(1'b1, last_reset_time);
++  endfunction
++
++  function automatic void check_hazard_flag(logic [31:0] value, realtime request_time);
++    bit      stale = value[ST_STALE];
++    bit      seen = value[ST_HAZARD];
++    realtime first_sample = request_time + reg_period_ns / 2.0;
++    realtime since = (hold_first_sure > reg_reset_release_time) ? hold_first_sure : reg_reset_release_time;
++    bit      reported;
++    bit      cleared;
++    reported = hold_first_sure != NOT_YET &&
++               (first_sample - since >= 11.0 * reg_period_ns || (!stale && command_request > since));
++    cleared = !stale && !clear_unsure && hold_last < clear_request;
++    flag_reads_checked++;
++    flag_reads_decided += reported || cleared;
++    if (reg_reset_fresh && stale && seen)
++      fail($sformatf("STATUS %h: HAZARD_FLAG 1 before the first status word after the register reset (interface 7.6)",
++                     value));
++    if (reported && !seen)
++      fail($sformatf("STATUS %h: HAZARD_FLAG 0, but the lanes were held at %0t after the last clear (interface 7.6)",
++                     value, hold_first_sure));
++    if (cleared && seen)
++      fail($sformatf("STATUS %h: HAZARD_FLAG 1 with no hold since the clear requested at %0t, last hold at %0t (interface 7.6)",
++                     value, clear_request, hold_last));
++    if (!stale)
++      reg_reset_fresh = 1'b0;
++  endfunction
++
++  // ==========================================================================
+   // Core reset
+   // ==========================================================================
+ 
+@@ -1300,6 +1379,7 @@
+       opd_req_valid = 1'b0;
+       ls_req_valid = 1'b0;
+       ls_rsp_ready = 1'b0;
++      flag_core_reset(1'b0);
+       plan_reset_outputs();
+       model_core_reset();
+       if (keeper) begin
+@@ -1321,6 +1401,7 @@
+         core_resetting = 1'b0;
+         reset_release_edge = edge_number;
+         release_reset_outputs();
++        flag_core_reset(1'b1);
+         if (verbose)
+           $display("[%0t] edge %0d: core reset released", $realtime, edge_number);
+         if (after_reset_access) begin
+@@ -1387,6 +1468,7 @@
+           1:       ls_req_addr = 8'(beat_of_set(1));
+           2:       ls_req_addr = 8'(row_beat_of_set(2));
+           3:       ls_req_addr = 8'(quiet_beat(140));
++          4:       ls_req_addr = 8'(beat_of_set(3));
+           default: ;
+         endcase
+         target_mode = 0;
+@@ -1435,8 +1517,10 @@
+       end
+       opd_req_valid = opd_request;
+     end
+-    if (rst_n && !in_reset_window())
++    if (rst_n && !in_reset_window()) begin
++      note_hold();
+       advance_request(opd_req_valid && opd_req_ready);
++    end
+     if (opd_req_valid && opd_req_ready) begin
+       opd_request = 1'b0;
+       if (in_reset_window())
+@@ -1521,6 +1605,7 @@
+     held = request_holds(set);
+     drops_seen += drop;
+     holds_seen += held;
++    ready_reasons = {held, drop, full, hazard};
+     if (opd_req_ready && (hazard || full) && accepted > 0)
+       fail($sformatf("edge %0d: opd_req_ready high for set %0d with %s (interface 3.6)", edge_number, accepted,
+                      hazard ? "a point awaiting its bank write" : "18 sets awaiting their bank write"));
+@@ -1632,8 +1717,10 @@
+   task automatic reg_read(input logic [5:0] addr, output logic [31:0] value, input bit chain = 1'b0);
+     bit ok;
+     reg_access(1'b0, addr, '0, value, ok, chain);
+-    if (ok && addr == REG_STATUS)
++    if (ok && addr == REG_STATUS) begin
+       check_status(value);
++      check_hazard_flag(value, access_req_time);
++    end
+   endtask
+ 
+   task automatic reg_write_word(input logic [5:0] addr, input logic [31:0] value, input bit chain = 1'b0);
+@@ -1644,7 +1731,7 @@
+       cfg_size = value[1:0];
+   endtask
+ 
+-  // START and CLEAR with their effect on the model. COMMAND bit 2 is ignored.
++  // START, CLEAR and CLEAR_HAZARD (bit 2) with their effect on the model
+   task automatic command(input bit start, input bit clear, output bit ok, input bit chain = 1'b0,
+                          input bit bit2 = 1'b0);
+     logic [31:0] unused;
+@@ -1682,7 +1769,13 @@
+     if (clear && !armed && cfg_size != 3)
+       core_size = cfg_size;
+     last_command_time = $realtime;
++    reg_reset_fresh = 1'b0;
++    clear_open |= clear || bit2;
+     reg_access(1'b1, REG_COMMAND, {29'd0, bit2, clear, start}, unused, ok, chain);
++    if (clear || bit2)
++      clear_done(ok, access_req_time);
++    if (ok)
++      command_request = access_req_time;
+     if (verbose)
+       $display("[%0t] edge %0d: command %0d acknowledged %b, %0d sets accepted", $realtime, edge_number,
+                {bit2, clear, start}, ok, accepted);
+@@ -1774,6 +1867,7 @@
+       $display("[%0t] register reset for %0d cycles", $realtime, cycles);
+     reg_reset_assert_time = $realtime;
+     last_reset_time = $realtime;
++    reg_reset_fresh = 1'b1;
+     cfg_size = 0;
+     set_flag(ST_CMD_DROPPED, 1'b0);
+     repeat (cycles) @(posedge reg_clk);
+@@ -1894,6 +1988,7 @@
+     $display("FIGURE radix4_stage_cycles %0d", max_radix4_cycles);
+     if (max_radix4_cycles > 135 || max_radix4_cycles < 0)
+       fail($sformatf("radix-4 stage took %0d cycles, limit 135", max_radix4_cycles));
++    expect_flag("after a transform with no hold", 1'b0);
+ 
+     // the same transform with loads and unloads waiting all through it
+     max_radix4_cycles = -1;
+@@ -1909,6 +2004,7 @@
+     $display("FIGURE radix4_stage_cycles_traffic %0d", max_radix4_cycles);
+     if (max_radix4_cycles < 0)
+       fail("radix-4 stage with load/unload traffic not measured");
++    expect_flag("after unloads during a transform at full rate", 1'b1);
+     unloads_checked = 0;
+     unload_beats(256);
+     wait_ls_idle();
+@@ -2115,6 +2211,7 @@
+ 
+     // COMMAND bit 2 alone is a command that changes no flag
+     command_bit2();
++    hazard_flag_commands();
+   endtask
+ 
+   task automatic command_bit2();
+@@ -2186,6 +2283,171 @@
+   endtask
+ 
+   // --------------------------------------------------------------------------
++  // Hazard flag cases
++  // --------------------------------------------------------------------------
++
++  localparam bit [3:0] BY_HAZARD = 4'b0001;
++  localparam bit [3:0] BY_FULL   = 4'b0010;
++  localparam bit [3:0] BY_DROP   = 4'b0100;
++  localparam bit [3:0] BY_HOLD   = 4'b1000;
++
++  int case_holds = 0;
++
++  task automatic expect_flag(string when, bit expected);
++    logic [31:0] value;
++    quiet_status(value);
++    if (value[ST_HAZARD] !== expected)
++      fail($sformatf("STATUS %h: HAZARD_FLAG %b %s, expected %b (interface 7.5)", value, value[ST_HAZARD], when,
++                     expected));
++  endtask
++
++  task automatic clear_hazard();
++    bit ok;
++    command(1'b0, 1'b0, ok, 1'b0, 1'b1);
++    expect_flag("after CLEAR_HAZARD", 1'b0);
++    hold_kinds = '0;
++    case_holds = holds_counted;
++  endtask
++
++  // the reasons met at the holds since the last clear_hazard
++  task automatic expect_kinds(string name, bit [3:0] kinds);
++    $display("hold case %s: %0d holds, reasons %b", name, holds_counted - case_holds, hold_kinds);
++    if (hold_kinds != kinds)
++      fail($sformatf("test: the holds of case %s met reasons %b, not %b alone", name, hold_kinds, kinds));
++    expect_flag({"after holds of case ", name}, 1'b1);
++  endtask
++
++  // Each kind of hold alone sets the flag. A point of the next set awaiting its bank write cannot be made
++  // at the ports, because sets that share a point are 20 sets apart and the tracker holds 18.
++  task automatic hold_kind_cases();
++    rsp_ready_percent = 100;
++    lanes_percent = 100;
++    trip_min = 1;
++    trip_max = 8;
++
++    // dropped cycle: an unload of a beat that no set reads issues at the drop after T + 16
++    clear_hazard();
++    start_transform(0);
++    wait (accepted >= 168);
++    chosen_request(3, 1'b0);
++    finish_transform();
++    expect_kinds("dropped cycle", BY_DROP);
++
++    // request hold: the set at T + 3 reads the unload's beat, and the unload issues at once
++    clear_hazard();
++    start_transform(0);
++    wait (accepted >= 40);
++    chosen_request(4, 1'b0);
++    finish_transform();
++    expect_kinds("request hold", BY_HOLD);
++
++    // request hold at T + 2 on the row alone: the lanes pause after T + 3, and the unload issues then
++    clear_hazard();
++    start_transform(0);
++    wait (accepted >= 300);
++    chosen_request(2, 1'b0);
++    wait (edge_number >= ls_request.take_edge + 3);
++    lanes_percent = 0;
++    wait_edges(6);
++    lanes_percent = 100;
++    finish_transform();
++    expect_kinds("row hold", BY_HOLD);
++
++    // full tracker
++    clear_hazard();
++    whole_transform(0, 100, 12, 12);
++    expect_kinds("full tracker", BY_FULL);
++    trip_min = 1;
++    trip_max = 8;
++
++    // a beat out of range waits for a dropped cycle and holds no set
++    clear_hazard();
++    lanes_percent = 100;
++    start_transform(2);
++    wait (accepted >= 40);
++    ls_q.push_back('{write: 1'b0, addr: 8'd200, data: '0});
++    finish_transform();
++    wait_ls_idle();
++    expect_kinds("unload out of range", BY_DROP);
++    rsp_ready_percent = 60;
++  endtask
++
++  // CLEAR_HAZARD, CLEAR and START with CLEAR_HAZARD against the other flags
++  task automatic hazard_flag_commands();
++    logic [31:0] value;
++    logic [31:0] earlier;
++    logic [31:0] later;
++    bit          ok;
++    realtime     release_time;
++
++    // a command cut by a core reset sets CMD_DROPPED
++    lanes_percent = 100;
++    set_size(0);
++    fork
++      command(1'b0, 1'b0, ok);
++      begin
++        @(negedge reg_clk);
++        core_reset();
++      end
++    join
++    set_flag(ST_CMD_DROPPED, 1'b1);
++    touch_flags();
++
++    // the flag set by a full tracker stays set, through later commands and writes
++    whole_transform(0, 100, 12, 12);
++    expect_flag("after holds of a full tracker", 1'b1);
++    whole_transform(0, 100, 8, 8);
++    reg_write_word(REG_STATUS, 32'hFFFF_FFFF);
++    reg_write_word(REG_CONFIG, 32'd0);
++    expect_flag("after a START and register writes", 1'b1);
++
++    // a read right after a command returns the flag of the last word
++    command(1'b0, 1'b0, ok);
++    reg_read(REG_STATUS, value, 1'b1);
++    if (!value[ST_HAZARD])
++      fail($sformatf("STATUS %h read right after a command: HAZARD_FLAG 0 (interface 7.6)", value));
++    if (!value[ST_STALE])
++      $display("registers: the read after the command was not stale");
++
++    // CLEAR_HAZARD leaves every other flag, CONFIG and the core's size
++    stray_beat();
++    reg_write_word(REG_CONFIG, 32'd3);
++    command(1'b1, 1'b0, ok);
++    reg_write_word(REG_CONFIG, 32'd1);
++    quiet_status(earlier);
++    if ((earlier & 32'h0000_007E) != 32'h0000_007E)
++      fail($sformatf("STATUS %h: DONE, WB_ERROR, CMD_ERROR, CMD_DROPPED, STARTED and HAZARD_FLAG must be 1 before CLEAR_HAZARD",
++                     earlier));
++    command(1'b0, 1'b0, ok, 1'b0, 1'b1);
++    quiet_status(later);
++    if (later[ST_HAZARD] || (later & 32'h0000_F03F) !== (earlier & 32'h0000_F03F))
++      fail($sformatf("STATUS %h after CLEAR_HAZARD, %h before it (interface 7.5)", later, earlier));
++    reg_read(REG_CONFIG, value);
++    expect_word("CONFIG after CLEAR_HAZARD", value, 32'd1);
++    unload_beats(256);
++    wait_ls_idle();
++
++    // START with CLEAR_HAZARD starts with a clean flag and keeps the error flags
++    reg_write_word(REG_CONFIG, 32'd0);
++    whole_transform(0, 100, 12, 12);
++    expect_flag("after holds of a full tracker", 1'b1);
++    trip_max = 8;
++    trip_min = 8;
++    command(1'b1, 1'b0, ok, 1'b0, 1'b1);
++    finish_transform();
++    quiet_status(value);
++    if (value[ST_HAZARD] || !value[ST_WB_ERROR] || !value[ST_CMD_ERROR] || !value[ST_DONE])
++      fail($sformatf("STATUS %h after COMMAND 5: HAZARD_FLAG 0, WB_ERROR, CMD_ERROR and DONE 1 expected (interface 7.5)",
++                     value));
++
++    // CLEAR clears the flag with the others
++    whole_transform(0, 100, 12, 12);
++    expect_flag("after holds of a full tracker", 1'b1);
++    command(1'b0, 1'b1, ok);
++    expect_flag("after CLEAR", 1'b0);
++  endtask
++
++  // --------------------------------------------------------------------------
+   // Load/unload run
+   // --------------------------------------------------------------------------
+ 
+@@ -2218,6 +2480,7 @@
+     rsp_ready_percent = 60;
+ 
+     port_turn_cases();
++    hold_kind_cases();
+ 
+     // requests at every offset across the stage boundaries of 1,200 points
+     for (int offset = -10; offset <= 10; offset++) begin
+@@ -2459,11 +2722,20 @@
+     load_beats(256);
+     wait_ls_idle();
+ 
++    // The core keeps the flag, which reads 0 until the first status word after the reset.
++    whole_transform(0, 100, 12, 12);
++    expect_flag("after holds of a full tracker", 1'b1);
++    reg_reset_pulse(3);
++    reg_read(REG_STATUS, value);
++    expect_flag("after the register reset", 1'b1);
++
+     // in mid-traffic, across status transfers
+     lanes_percent = 80;
+     trip_min = 1;
+     trip_max = 8;
+     start_transform(0);
++    repeat (40)
++      ls_q.push_back('{write: 1'($urandom), addr: 8'($urandom), data: {16{$urandom}}});
+     for (int k = 0; k < 12; k++) begin
+       fork
+         reg_read(REG_STATUS, value);
+@@ -2628,10 +2900,12 @@
+         end
+         begin
+           while (armed) begin
+-            case ($urandom_range(0, 5))
++            case ($urandom_range(0, 7))
+               0:       reg_read(REG_CONFIG, value);
+               1:       if (armed && accepted + 200 < walks[walk_size].size())
+                          command(1'b1, 1'b0, ok);
++              2:       command(1'b0, 1'b0, ok, 1'b0, 1'b1);
++              3:       command(1'b0, 1'b0, ok);
+               default: reg_read(REG_STATUS, value);
+             endcase
+             repeat ($urandom_range(0, 8)) @(negedge reg_clk);
+@@ -2688,6 +2962,8 @@
+              sets_seen, unloads_checked, reset_lanes_checked, errors);
+     $display("opm_tb: %0d dropped cycles and %0d request holds checked, longest waits unload %0d load %0d edges",
+              drops_seen, holds_seen, longest_wait[0], longest_wait[1]);
++    $display("opm_tb: %0d holds of the lanes, %0d HAZARD_FLAG reads checked, %0d of them with one value allowed",
++             holds_counted, flag_reads_checked, flag_reads_decided);
+     if (errors == 0)
+       $display("BENCH PASS");
+     else
