@@ -904,8 +904,8 @@ proc route_changes {snapshot names drc_file} {
 # ------------------------------------------------------------------------------
 # As in the tree stage, an input whose net the ECO changed or gave a new load,
 # and that now reaches logic other than registers, or more than one cell, gets
-# a buffer at its pin. An ECO that reads an input
-# the base left unread (reg_wdata[2] in ECO B) needs one.
+# a buffer at its pin. An ECO that reads an input the base left unread
+# (reg_wdata[2] in ECO B) needs one.
 proc buffer_inputs {prefix} {
     set added {}
     foreach bterm [$::eco_block getBTerms] {
@@ -926,11 +926,6 @@ proc buffer_inputs {prefix} {
             if {![regexp {^(SDF|DFF|BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
         }
         if {!$logic && $loads < 2} continue
-        set buffered 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] && $loads == 1} { set buffered 1 }
-        }
-        if {$buffered} continue
         set box [$bterm getBBox]
         set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                            [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
