@@ -19,25 +19,11 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Input buffers
 # ------------------------------------------------------------------------------
-# An input that reaches logic other than registers, or more than one cell, gets
-# a buffer at its pin, so that no port drives the design's gates directly. The
-# resets each feed the synchronizers of both clocks, so they count too.
+# The resets each feed the synchronizers of both clocks, so they count too.
 set port_buffers 0
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
-    if {[$bterm getName] in {clk reg_clk}} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set logic 0
-    foreach iterm [$net getITerms] {
-        if {![regexp {^(SDF|DFF|BUF)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
-    }
-    if {!$logic && [llength [$net getITerms]] < 2} continue
-    set box [$bterm getBBox]
-    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -location $location \
-                  -buffer_name input_buffer -net_name input_net
+foreach bterm [buffered_inputs $block] {
+    if {![port_wants_buffer [$bterm getNet]]} continue
+    buffer_port $bterm input_buffer input_net
     incr port_buffers
 }
 puts "input buffers: $port_buffers"
@@ -78,6 +64,17 @@ set_cts_config -sink_clustering_size 24 -sink_clustering_max_diameter 40
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers \
                      -max_skew 30 -max_slew 55 -no_gate_clones
 report_cts -out_file $build/cts/cts.rpt
+
+# ------------------------------------------------------------------------------
+# Long clock wires
+# ------------------------------------------------------------------------------
+# The slew aim holds at register pins only. Below a tracker entry's gate, whose
+# registers spread over the die, the first net ran 105 to 150 um from its
+# driver to each of two to four buffers, on 220 to 310 um of wire, and reached
+# 91.5 ps at TT on the routed layout. Clock wires longer than 80 um get
+# buffers. Bounding every tree wire to 50 um in the tree builder instead made
+# the tree 14 stages deep and its insertion 360 ps.
+repair_clock_nets -max_wire_length 80
 
 # ------------------------------------------------------------------------------
 # Leaf drivers
@@ -125,14 +122,15 @@ if {![llength $clk_leaves]} { error "no ungated clk leaf found for the banks" }
 # Banks on the register tree
 # ------------------------------------------------------------------------------
 # Each bank's two clock pins load 50 fF, as much as 50 flops, so a bank gets a
-# clock buffer of its own beside its pins.
+# clock buffer of its own beside its pins. A BUFx6f gave them 74 ps at TT, so
+# the buffer is a BUFx12f.
 set banks {}
 foreach entry $bank_pins {
     set inst [[lindex $entry 0] getInst]
     dict lappend banks [$inst getName] [lindex $entry 0]
 }
 
-set bank_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set bank_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set bank_count 0
 dict for {name pins} $banks {
     set inst [$block findInst $name]
@@ -261,6 +259,7 @@ repair_timing -setup -skip_pin_swap
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5
 set_dont_use $dont_use
+relieve_west_band $west_band_density
 detailed_placement
 check_placement -verbose
 
