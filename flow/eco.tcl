@@ -902,35 +902,19 @@ proc route_changes {snapshot names drc_file} {
 # ------------------------------------------------------------------------------
 # Input buffers
 # ------------------------------------------------------------------------------
-# As in the tree stage, an input whose net the ECO changed or gave a new load,
-# and that now reaches logic other than registers, or more than one cell, gets
-# a buffer at its pin. An ECO that reads an input the base left unread
+# An input whose net the ECO changed or gave a new load gets a buffer at its
+# pin by the tree stage's rule (port_wants_buffer in flow/stage.tcl). An ECO that reads an input the base left unread
 # (reg_wdata[2] in ECO B) needs one.
 proc buffer_inputs {prefix} {
     set added {}
-    foreach bterm [$::eco_block getBTerms] {
-        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
-        if {[$bterm getName] in {clk reg_clk}} continue
+    foreach bterm [buffered_inputs $::eco_block] {
         set net [$bterm getNet]
-        if {$net eq "NULL"} continue
         set touched [expr {[$net getName] in $::eco_touched}]
         foreach iterm [$net getITerms] {
             if {[string match ${prefix}_cell* [[$iterm getInst] getName]]} { set touched 1 }
         }
-        if {!$touched} continue
-        set logic 0
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            incr loads
-            if {![regexp {^(SDF|DFF|BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
-        }
-        if {!$logic && $loads < 2} continue
-        set box [$bterm getBBox]
-        set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                           [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -location $location \
-                      -buffer_name ${prefix}_input_buffer -net_name ${prefix}_input_net
+        if {!$touched || ![port_wants_buffer $net]} continue
+        buffer_port $bterm ${prefix}_input_buffer ${prefix}_input_net
         set net [$bterm getNet]
         set inst ""
         foreach iterm [$net getITerms] {
@@ -944,4 +928,19 @@ proc buffer_inputs {prefix} {
         puts "eco: input buffer [$inst getName] on [$bterm getName]"
     }
     return $added
+}
+
+# ------------------------------------------------------------------------------
+# Ready flop budget
+# ------------------------------------------------------------------------------
+# The specification gives the ready flop's input 700 ps from its clock edge on
+# placed wires. ECO A puts its wait count in front of that flop, where the
+# clock alone leaves the path 160 ps over the budget, so the ECO's repairs aim
+# at 680 ps without the clocks' latency. The bound lives in this session only
+# and the SDC stays as it is.
+proc aim_ready_budget {} {
+    set ready [get_cells -hierarchical {u_hazard.opd_req_ready*}]
+    if {[llength $ready] != 1} { error "eco: [llength $ready] cells match the ready flop" }
+    set_max_delay 680 -ignore_clock_latency -comment "ECO repair aim, ready flop budget" \
+        -to [get_pins -of_objects $ready -filter "lib_pin_name == D"]
 }
