@@ -227,6 +227,51 @@ dict for {net_name flops} $groups {
     puts "ECO leaf $eco_leaf: [$buffer getName] drives $count flops, taken from $net_name"
     incr eco_leaf
 }
+
+# ------------------------------------------------------------------------------
+# Drivers of long clock nets
+# ------------------------------------------------------------------------------
+# On the routed layout the tree pins over 60 ps at TT sat on a few nets that
+# run over 55 um from their driver to a load: two bank write gates whose
+# registers spread along their bank, the leaf that also feeds three bank
+# buffers and four gates, and the BUFx3 that the wire buffering chose. Their
+# drivers take the strongest cell of their kind.
+set strongest [dict create BUF BUFx16f_ASAP7_75t_L ICG ICGx8DC_ASAP7_75t_L]
+set span_limit [ord::microns_to_dbu 55.0]
+set queue [list [[$block findBTerm clk] getNet]]
+set seen [dict create]
+set resized 0
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver [clock_driver $net]
+    set span 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$driver ne "NULL"} {
+            set span [expr {max($span, [distance [center $inst] [center [$driver getInst]]])}]
+        }
+        if {[regexp {^BUF} $master] || ([regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    if {$driver eq "NULL" || $span <= $span_limit} continue
+    set inst [$driver getInst]
+    set kind [string range [[$inst getMaster] getName] 0 2]
+    if {![dict exists $strongest $kind]} continue
+    set target [dict get $strongest $kind]
+    if {[[$inst getMaster] getName] eq $target} continue
+    puts [format "clock net %s: %s %s to %s, %.1f um to its farthest load" [$net getName] [$inst getName] \
+        [[$inst getMaster] getName] $target [ord::dbu_to_microns $span]]
+    $inst swapMaster [[ord::get_db] findMaster $target]
+    incr resized
+}
+puts "clock net drivers sized up: $resized"
 global_connect
 detailed_placement
 

@@ -930,17 +930,3 @@ proc buffer_inputs {prefix} {
     return $added
 }
 
-# ------------------------------------------------------------------------------
-# Ready flop budget
-# ------------------------------------------------------------------------------
-# The specification gives the ready flop's input 700 ps from its clock edge on
-# placed wires. ECO A puts its wait count in front of that flop, where the
-# clock alone leaves the path 160 ps over the budget, so the ECO's repairs aim
-# at 680 ps without the clocks' latency. The bound lives in this session only
-# and the SDC stays as it is.
-proc aim_ready_budget {} {
-    set ready [get_cells -hierarchical {u_hazard.opd_req_ready*}]
-    if {[llength $ready] != 1} { error "eco: [llength $ready] cells match the ready flop" }
-    set_max_delay 680 -ignore_clock_latency -comment "ECO repair aim, ready flop budget" \
-        -to [get_pins -of_objects $ready -filter "lib_pin_name == D"]
-}

@@ -57,7 +57,6 @@ write_figures $reports/placed_figures.rpt
 # on the hold mask paths, so setup repair aims 15 ps past zero here and the
 # rest is left to a repair on the extracted layout. A wider aim resized over
 # a hundred cells, whose rerouting did not close.
-aim_ready_budget
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
