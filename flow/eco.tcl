@@ -930,3 +930,56 @@ proc buffer_inputs {prefix} {
     return $added
 }
 
+
+# ------------------------------------------------------------------------------
+# Repeaters for far new loads
+# ------------------------------------------------------------------------------
+# A new cell that reads a net can stand far from the net's driver, since the
+# changed registers' cones join cells on both sides of the die (ECO A's hold
+# mask reads the bank mask beside the load/unload port and feeds flops beside
+# the ready flop). Setup repair here only resizes a few cells at a time, and
+# the routed net of the base counts as wired, so each net whose new loads
+# stand over 50 um from its driver gets a BUFx6f halfway to them, driving
+# those loads alone. The caller legalizes.
+proc repeat_far_loads {prefix} {
+    set limit [ord::microns_to_dbu 50.0]
+    set new [dict create]
+    foreach cell $::eco_cells { dict set new [$cell getName] 1 }
+    set nets [dict create]
+    foreach cell $::eco_cells {
+        foreach iterm [$cell getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            dict lappend nets [$net getName] $iterm
+        }
+    }
+    set added {}
+    dict for {name loads} $nets {
+        set net [$::eco_block findNet $name]
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        set origin [[$driver getInst] getLocation]
+        set far {}
+        set x 0
+        set y 0
+        foreach iterm $loads {
+            set here [[$iterm getInst] getLocation]
+            set gap [expr {abs([lindex $here 0] - [lindex $origin 0]) + abs([lindex $here 1] - [lindex $origin 1])}]
+            if {$gap <= $limit} continue
+            lappend far [sta::db_to_sta_pin $iterm]
+            set x [expr {$x + [lindex $here 0]}]
+            set y [expr {$y + [lindex $here 1]}]
+        }
+        if {![llength $far]} continue
+        set x [expr {([lindex $origin 0] + $x / [llength $far]) / 2}]
+        set y [expr {([lindex $origin 1] + $y / [llength $far]) / 2}]
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $far \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ${prefix}_repeater -net_name ${prefix}_repeater_net
+        lappend ::eco_touched $name
+        lappend added $name
+        puts "eco: repeater on $name for [llength $far] new loads"
+    }
+    return $added
+}

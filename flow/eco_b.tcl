@@ -43,6 +43,8 @@ set locked [lock_unchanged $before]
 detailed_placement
 unlock_placed $locked
 
+repeat_far_loads $eco_prefix
+
 # Unchanged nets keep their extracted parasitics, which the global route
 # estimate overstates. New and changed nets are estimated.
 set changed_nets [concat $eco_touched [lindex [changed_cells $before] 1]]
@@ -60,7 +62,7 @@ write_figures $reports/placed_figures.rpt
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_pin_swap -setup_margin 15
+repair_timing -setup -skip_pin_swap -few_cells -setup_margin 15
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin -1
 set_dont_use $dont_use
@@ -85,7 +87,7 @@ write_figures $reports/routed_figures.rpt
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0 || [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
     set routed [placement_snapshot]
     global_route -start_incremental
-    repair_timing -setup -skip_pin_swap -setup_margin 5
+    repair_timing -setup -skip_pin_swap -few_cells -setup_margin 5
     unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
     repair_timing -hold -hold_margin -1
     set_dont_use $dont_use
