@@ -228,7 +228,7 @@ check-slew-bad:
 # ------------------------------------------------------------------------------
 .PHONY: cts route finish gds picture-routed picture-final signoff check-floorplan-final
 
-$(eval $(call layout_stage,cts,$(BUILD)/detail_place/opm.odb flow/scan_order.tcl))
+$(eval $(call layout_stage,cts,$(BUILD)/detail_place/opm.odb))
 $(eval $(call layout_stage,route,$(BUILD)/cts/opm.odb))
 $(eval $(call layout_stage,finish,$(BUILD)/route/opm.odb))
 

@@ -19,11 +19,25 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Input buffers
 # ------------------------------------------------------------------------------
-# The resets each feed the synchronizers of both clocks, so they count too.
+# An input that reaches logic other than registers, or more than one cell, gets
+# a buffer at its pin, so that no port drives the design's gates directly. The
+# resets each feed the synchronizers of both clocks, so they count too.
 set port_buffers 0
-foreach bterm [buffered_inputs $block] {
-    if {![port_wants_buffer [$bterm getNet]]} continue
-    buffer_port $bterm input_buffer input_net
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] in {clk reg_clk}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set logic 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(SDF|DFF|BUF)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
+    }
+    if {!$logic && [llength [$net getITerms]] < 2} continue
+    set box [$bterm getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -location $location \
+                  -buffer_name input_buffer -net_name input_net
     incr port_buffers
 }
 puts "input buffers: $port_buffers"
@@ -64,17 +78,6 @@ set_cts_config -sink_clustering_size 24 -sink_clustering_max_diameter 40
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers \
                      -max_skew 30 -max_slew 55 -no_gate_clones
 report_cts -out_file $build/cts/cts.rpt
-
-# ------------------------------------------------------------------------------
-# Long clock wires
-# ------------------------------------------------------------------------------
-# The slew aim holds at register pins only. Below a tracker entry's gate, whose
-# registers spread over the die, the first net ran 105 to 150 um from its
-# driver to each of two to four buffers, on 220 to 310 um of wire, and reached
-# 91.5 ps at TT on the routed layout. Clock wires longer than 80 um get
-# buffers. Bounding every tree wire to 50 um in the tree builder instead made
-# the tree 14 stages deep and its insertion 360 ps.
-repair_clock_nets -max_wire_length 80
 
 # ------------------------------------------------------------------------------
 # Leaf drivers
@@ -122,15 +125,14 @@ if {![llength $clk_leaves]} { error "no ungated clk leaf found for the banks" }
 # Banks on the register tree
 # ------------------------------------------------------------------------------
 # Each bank's two clock pins load 50 fF, as much as 50 flops, so a bank gets a
-# clock buffer of its own beside its pins. A BUFx6f gave them 74 ps at TT, so
-# the buffer is a BUFx12f.
+# clock buffer of its own beside its pins.
 set banks {}
 foreach entry $bank_pins {
     set inst [[lindex $entry 0] getInst]
     dict lappend banks [$inst getName] [lindex $entry 0]
 }
 
-set bank_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set bank_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set bank_count 0
 dict for {name pins} $banks {
     set inst [$block findInst $name]
@@ -227,51 +229,6 @@ dict for {net_name flops} $groups {
     puts "ECO leaf $eco_leaf: [$buffer getName] drives $count flops, taken from $net_name"
     incr eco_leaf
 }
-
-# ------------------------------------------------------------------------------
-# Drivers of long clock nets
-# ------------------------------------------------------------------------------
-# On the routed layout the tree pins over 60 ps at TT sat on a few nets that
-# run over 55 um from their driver to a load: two bank write gates whose
-# registers spread along their bank, the leaf that also feeds three bank
-# buffers and four gates, and the BUFx3 that the wire buffering chose. Their
-# drivers take the strongest cell of their kind.
-set strongest [dict create BUF BUFx16f_ASAP7_75t_L ICG ICGx8DC_ASAP7_75t_L]
-set span_limit [ord::microns_to_dbu 55.0]
-set queue [list [[$block findBTerm clk] getNet]]
-set seen [dict create]
-set resized 0
-while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    set driver [clock_driver $net]
-    set span 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {$driver ne "NULL"} {
-            set span [expr {max($span, [distance [center $inst] [center [$driver getInst]]])}]
-        }
-        if {[regexp {^BUF} $master] || ([regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK")} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-            }
-        }
-    }
-    if {$driver eq "NULL" || $span <= $span_limit} continue
-    set inst [$driver getInst]
-    set kind [string range [[$inst getMaster] getName] 0 2]
-    if {![dict exists $strongest $kind]} continue
-    set target [dict get $strongest $kind]
-    if {[[$inst getMaster] getName] eq $target} continue
-    puts [format "clock net %s: %s %s to %s, %.1f um to its farthest load" [$net getName] [$inst getName] \
-        [[$inst getMaster] getName] $target [ord::dbu_to_microns $span]]
-    $inst swapMaster [[ord::get_db] findMaster $target]
-    incr resized
-}
-puts "clock net drivers sized up: $resized"
 global_connect
 detailed_placement
 
@@ -304,7 +261,6 @@ repair_timing -setup -skip_pin_swap
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5
 set_dont_use $dont_use
-relieve_west_band $west_band_density
 detailed_placement
 check_placement -verbose
 

@@ -902,19 +902,35 @@ proc route_changes {snapshot names drc_file} {
 # ------------------------------------------------------------------------------
 # Input buffers
 # ------------------------------------------------------------------------------
-# An input whose net the ECO changed or gave a new load gets a buffer at its
-# pin by the tree stage's rule (port_wants_buffer in flow/stage.tcl). An ECO that reads an input the base left unread
+# As in the tree stage, an input whose net the ECO changed or gave a new load,
+# and that now reaches logic other than registers, or more than one cell, gets
+# a buffer at its pin. An ECO that reads an input the base left unread
 # (reg_wdata[2] in ECO B) needs one.
 proc buffer_inputs {prefix} {
     set added {}
-    foreach bterm [buffered_inputs $::eco_block] {
+    foreach bterm [$::eco_block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+        if {[$bterm getName] in {clk reg_clk}} continue
         set net [$bterm getNet]
+        if {$net eq "NULL"} continue
         set touched [expr {[$net getName] in $::eco_touched}]
         foreach iterm [$net getITerms] {
             if {[string match ${prefix}_cell* [[$iterm getInst] getName]]} { set touched 1 }
         }
-        if {!$touched || ![port_wants_buffer $net]} continue
-        buffer_port $bterm ${prefix}_input_buffer ${prefix}_input_net
+        if {!$touched} continue
+        set logic 0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            if {![regexp {^(SDF|DFF|BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
+        }
+        if {!$logic && $loads < 2} continue
+        set box [$bterm getBBox]
+        set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                           [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -location $location \
+                      -buffer_name ${prefix}_input_buffer -net_name ${prefix}_input_net
         set net [$bterm getNet]
         set inst ""
         foreach iterm [$net getITerms] {
@@ -929,7 +945,6 @@ proc buffer_inputs {prefix} {
     }
     return $added
 }
-
 
 # ------------------------------------------------------------------------------
 # Repeaters for far new loads
