@@ -42,3 +42,10 @@ eco_b_8ef31d7,2026-12-24,8ef31d7,ECO B (routed and filled),13.3,0.0,0.9,0,0,1702
 signoff_76060e6_first,2026-12-24,b1c42e4,sign-off (routed and filled),34.7,0.0,6.8,0,0,11658,72494,"whole run from a clean checkout stopped by the kernel for memory during the clock audits, with a partial ECO run beside it; every finished check passed but mutants"
 signoff_76060e6,2026-12-24,b1c42e4,sign-off (routed and filled),34.7,0.0,6.8,0,0,11658,72494,"SIGNOFF OPEN, 26 passed, mutants 25 of 30 open; recorded in runs/signoff.csv; own checks: clock-pin slew 91.5 ps at TT and west band 61.5% fail"
 eco_rebuilt_base,2026-12-24,69d6c20,ECO A then ECO B (routed and filled),16.0,0.0,6.1,0,0,,,"on the base of signoff_76060e6; A 48 added 80 resized 17 moved, B 29 added 19 resized 4 moved; partial sign-off passed frozen, equiv, rtl, slack; electrical failed on reg_wdata[2], mended by an input buffer, not signed off again"
+slew_trial1_e1da9c7,2026-12-24,b1c42e4,global route,-19.2,-27.9,-13.2,,not run,,,"clock slew trial 1: every tree wire bounded to 50 um; 14 stages, insertion 357 to 370 ps at SS; reset input path missed setup and hold; stopped in detailed route (runs/clock_slew.rst)"
+slew_trial2_e1da9c7,2026-12-24,b1c42e4,finish,49.5,0.0,4.4,0,0,,,"clock slew trial 2: clock wires over 80 um buffered; worst tree pin 84.8 ps at TT; west band 59.2%; flow figures"
+slew_trial3_e1da9c7,2026-12-24,b1c42e4,global route,-77.1,-3753.6,6.7,,not run,,,"clock slew trial 3: wires over 60 um buffered after the bank buffers; stopped by the route stage's gate"
+slew_trial4_aed9a00,2026-12-24,b1c42e4,finish,42.4,0.0,5.5,0,0,,75365,"clock slew trial 4, kept: trial 2 and drivers of nets over 55 um sized up; worst tree pin 67.9 ps at TT; west band 56.1%; flow figures; the clean build of aed9a00 gave the same DEF"
+slew_trial5_e1da9c7,2026-12-24,b1c42e4,finish,48.6,0.0,0.1,0,0,,,"clock slew trial 5: trial 4 and feed buffers to far bank buffers; worst tree pin 98.9 ps at TT on a longer route of a bank write gate's net; set aside"
+eco_trial4_54f9b38,2026-12-24,69d6c20,ECO A then ECO B (routed and filled),14.6,0.0,4.1,0,0,,,"on the base of slew trial 4; without repeaters ECO A resized 437 and added 254 cells (over budget), with few-cell repair it stalled at -9.9 ps; with repeaters for far new loads A 59 added 60 resized 6 moved (+10.7 ps), B 35 added 11 resized 0 moved (+14.6 ps); both frozen checks pass; ready flop input 710.4 and 703.9 ps"
+signoff_aed9a00,2026-12-24,b1c42e4,sign-off (routed and filled),36.0,0.0,4.7,0,0,11707,,"whole sign-off of the layout of slew trial 4 from a clean checkout: SIGNOFF FAIL, clocks failed port skew 59.1 ps against 50 ps (wire buffers on the tree), mutants open, 25 passed; the layout of record stays that of 76060e6 (runs/clock_slew.rst)"

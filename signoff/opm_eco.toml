@@ -93,16 +93,15 @@ except = [
   "u_cmd_sync.hazard_flag_q*", "u_hazard.hazard_hold_q*",
   # row hit flop, and the gates and buffers that fed only it and the old inputs
   "u_hazard.row_hit_q*",
-  "_43201_", "_44206_", "_44208_", "_44209_", "_44210_", "_44211_",
-  "_44212_", "_44213_", "_52876_", "_52877_", "_57970_", "_62025_",
-  "_62026_", "_62027_", "_62028_", "rebuffer10753", "rebuffer2129",
-  # resized by repair and legalized beside their place
-  "_65332_", "rebuffer4143", "rebuffer4857"
+  "_43201_", "_43751_", "_44206_", "_44208_", "_44209_", "_44210_",
+  "_44211_", "_44212_", "_44213_", "_52876_", "_52877_", "_57970_",
+  "_62025_", "_62026_", "_62027_", "_62028_", "rebuffer10706",
+  "rebuffer10708", "rebuffer2129"
 ]
-reason = "ECO B adds the hazard clear command flops on ECO leaves, renames the hazard flag and hazard-hold flops after their new enable and reset, removes the row hit flop with the gates that fed only it and the old inputs, and moves the cells that repair resized"
+reason = "ECO B adds the hazard clear command flops on ECO leaves, renames the hazard flag and hazard-hold flops after their new enable and reset, removes the row hit flop with the gates that fed only it and the old inputs"
 
 # Each ECO adds or resizes at most 250 cells and moves at most 725 cells, under
-# 1% of the 75,365 placed cells of the base, fill and taps aside.
+# 1% of the 72,510 placed cells of the base, fill and taps aside.
 [[goal]]
 figure = "cells_added"
 max = 250

@@ -88,26 +88,22 @@ except = [
   # wait count flops on clk_eco_leaf_0
   "u_hazard.wait_count_q*",
   # gates and buffers of the old ready, hold mask and request ready inputs
-  "_52548_", "_52549_", "_56747_", "_56748_", "_56749_", "_61894_",
-  "_61895_", "_61896_", "_65410_", "_65412_", "_65413_", "_65460_",
-  "_65508_", "_65509_", "_66833_", "_66844_", "_66845_", "_66846_",
-  "_66847_", "_66848_", "_66849_", "_66850_", "_66851_", "_66852_",
-  "_66853_", "_66854_", "_66867_", "_66868_", "_66869_", "rebuffer12331",
-  "rebuffer18842", "rebuffer18993", "rebuffer4687", "rebuffer9032",
-  "rebuffer9037", "rebuffer9038", "rebuffer9261",
+  "_48636_", "_52548_", "_52549_", "_56747_", "_56748_", "_56749_",
+  "_61894_", "_61895_", "_61896_", "_65410_", "_65412_", "_65413_",
+  "_65460_", "_65508_", "_65509_", "_66833_", "_66844_", "_66845_",
+  "_66846_", "_66847_", "_66848_", "_66849_", "_66850_", "_66851_",
+  "_66852_", "_66853_", "_66854_", "_66867_", "_66868_", "_66869_",
+  "rebuffer4687", "rebuffer5211", "rebuffer5212", "rebuffer8608",
+  "rebuffer9032", "rebuffer9037", "rebuffer9038",
   # resized by repair and legalized beside their place
-  "_54858_", "_54859_", "_59212_", "_59220_", "_59235_", "_64427_",
-  "_64566_", "_65411_", "_65461_", "_65497_", "_65500_", "_65519_",
-  "_65520_", "_65521_", "load_slew8076", "rebuffer11201", "rebuffer11789",
-  "rebuffer18473", "rebuffer18988", "rebuffer19038", "rebuffer19039",
-  "rebuffer19056", "rebuffer3628", "rebuffer4749", "rebuffer5159",
-  "rebuffer5208", "rebuffer5213", "rebuffer5480", "rebuffer707",
-  "rebuffer9057"
+  "_54572_", "_54873_", "_59226_", "_64427_", "_64559_", "_65376_",
+  "_65521_", "rebuffer11079", "rebuffer18973", "rebuffer3628",
+  "rebuffer5196", "rebuffer5208"
 ]
 reason = "ECO A adds the wait count flops on an ECO leaf of the clock tree, removes the gates and buffers that fed only the old ready, hold mask and request ready inputs, and moves the cells that repair resized"
 
 # Each ECO adds or resizes at most 250 cells and moves at most 725 cells, under
-# 1% of the 75,365 placed cells of the base, fill and taps aside.
+# 1% of the 72,510 placed cells of the base, fill and taps aside.
 [[goal]]
 figure = "cells_added"
 max = 250
