@@ -274,7 +274,9 @@ signoff: $(BUILD)/finish/opm.gds
 FINAL_STAGE ?= placed
 FINAL_DEF   ?= $(BUILD)/finish/opm.def
 
-check-floorplan-final: $(BUILD)/finish/opm.odb
+# It reads the final DEF as it stands and never rebuilds it, since the ECO
+# sign-off calls it with the patched RTL, which would rebuild the base.
+check-floorplan-final: $(FINAL_DEF)
 	OPM_CHECK_STAGE=$(FINAL_STAGE) OPM_CHECK_DEF=$(FINAL_DEF) $(CHECK_FLOORPLAN)
 
 # ------------------------------------------------------------------------------
