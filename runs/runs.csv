@@ -49,3 +49,4 @@ slew_trial4_aed9a00,2026-12-24,b1c42e4,finish,42.4,0.0,5.5,0,0,,75365,"clock sle
 slew_trial5_e1da9c7,2026-12-24,b1c42e4,finish,48.6,0.0,0.1,0,0,,,"clock slew trial 5: trial 4 and feed buffers to far bank buffers; worst tree pin 98.9 ps at TT on a longer route of a bank write gate's net; set aside"
 eco_trial4_54f9b38,2026-12-24,69d6c20,ECO A then ECO B (routed and filled),14.6,0.0,4.1,0,0,,,"on the base of slew trial 4; without repeaters ECO A resized 437 and added 254 cells (over budget), with few-cell repair it stalled at -9.9 ps; with repeaters for far new loads A 59 added 60 resized 6 moved (+10.7 ps), B 35 added 11 resized 0 moved (+14.6 ps); both frozen checks pass; ready flop input 710.4 and 703.9 ps"
 signoff_aed9a00,2026-12-24,b1c42e4,sign-off (routed and filled),36.0,0.0,4.7,0,0,11707,,"whole sign-off of the layout of slew trial 4 from a clean checkout: SIGNOFF FAIL, clocks failed port skew 59.1 ps against 50 ps (wire buffers on the tree), mutants open, 25 passed; the layout of record stays that of 76060e6 (runs/clock_slew.rst)"
+eco_1860fa6,2026-12-24,69d6c20,sign-off of ECO A then ECO B (routed and filled),31.9,0.0,6.8,0,0,11666,,"whole sign-off of opm_eco on the base of record: SIGNOFF FAIL, 27 passed, only mutants failed (25 of 30, no pending row at run time); A 59 added 67 resized, B 35 added 1 resized, 0 moved; own checks: scan pass, west band 61.5% and ready flop 788.5/779.6 ps fail"
