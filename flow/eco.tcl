@@ -958,8 +958,6 @@ proc buffer_inputs {prefix} {
 # those loads alone. The caller legalizes.
 proc repeat_far_loads {prefix} {
     set limit [ord::microns_to_dbu 50.0]
-    set new [dict create]
-    foreach cell $::eco_cells { dict set new [$cell getName] 1 }
     set nets [dict create]
     foreach cell $::eco_cells {
         foreach iterm [$cell getITerms] {
