@@ -104,5 +104,6 @@ Four-state reset, clocks, slew         not run in the time
 
 The ECO revision's views were built with ``make handoff-eco`` and read back by
 ``make handoff-eco-check`` (abstract, netlist of 72,545 cells, Liberty at SS,
-TT and FF, GDS, and each mode's constraints without the helper), as were the
+TT and FF, GDS, and each mode's constraints read without the sign-off
+command's SDC procedures), as were the
 base's.
