@@ -17,7 +17,8 @@ VERSION_SIMULATION  = poppy --version
 # ------------------------------------------------------------------------------
 # No package registry serves these, so a missing one stops the run at once.
 # The default goal is handed back so that this include sets none.
-REQUIRED_TOOLS = signoff gatesyn laypnr eqcheck poppy openroad verilator yosys python3 tclsh make sha256sum
+REQUIRED_TOOLS = signoff gatesyn laypnr eqcheck poppy openroad verilator yosys sby yosys-smtbmc python3 tclsh make \
+                 sha256sum
 
 including_goal := $(.DEFAULT_GOAL)
 
