@@ -261,7 +261,8 @@ picture-final: runs/opm_final.png
 # runs/signoff.csv. Every own check then runs on the final layout and its
 # netlist, even when one fails, so that one call lists every miss. The ECO
 # revision follows, built on this base, with its own sign-off and checks.
-OWN_CHECKS   = check-floorplan check-floorplan-final check-ready check-scan check-xprop check-clocks check-slew
+OWN_CHECKS   = check-floorplan check-floorplan-final check-ready check-scan check-xprop check-clocks check-slew \
+               prove-idle-mutants
 FINAL_CHECKS = SCAN_NETLIST=$(BUILD)/finish/opm.v XPROP_NETLIST=$(BUILD)/finish/opm.v
 
 signoff: $(BUILD)/finish/opm.gds
@@ -279,6 +280,13 @@ FINAL_DEF   ?= $(BUILD)/finish/opm.def
 check-floorplan-final: $(FINAL_DEF)
 	OPM_CHECK_STAGE=$(FINAL_STAGE) OPM_CHECK_DEF=$(FINAL_DEF) $(CHECK_FLOORPLAN)
 
+# Survivors 11 and 17 of the mutant draw change a bank's write-data register
+# only while the bank does not write. The proof holds each against the bank as
+# written, and a case that loses a write must fail it.
+.PHONY: prove-idle-mutants
+prove-idle-mutants:
+	scripts/prove_idle_mutants.sh $(BUILD)/idle_mutants
+
 # ------------------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------------------
@@ -286,7 +294,7 @@ check-floorplan-final: $(FINAL_DEF)
 # global placement with its constraint, macro and supply checks and the
 # equivalence of the stitched netlist, then detailed placement with the early
 # sign-off and the floorplan and scan target check with its failing case.
-CI_STEPS = ci-function ci-flow ci-early check-floorplan check-floorplan-bad check-ready
+CI_STEPS = ci-function ci-flow ci-early check-floorplan check-floorplan-bad check-ready prove-idle-mutants
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
