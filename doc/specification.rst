@@ -304,10 +304,11 @@ Two clocks are defined, ``clk`` (1.0 ns) and ``reg_clk`` (10 ns), asynchronous
 to each other. The modes are ``func`` and ``shift``. In ``shift`` both clocks
 run at 10 ns, ``scan_en`` is 1 by case analysis, and every port budget is 50%
 of the period. The bank macros' ``rclk`` and ``wclk`` take ``clk`` and hang on
-the register tree. Each bank has a buffer of its own beside its pins, fed from
-the net that feeds the bank's write gate, so that the bank is clocked at about
-the depth of the registers that drive its inputs and the 50 ps hold of its
-inputs costs few delay cells.
+the register tree. Each bank has a BUFx12f of its own beside its pins, fed
+from the net that feeds the bank's write gate, so that the bank is clocked at
+about the depth of the registers that drive its inputs and the 50 ps hold of
+its inputs costs few delay cells. The two pins load 50 fF, on which a BUFx6f
+gave 74 ps at TT.
 
 The tree has seven stages from the ``clk`` port to a gated flop at SS: three
 buffers, the clock gate and three buffers below it. About 14,500 sinks in
@@ -316,6 +317,15 @@ with the sink slew held to 55 ps, so the insertion is about 310 ps at SS and
 180 ps at FF (run ``clock_hold``). Common path pessimism removal gives back the
 derates of the shared part of two flops' clock paths, 44 ps at SS between two
 flops of one leaf.
+
+The tree builder holds its slew aim at register pins only. The slew check
+holds every tree pin to 60 ps at TT, but the tree's own nets can run long
+where a gate's registers spread over the die (a tracker entry) or along a
+bank (its write data). Every tree net that runs over 55 um from its driver to a load has its
+driver sized up to the strongest cell of its kind (BUFx16f, ICGx8DC) after
+the tree. Buffers on the long wires were tried and set aside, since they
+delayed the branches that they cut past the port skew limit (run
+``clock_slew``).
 
 8.2 Clock gating
 ----------------
@@ -392,7 +402,10 @@ East band (16.2 um)  register port, synchronizers, clock and reset entry,
 Macros stand in N or FN, at least 5 um from the notch and the die edge. Their
 pins are on their left edge on M4, so each pair faces a shared channel that
 leaves room for the hold buffers of their 50 ps hold. No region is placed
-above 60% density, which the floorplan check holds.
+above 60% density, which the floorplan check holds. Hold repair puts most of
+its delay cells on the west band's port paths, and a delay cell may stand
+anywhere on its path, so after each hold repair the flow moves the band's
+delay cells north of the hub just east of it while the band is over 56%.
 
 9.3 Pins
 --------

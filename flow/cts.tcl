@@ -125,14 +125,15 @@ if {![llength $clk_leaves]} { error "no ungated clk leaf found for the banks" }
 # Banks on the register tree
 # ------------------------------------------------------------------------------
 # Each bank's two clock pins load 50 fF, as much as 50 flops, so a bank gets a
-# clock buffer of its own beside its pins.
+# clock buffer of its own beside its pins. A BUFx6f gave them 74 ps at TT, so
+# the buffer is a BUFx12f.
 set banks {}
 foreach entry $bank_pins {
     set inst [[lindex $entry 0] getInst]
     dict lappend banks [$inst getName] [lindex $entry 0]
 }
 
-set bank_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set bank_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set bank_count 0
 dict for {name pins} $banks {
     set inst [$block findInst $name]
@@ -229,6 +230,50 @@ dict for {net_name flops} $groups {
     puts "ECO leaf $eco_leaf: [$buffer getName] drives $count flops, taken from $net_name"
     incr eco_leaf
 }
+
+# ------------------------------------------------------------------------------
+# Drivers of long clock nets
+# ------------------------------------------------------------------------------
+# The slew aim of the tree holds at register pins only. The first net below a
+# tracker entry's gate runs 105 to 150 um to its buffers, and a bank's write
+# gate drives registers along the whole bank, so the driver of each clock net
+# that runs over 55 um to a load takes the strongest cell of its kind.
+set strongest [dict create BUF BUFx16f_ASAP7_75t_L ICG ICGx8DC_ASAP7_75t_L]
+set span_limit [ord::microns_to_dbu 55.0]
+set queue [list [[$block findBTerm clk] getNet]]
+set seen [dict create]
+set resized 0
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver [clock_driver $net]
+    set span 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$driver ne "NULL"} {
+            set span [expr {max($span, [distance [center $inst] [center [$driver getInst]]])}]
+        }
+        if {[regexp {^BUF} $master] || ([regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    if {$driver eq "NULL" || $span <= $span_limit} continue
+    set inst [$driver getInst]
+    set kind [string range [[$inst getMaster] getName] 0 2]
+    if {![dict exists $strongest $kind]} continue
+    set target [dict get $strongest $kind]
+    if {[[$inst getMaster] getName] eq $target} continue
+    puts [format "clock net %s: %s %s to %s, %.1f um to its farthest load" [$net getName] [$inst getName] \
+        [[$inst getMaster] getName] $target [ord::dbu_to_microns $span]]
+    $inst swapMaster [[ord::get_db] findMaster $target]
+    incr resized
+}
+puts "clock net drivers sized up: $resized"
 global_connect
 detailed_placement
 
@@ -261,6 +306,7 @@ repair_timing -setup -skip_pin_swap
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5
 set_dont_use $dont_use
+relieve_west_band $west_band_density
 detailed_placement
 check_placement -verbose
 

@@ -70,6 +70,7 @@ repair_timing -setup -setup_margin 20 -skip_pin_swap
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5
 set_dont_use $dont_use
+relieve_west_band $west_band_density
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 

@@ -64,6 +64,10 @@ set tap_distance  25.0
 set tap_cell      TAPCELL_ASAP7_75t_L
 set max_region_density 0.60
 
+# Density to which the flow keeps the west band after each hold repair, below
+# the ceiling, since later repairs add cells there too.
+set west_band_density 0.56
+
 # Cells fenced into the hub: both crossbars with their register, and the
 # read crossbar's one-hot select register.
 set hub_cells {u_read_xbar.* u_write_xbar.* macro_select_q*}

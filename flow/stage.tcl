@@ -129,3 +129,50 @@ proc write_reports {stage args} {
     report_design_area > $reports/area.rpt
     write_figures $reports/figures.rpt
 }
+
+# ------------------------------------------------------------------------------
+# West band
+# ------------------------------------------------------------------------------
+# The west band holds the lanes' port registers, and hold repair puts most of
+# its delay cells on their paths. A delay cell may stand anywhere on its path,
+# so while the band is over the given density, delay cells of the band north
+# of the hub, nearest its east edge first, move 3 um east of it into the
+# northwest quadrant. The caller legalizes. Density counts the cells whose
+# centre lies in the band over the band's row area, as the floorplan check.
+proc relieve_west_band {target} {
+    set block [ord::get_db_block]
+    set band  [ord::microns_to_dbu $::west_band]
+    set north [ord::microns_to_dbu [expr {$::box_side / 2.0}]]
+    set rows 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set width [expr {min([$box xMax], $band) - [$box xMin]}]
+        if {$width > 0} { set rows [expr {$rows + double($width) * [$box dy]}] }
+    }
+    set cells 0.0
+    set movable {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match FILLER* [$master getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$x >= $band} continue
+        set area [expr {double([$box dx]) * [$box dy]}]
+        set cells [expr {$cells + $area}]
+        if {[string match HB* [$master getName]] && [$inst getPlacementStatus] eq "PLACED" \
+                && ([$box yMin] + [$box yMax]) / 2 >= $north} {
+            lappend movable [list $inst $x $area]
+        }
+    }
+    set before [expr {$cells / $rows}]
+    set moved 0
+    foreach entry [lsort -integer -decreasing -index 1 $movable] {
+        if {$cells / $rows <= $target} break
+        lassign $entry inst x area
+        $inst setLocation [expr {$band + [ord::microns_to_dbu 3.0]}] [[$inst getBBox] yMin]
+        set cells [expr {$cells - $area}]
+        incr moved
+    }
+    puts [format "west band: %.1f%% dense, %d delay cells moved east, %.1f%% before legalizing" \
+        [expr {100 * $before}] $moved [expr {100 * $cells / $rows}]]
+}
