@@ -743,6 +743,37 @@ proc seed_places {cells} {
     }
 }
 
+# A new cell starts at the mean of all its pins, so one whose late input
+# comes from far off can stand well away from that input's path, and ECO A's
+# cells before the ready flop stood up to 60 um from it. The new cells on the
+# worst path into a pin move, a few times over, to the midpoint of the cells
+# before and after them on that path. The caller legalizes.
+proc straighten_path {pin cells rounds} {
+    set new [dict create]
+    foreach cell $cells { dict set new [$cell getName] 1 }
+    for {set round 0} {$round < $rounds} {incr round} {
+        estimate_parasitics -placement
+        set points [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] points]
+        set chain {}
+        foreach point $points {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+            if {[lindex $chain end] ne $inst} { lappend chain $inst }
+        }
+        set moved 0
+        for {set index 1} {$index < [llength $chain] - 1} {incr index} {
+            set inst [lindex $chain $index]
+            if {![dict exists $new [$inst getName]]} continue
+            lassign [[lindex $chain [expr {$index - 1}]] getLocation] before_x before_y
+            lassign [[lindex $chain [expr {$index + 1}]] getLocation] after_x after_y
+            $inst setLocation [expr {($before_x + $after_x) / 2}] [expr {($before_y + $after_y) / 2}]
+            incr moved
+        }
+        puts [format "eco: worst path into %s arrives at %.1f ps, %d new cells on it moved" \
+            [get_full_name $pin] [get_property [lindex $points end] arrival] $moved]
+        if {!$moved} break
+    }
+}
+
 # A new cell input on a buffered net takes the copy whose driver is nearest,
 # so that the base's buffer trees keep serving long nets. Copies behind hold
 # delay cells are passed over.

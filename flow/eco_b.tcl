@@ -38,6 +38,8 @@ buffer_inputs $eco_prefix
 # legalize in turn around the locked rest.
 seed_places $eco_cells
 nearest_copies $eco_cells
+straighten_path [get_pins -of_objects [get_cells -hierarchical {u_hazard.opd_req_ready*}] -filter "lib_pin_name == D"] \
+    $eco_cells 4
 puts "eco: [sweep $eco_dead] cells swept: [lsort -unique $eco_removed]"
 set locked [lock_unchanged $before]
 detailed_placement

@@ -93,17 +93,17 @@ except = [
   "_65460_", "_65508_", "_65509_", "_66833_", "_66844_", "_66845_",
   "_66846_", "_66847_", "_66848_", "_66849_", "_66850_", "_66851_",
   "_66852_", "_66853_", "_66854_", "_66867_", "_66868_", "_66869_",
-  "rebuffer4687", "rebuffer5211", "rebuffer5212", "rebuffer8608",
-  "rebuffer9032", "rebuffer9037", "rebuffer9038",
+  "rebuffer18036", "rebuffer18598", "rebuffer18599", "rebuffer18600",
+  "rebuffer4687", "rebuffer5368", "rebuffer8608", "rebuffer9037",
+  "rebuffer9038",
   # resized by repair and legalized beside their place
-  "_54572_", "_54873_", "_59226_", "_64427_", "_64559_", "_65376_",
-  "_65521_", "rebuffer11079", "rebuffer18973", "rebuffer3628",
-  "rebuffer5196", "rebuffer5208"
+  "_54873_", "_62597_", "_63191_", "_65376_", "_65379_", "rebuffer19835",
+  "rebuffer3316", "rebuffer4306", "rebuffer5213"
 ]
 reason = "ECO A adds the wait count flops on an ECO leaf of the clock tree, removes the gates and buffers that fed only the old ready, hold mask and request ready inputs, and moves the cells that repair resized"
 
-# Each ECO adds or resizes at most 250 cells and moves at most 725 cells, under
-# 1% of the 72,510 placed cells of the base, fill and taps aside.
+# Each ECO adds or resizes at most 250 cells and moves at most 719 cells, under
+# 1% of the 71,913 placed cells of the base, fill and taps aside.
 [[goal]]
 figure = "cells_added"
 max = 250
@@ -114,4 +114,4 @@ max = 250
 
 [[goal]]
 figure = "cells_moved"
-max = 725
+max = 719
