@@ -98,8 +98,8 @@ on trial 4 (``u_ls_port.request_write_q`` 52.9 ps from the mean at SS, over its
 run was stopped after the sign-off command, and the ECO revision was not built
 on that layout.
 
-4. Outcome
-----------
+4. Outcome of the first five trials
+-----------------------------------
 
 The layout of record stays that of commit 76060e6, whose whole sign-off passed
 every check but mutants (run ``signoff_76060e6``), and the tree, route,
@@ -110,3 +110,50 @@ wires, and then have the tree evened out again before repair, with the own
 clock check read before any whole run. The west band's relief passed in trials
 2, 4 and 5 (56.1% in trial 4, with the northwest quadrant at 58.6%), but no
 layout with it alone was built and signed off.
+
+5. Three more trials
+--------------------
+
+Three further trials ran in the same way from the base's detailed placement,
+rebuilt from a clean checkout of commit 087491c (its route DEF came out byte
+for byte equal to that of the layout of record). The table gives them in
+order, with the own checks read on each final layout before anything else.
+
+=====  ==============================================  ==========================================
+Trial  Change                                          Outcome
+=====  ==============================================  ==========================================
+6      as 4, and the tree evened out by skew after     skew of ``clk`` 146.0 ps before and
+       the wire buffers and sized drivers              109.0 ps after two rounds, against an
+                                                       aim of 30 ps; port registers 63 to 72 ps
+                                                       apart at the tree stage; global route
+                                                       setup -253.5 ps after the west band's
+                                                       relief moved 2,526 delay cells; stopped
+7      west band relief alone                          west band 56.1%, port registers within
+                                                       18.9 ps of their mean at SS, worst tree
+                                                       pin 110.5 ps at TT
+                                                       (``clkbuf_2_0__f__14528_/A``); flow
+                                                       setup +28.6 ps, hold +3.6 ps
+8      7, and the drivers of nets over 55 um sized     66 drivers sized up; west band 56.0%,
+       up as in 4, and BUFx12f bank buffers, with no   port registers within 21.4 ps of their
+       wire buffers                                    mean at SS, worst tree pin 93.1 ps at TT
+                                                       (``clkbuf_2_0__f__14530_/A``); flow
+                                                       setup +31.0 ps, hold +3.1 ps
+=====  ==============================================  ==========================================
+
+Trial 6 shows that the tree cannot be evened out again behind the wire
+buffers without a long delay on every other branch. The relief of the west
+band closes the band on its own (trial 7), but the delay cells that it moves
+lengthen the route of the tracker gate's net, whose pin went from 91.5 to
+110.5 ps. Sizing up the drivers brings that pin back to 93.1 ps. The slew of
+those nets is set by their wire, 220 to 310 um of it, and not by their
+driver, so only a buffer on the wire or a gate copy per region can bring it
+under 60 ps, and the buffers cost port skew (trials 2 to 6).
+
+6. Outcome
+----------
+
+The flow of trial 8 became the flow of record (commit dfee66d), since it
+closes the west band with the port registers as close to their mean as
+before and the worst tree pin within 2 ps of the earlier layout. Its whole
+sign-off is recorded in its own file. The slew of the tree pins stays open at
+the figure of that run, after eight trials.

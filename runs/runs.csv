@@ -50,3 +50,9 @@ slew_trial5_e1da9c7,2026-12-24,b1c42e4,finish,48.6,0.0,0.1,0,0,,,"clock slew tri
 eco_trial4_54f9b38,2026-12-24,69d6c20,ECO A then ECO B (routed and filled),14.6,0.0,4.1,0,0,,,"on the base of slew trial 4; without repeaters ECO A resized 437 and added 254 cells (over budget), with few-cell repair it stalled at -9.9 ps; with repeaters for far new loads A 59 added 60 resized 6 moved (+10.7 ps), B 35 added 11 resized 0 moved (+14.6 ps); both frozen checks pass; ready flop input 710.4 and 703.9 ps"
 signoff_aed9a00,2026-12-24,b1c42e4,sign-off (routed and filled),36.0,0.0,4.7,0,0,11707,,"whole sign-off of the layout of slew trial 4 from a clean checkout: SIGNOFF FAIL, clocks failed port skew 59.1 ps against 50 ps (wire buffers on the tree), mutants open, 25 passed; the layout of record stays that of 76060e6 (runs/clock_slew.rst)"
 eco_1860fa6,2026-12-24,69d6c20,sign-off of ECO A then ECO B (routed and filled),31.9,0.0,6.8,0,0,11666,,"whole sign-off of opm_eco on the base of record: SIGNOFF FAIL, 27 passed, only mutants failed (25 of 30, no pending row at run time); A 59 added 67 resized, B 35 added 1 resized, 0 moved; own checks: scan pass, west band 61.5% and ready flop 788.5/779.6 ps fail"
+rebuild_087491c,2026-12-24,b1c42e4,route,,,,,,,,"base rebuilt from synthesis in a clean clone of 087491c at 10 threads: detailed placement and route DEF byte for byte equal to the layout of record; start of trials 6 to 8"
+slew_trial6_087491c,2026-12-24,b1c42e4,global route (stopped),-253.5,,,,,,,"clock slew trial 6: trial 4 and the tree evened out by skew after the wire buffers; clk skew 146.0 to 109.0 ps against an aim of 30 ps, port registers 63 to 72 ps apart at the tree stage; stopped by the route stage's gate"
+slew_trial7_087491c,2026-12-24,b1c42e4,finish,28.6,0.0,3.6,0,0,,,"clock slew trial 7: west band relief alone; west band 56.1%, port registers within 18.9 ps of their mean at SS, worst tree pin 110.5 ps at TT"
+slew_trial8_087491c,2026-12-24,b1c42e4,finish,31.0,0.0,3.1,0,0,,71913,"clock slew trial 8, kept: trial 7, drivers of clock nets over 55 um sized up and BUFx12f bank buffers; west band 56.0%, port registers within 21.4 ps of their mean at SS, worst tree pin 93.1 ps at TT; the clean build of dfee66d gave the same DEF"
+eco_ready_087491c,2026-12-24,69d6c20,ECO A then ECO B (routed and filled),17.4,0.0,6.2,0,0,,,"ready path straightened on the base of record: ECO A 60 added 68 resized 0 moved (+10.1 ps), B 35 added 9 resized 0 moved (+17.4 ps); ready flop input 661.9 and 653.7 ps against 788.5 and 779.6; both frozen checks pass"
+eco_trial8_7b7c662,2026-12-24,69d6c20,ECO A then ECO B (routed and filled),20.1,0.0,3.1,0,0,,,"on the base of trial 8: ECO A 60 added 41 resized 3 moved (+20.2 ps), B 35 added 0 resized 0 moved (+20.1 ps); ready flop input 669.3 and 663.5 ps; both frozen checks pass"
