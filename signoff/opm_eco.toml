@@ -100,8 +100,8 @@ except = [
 ]
 reason = "ECO B adds the hazard clear command flops on ECO leaves, renames the hazard flag and hazard-hold flops after their new enable and reset, removes the row hit flop with the gates that fed only it and the old inputs"
 
-# Each ECO adds or resizes at most 250 cells and moves at most 719 cells, under
-# 1% of the 71,913 placed cells of the base, fill and taps aside.
+# Each ECO adds or resizes at most 250 cells and moves at most 718 cells, under
+# 1% of the 71,897 placed cells of the base, macros, fill and taps aside.
 [[goal]]
 figure = "cells_added"
 max = 250
@@ -112,4 +112,4 @@ max = 250
 
 [[goal]]
 figure = "cells_moved"
-max = 719
+max = 718

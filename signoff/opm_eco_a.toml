@@ -102,8 +102,8 @@ except = [
 ]
 reason = "ECO A adds the wait count flops on an ECO leaf of the clock tree, removes the gates and buffers that fed only the old ready, hold mask and request ready inputs, and moves the cells that repair resized"
 
-# Each ECO adds or resizes at most 250 cells and moves at most 719 cells, under
-# 1% of the 71,913 placed cells of the base, fill and taps aside.
+# Each ECO adds or resizes at most 250 cells and moves at most 718 cells, under
+# 1% of the 71,897 placed cells of the base, macros, fill and taps aside.
 [[goal]]
 figure = "cells_added"
 max = 250
@@ -114,4 +114,4 @@ max = 250
 
 [[goal]]
 figure = "cells_moved"
-max = 719
+max = 718
