@@ -5,6 +5,11 @@
 include = "signoff/opm.limits.toml"
 design  = "$build/eco/design_a.json"
 
+# The clock audit of the functional mode at SS took 55 minutes of its default
+# 60 in run signoff_7b7c662 and ran out in the ECO revision's run beside other
+# jobs, so every time-out is doubled.
+patience = 2
+
 # The build folder of the layout, which -D build=FOLDER moves
 [vars]
 build = "build/opm"
