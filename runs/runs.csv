@@ -57,3 +57,4 @@ slew_trial8_087491c,2026-12-24,b1c42e4,finish,31.0,0.0,3.1,0,0,,71913,"clock sle
 eco_ready_087491c,2026-12-24,69d6c20,ECO A then ECO B (routed and filled),17.4,0.0,6.2,0,0,,,"ready path straightened on the base of record: ECO A 60 added 68 resized 0 moved (+10.1 ps), B 35 added 9 resized 0 moved (+17.4 ps); ready flop input 661.9 and 653.7 ps against 788.5 and 779.6; both frozen checks pass"
 eco_trial8_7b7c662,2026-12-24,69d6c20,ECO A then ECO B (routed and filled),20.1,0.0,3.1,0,0,,,"on the base of trial 8: ECO A 60 added 41 resized 3 moved (+20.2 ps), B 35 added 0 resized 0 moved (+20.1 ps); ready flop input 669.3 and 663.5 ps; both frozen checks pass"
 signoff_7b7c662,2026-12-25,b1c42e4,sign-off (routed and filled),34.5,0.0,4.8,0,0,11572,71897,"whole sign-off of the base from a clean checkout of dfee66d built and 7b7c662 run (make signoff): SIGNOFF OPEN, 26 passed, only mutants open (25 of 30, tool row); own checks pass but clock tree pin slew (93.1 ps at TT); west band 56.0%"
+signoff_7b7c662_eco,2026-12-25,69d6c20,sign-off of ECO A then ECO B (routed and filled),34.4,0.0,4.8,0,0,11579,71931,"whole sign-off of opm_eco in the same make signoff: SIGNOFF FAIL, 23 passed, clocks, sdc, constrained and exceptions ran past the clock audit's 60-minute time-out, mutants open (tool row); A 60 added 41 resized 3 moved, B 35 added 0 resized 0 moved; own checks pass but tree pin slew 95.1 ps; ready flop 669.3 and 663.5 ps"

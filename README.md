@@ -21,26 +21,39 @@ The picture shows the final layout's cells and banks without wires.
 ## Status
 
 The block is **not signed off**, in either revision. The RTL is frozen at
-commit b1c42e4. The base layout of record was built by `make gds` from a
-clean checkout of commit 76060e6 and signed off with `--record` (run
-`signoff_76060e6`, `runs/signoff_76060e6.rst`). Every check of that run
-passed except mutants, which stands open at 25 of 30 caught against a bar of
-26. The project's own checks on that layout found two misses, clock tree pin
-slew (91.5 ps at TT) and west band density (61.5%). A flow that buffered long
-clock wires and sized up their drivers brought the slew to 67.9 ps and the
-band to 56.1%, but its whole sign-off failed port skew (59.1 ps against
-50 ps, run `signoff_aed9a00`), so the layout of record and its scripts stay
-those of 76060e6 (`runs/clock_slew.rst`).
+commit b1c42e4. Both revisions were built and signed off by one `make
+signoff` from a clean checkout of commit 7b7c662 (run `signoff_7b7c662`,
+`runs/signoff_7b7c662.rst`), the ECO part at commit daa0bfe, which only
+tightens an ECO goal.
 
-The ECO revision (ECO A then ECO B) was built on the base of record and
-signed off as a whole (run `eco_1860fa6`, `runs/eco_1860fa6.rst`).
-Its verdict was SIGNOFF FAIL with 27 checks passed and
-only mutants failed, at 25 of 30 caught, the base's five survivors; the pending
-row for the revision's mutants was added after that run, so it now stands as
-an open miss. Both revisions' views were built with `make handoff` and `make
-handoff-eco` and read back by their checks. Every miss stands in
-`signoff/pending` with its figure. Release 1.0 has not been made, since the
-release bars allow nothing open.
+The base's verdict is SIGNOFF OPEN. Every check passed except mutants, which
+stands at 25 of 30 caught against a bar of 26. Its pending row starts with
+`tool:`, because the sign-off command's analysis that sets aside survivors
+changing only a RAM's pins while idle, or showing only when a clock gate's
+test pin rises, printed that the design is too large. Two survivors, 11 and
+17, are of those classes, and the project's own proof `make
+prove-idle-mutants` stands in for that analysis. It proves on the bank that
+each gives the macro the same writes and reads as the bank as written. The
+other three survivors reach no port (`signoff/pending`). Of the project's own
+checks only clock tree pin slew fails, at 93.1 ps at TT against 60 ps, after
+eight trials (`runs/clock_slew.rst`).
+
+The ECO revision (ECO A then ECO B) was built by the same call on that base,
+within its budgets (ECO A 60 added, 41 resized, 3 moved, ECO B 35 added, 0
+resized, 0 moved), and both frozen checks and equivalence proofs passed. Its
+whole run ended SIGNOFF FAIL only because the shared clock audit of the
+clocks, sdc, constrained and exceptions checks ran past its 60-minute
+time-out while the hand-off views were built beside it, with mutants open
+under the same tool row as the base and every other check passed. The four
+checks were started again alone with patience 2, and their result is not yet
+in this record. Its own checks pass except tree pin slew (95.1 ps), and ECO A's ready flop
+input now meets its 700 ps budget (669.3 ps) since the ECO stages place the
+new cells along that path (`runs/eco_ready_path.rst`). The views of both
+revisions were built with `make handoff` and `make handoff-eco` and read back
+by their checks.
+
+Every miss stands in `signoff/pending` with its figure. Release 1.0 has not
+been made, since the release bars allow nothing open.
 
 ## Targets and results
 
@@ -49,28 +62,29 @@ with the run that made it. Runs are recorded in `runs/`. Figures on paths that
 touch the banks rest on the banks' typical-only timing views and are
 estimates.
 
-| Target | Limit | Base (signoff_76060e6) | ECO revision (eco_1860fa6) |
+| Target | Limit | Base (signoff_7b7c662) | ECO revision (signoff_7b7c662) |
 |---|---|---|---|
-| Core clock at SS, setup | 1.0 GHz, slack >= 0 | +34.7 ps | +31.9 ps |
-| Hold at FF and SS | slack >= 0 | +6.8 ps (FF), +23.2 ps (SS) | +6.8 ps |
-| Scan shift at 100 MHz | slack >= 0 | +811.7 ps setup, +6.8 ps hold | in the slack figures |
-| Register clock 100 MHz, asynchronous | crossings listed | 6 of 6 crossing items pass | 6 of 6 pass |
+| Core clock at SS, setup | 1.0 GHz, slack >= 0 | +34.5 ps | +34.4 ps |
+| Hold at FF and SS | slack >= 0 | +4.8 ps (FF), +13.2 ps (SS) | +4.8 ps (FF), +13.2 ps (SS) |
+| Scan shift at 100 MHz | slack >= 0 | +811.6 ps setup, +4.8 ps hold | +811.5 ps setup |
+| Register clock 100 MHz, asynchronous | crossings listed | 6 of 6 crossing items pass | 6 of 6 crossing items pass |
 | Read latency | at most 7 cycles | 5 | 5 |
 | 2,048-point radix-4 stage | at most 135 cycles | 133 | 133, 189 with load/unload traffic |
 | Die area | at most 39,490 um2 | 39,490 um2 (198.72 um box) | outline frozen |
-| Cells | at most 104,000 | 56,877 at synthesis, 72,494 placed | 56,794 at synthesis; A 59 added, 67 resized, B 35 added, 1 resized, 57 removed |
+| Cells | at most 104,000 | 56,877 at synthesis, 71,897 placed | 56,794 at synthesis, 71,931 placed; A 60 added, 41 resized, B 35 added, 0 resized, 59 removed |
 | Starting utilization of the L | 46% | 45.55% | not applicable |
+| West band density, final layout (own check) | at most 60% | 56.0% | 56.0% |
 | Static IR drop | at most 3% per rail | 1.59% | 1.59% |
-| Clock slew (sign-off's clocks figure) | at most 60 ps at TT | 35.7 ps | 35.6 ps |
-| Clock-pin slew, every tree pin (own check) | at most 60 ps at TT | 91.5 ps (open) | not run (same tree) |
-| Port register skew | 5% or 30 ps | 18.7 ps | 18.7 ps |
-| Ready flop input | 700 ps budget | 642.1 ps at placement, 628.4 ps on the final database | 788.5 ps (A), 779.6 ps (B) (open) |
-| ECO cells added or resized | at most 250 each | not applicable | A 59 + 67, B 35 + 1 |
-| ECO cells moved | at most 1% (725) | not applicable | A 0, B 0 |
+| Clock slew (sign-off's clocks figure) | at most 60 ps at TT | 36.2 ps | not measured (audit time-out) |
+| Clock-pin slew, every tree pin (own check) | at most 60 ps at TT | 93.1 ps (open) | 95.1 ps (open) |
+| Port register skew | 5% or 30 ps | 20.3 ps | not measured (audit time-out); own check passes |
+| Ready flop input | 700 ps budget | 642.1 ps at placement | 669.3 ps (A), 663.5 ps (B) |
+| ECO cells added or resized | at most 250 each | not applicable | A 60 + 41, B 35 + 0 |
+| ECO cells moved | at most 1% (718) | not applicable | A 3, B 0 |
 | DRC, LVS | no new class, clean | pass | pass |
 | Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | 99.6% lines, 99.3% branches |
-| Mutants | 26 of 30, 14 of 20 | 25 of 30 (open), 17 of 20 | 25 of 30 (open), 17 of 20 |
-| Power (workload, TT) | estimate | 156.4 mW | not run |
+| Mutants | 26 of 30, 14 of 20 | 25 of 30 (open, tool row), 17 of 20 | 25 of 30 (open, tool row), 18 of 20 |
+| Power (workload, TT) | estimate | 156.4 mW | 156.9 mW |
 
 ## Building and testing
 
@@ -78,9 +92,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function
 checks of the sign-off command (lock, design, bench, coverage, mutants), the flow through global
 placement with its constraint, macro and supply checks and the equivalence of
 the stitched netlist, detailed placement with the early sign-off, the
-floorplan and scan target check with its failing case, and the ready path
-check. From a clean clone with an empty HOME it passed in about 18 minutes
-(commit 2a0bbb5).
+floorplan and scan target check with its failing case, the ready path check
+and the bank proof of two mutant survivors with its failing case. From a clean
+clone with an empty HOME it passed in about 13 minutes (commit 813931d, 7
+steps passed).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 sign-off command on it with `--record` and then the project's own checks on
@@ -92,7 +107,8 @@ chip integration, and `make model` runs the ordering models (outside CI).
 The project needs these tools on the machine: the sign-off command `signoff`,
 the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst` (which gives their versions and the step each runs),
-OpenROAD, Verilator, Yosys, KLayout, Python 3 and GNU make. The ASAP7 kit is
+OpenROAD, Verilator, Yosys with SymbiYosys and Z3, KLayout, Python 3, GNU
+patch and GNU make. The ASAP7 kit is
 read from the installed flow scripts (`FLOW_HOME`, default `/opt/orfs/flow`).
 `make model` also needs the Debian package rumur.
 
