@@ -94,7 +94,7 @@ placement with its constraint, macro and supply checks and the equivalence of
 the stitched netlist, detailed placement with the early sign-off, the
 floorplan and scan target check with its failing case, the ready path check
 and the bank proof of two mutant survivors with its failing case. From a clean
-clone with an empty HOME it passed in about 13 minutes (commit 813931d, 7
+clone with an empty HOME it passed in about 22 minutes (commit ccbf02a, 7
 steps passed).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
