@@ -104,8 +104,9 @@ base it took 55 of its 60 minutes, and in this run the hand-off views of both
 revisions were built beside it, which took it past its time-out. The
 configurations now set patience 2 (commit 64c55b6), and the four checks were
 run again alone on the same layout (``--only
-clocks,sdc,constrained,exceptions``). That run was still going when this record was written, so the revision
-has no verdict over those four checks yet.
+clocks,sdc,constrained,exceptions``). That run was still going when this
+record was written, so the revision has no verdict over those four checks
+yet.
 
 Every other check of the revision passed. The main figures are listed in the
 table.
