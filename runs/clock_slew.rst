@@ -157,3 +157,62 @@ closes the west band with the port registers as close to their mean as
 before and the worst tree pin within 2 ps of the earlier layout. Its whole
 sign-off is recorded in its own file. The slew of the tree pins stays open at
 the figure of that run, after eight trials.
+
+7. Three trials on the long tree wires
+--------------------------------------
+
+Three more trials ran on 2026-12-25 from the clean build of the layout of
+record (commit 7b7c662's build). Trial 9 ran the route and finish stages from
+that build's tree stage, and trials 10 and 11 ran the tree, route and finish
+stages from its detailed placement, each at 10 threads in a scratch build
+folder. Each final layout was read with ``make check-slew`` and ``make
+check-clocks``, and its tree pins over 60 ps at TT were listed from its SPEF
+with a copy of ``scripts/check_slew.tcl`` that prints each one. The layout of
+record has 45 such pins. The table gives the trials in order.
+
+=====  ==============================================  ==========================================
+Trial  Change                                          Outcome
+=====  ==============================================  ==========================================
+9      clock nets whose farthest load stands over       73 nets on the rule; the router kept the
+       55 um from the driver routed with a rule of      least width on M4 to M7 for all their
+       twice the width and spacing on M4 to M7          wire (11,444 um), since its vias there
+                                                        would have to be as wide as the metal,
+                                                        and those nets lost the tree's double
+                                                        spacing; worst 95.0 ps at TT
+                                                        (``clkbuf_2_0__f__14528_/A``); flow
+                                                        setup +12.5 ps, hold +5.1 ps; set aside
+10     copies of clock gates allowed in the tree        253 copies of gates; the tracker entry
+       builder                                          gates kept one root net each; worst
+                                                        100.5 ps at TT
+                                                        (``clkbuf_2_0__f__14516_/A``), 59 pins
+                                                        over 60 ps; flow setup +45.6 ps, hold
+                                                        +5.4 ps; set aside
+11     the tree builder's longest way between two       insertion 314.8 to 330.7 ps at the tree
+       cells of the tree bounded to 100 um              stage against 291.2 to 308.4 ps; worst
+                                                        77.2 ps at TT
+                                                        (``clkbuf_leaf_6__14555_/A``, below bank
+                                                        4's write gate), 14 pins over 60 ps;
+                                                        port registers within 22.4 ps of their
+                                                        mean at SS; flow setup +24.1 ps, hold
+                                                        +7.0 ps
+=====  ==============================================  ==========================================
+
+Trial 9 shows that a wider wire is not to be had on M4 to M7 with this router,
+so the tree's wire resistance can only be cut by shorter wires. Trial 10
+copies gates elsewhere in the tree and leaves each tracker entry's gate with
+its one long root net. Trial 11 cuts the tracker roots where the tree builder
+still balances the branches, so the port registers stay within their limit
+where the wire buffers of trials 2 to 6 did not. Its worst pins are now the
+net from bank 4's write gate to its eight leaf buffers along the bank (77.2,
+62.7 and 62.3 ps) and nets one and two levels below the tracker gates (60.2
+to 67.9 ps).
+
+8. Outcome of trials 9 to 11
+----------------------------
+
+The layout of record stays that of commit dfee66d. Trial 11 is the best
+figure yet without wire buffers, but it still misses 60 ps, it costs 23 ps of
+insertion and 7 ps of flow setup, and a new base needs both whole sign-offs
+and the ECO revisions' except lists again. The next attempt would take trial
+11 and bound the bank write gates' nets in the same way, with the own checks
+read before any whole run.
