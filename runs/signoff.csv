@@ -20,9 +20,13 @@ opm_eco,bench_read_latency,5
 opm_eco,cell_area_um2,11579
 opm_eco,core_area_um2,38635.8
 opm_eco,die_area_um2,39489.6
+opm_eco,excepted_endpoints,96
+opm_eco,exceptions,14
 opm_eco,hold_slack_ns,0.004763
+opm_eco,max_delays_ns,11
 opm_eco,period_ns,1
 opm_eco,power_mw,156.936
 opm_eco,setup_slack_ns,0.034421
 opm_eco,synth_cells,56794
+opm_eco,timed_endpoints,63876
 opm_eco,wire_length_um,1.14281e+06

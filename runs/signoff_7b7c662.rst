@@ -104,9 +104,10 @@ base it took 55 of its 60 minutes, and in this run the hand-off views of both
 revisions were built beside it, which took it past its time-out. The
 configurations now set patience 2 (commit 64c55b6), and the four checks were
 run again alone on the same layout (``--only
-clocks,sdc,constrained,exceptions``). That run was still going when this
-record was written, so the revision has no verdict over those four checks
-yet.
+clocks,sdc,constrained,exceptions``). That run was stopped before it ended. The
+revision was signed off again as a whole and alone on the same layout (run
+``signoff_eco_1aca327``, ``runs/signoff_eco_1aca327.rst``), where the four
+checks passed and the verdict was SIGNOFF OPEN with only mutants open.
 
 Every other check of the revision passed. The main figures are listed in the
 table.

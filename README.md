@@ -36,21 +36,20 @@ prove-idle-mutants` stands in for that analysis. It proves on the bank that
 each gives the macro the same writes and reads as the bank as written. The
 other three survivors reach no port (`signoff/pending`). Of the project's own
 checks only clock tree pin slew fails, at 93.1 ps at TT against 60 ps, after
-eight trials (`runs/clock_slew.rst`).
+eleven trials (`runs/clock_slew.rst`).
 
 The ECO revision (ECO A then ECO B) was built by the same call on that base,
 within its budgets (ECO A 60 added, 41 resized, 3 moved, ECO B 35 added, 0
-resized, 0 moved), and both frozen checks and equivalence proofs passed. Its
-whole run ended SIGNOFF FAIL only because the shared clock audit of the
-clocks, sdc, constrained and exceptions checks ran past its 60-minute
-time-out while the hand-off views were built beside it, with mutants open
-under the same tool row as the base and every other check passed. The four
-checks were started again alone with patience 2, and their result is not yet
-in this record. Its own checks pass except tree pin slew (95.1 ps), and ECO A's ready flop
-input now meets its 700 ps budget (669.3 ps) since the ECO stages place the
-new cells along that path (`runs/eco_ready_path.rst`). The views of both
-revisions were built with `make handoff` and `make handoff-eco` and read back
-by their checks.
+resized, 0 moved), and both frozen checks and equivalence proofs passed. In
+that call its clock audit ran past its time-out while the hand-off views were
+built beside it. It was then signed off again as a whole and alone on the same
+layout, with patience 2, at commit 1aca327 (run `signoff_eco_1aca327`,
+`runs/signoff_eco_1aca327.rst`). Its verdict is SIGNOFF OPEN, with 27 checks
+passed and only mutants open under the same tool row as the base. Its own
+checks pass except tree pin slew (95.1 ps), and ECO A's ready flop input meets
+its 700 ps budget (669.3 ps) since the ECO stages place the new cells along
+that path (`runs/eco_ready_path.rst`). The views of both revisions were built
+with `make handoff` and `make handoff-eco` and read back by their checks.
 
 Every miss stands in `signoff/pending` with its figure. Release 1.0 has not
 been made, since the release bars allow nothing open.
@@ -62,7 +61,7 @@ with the run that made it. Runs are recorded in `runs/`. Figures on paths that
 touch the banks rest on the banks' typical-only timing views and are
 estimates.
 
-| Target | Limit | Base (signoff_7b7c662) | ECO revision (signoff_7b7c662) |
+| Target | Limit | Base (signoff_7b7c662) | ECO revision (signoff_eco_1aca327) |
 |---|---|---|---|
 | Core clock at SS, setup | 1.0 GHz, slack >= 0 | +34.5 ps | +34.4 ps |
 | Hold at FF and SS | slack >= 0 | +4.8 ps (FF), +13.2 ps (SS) | +4.8 ps (FF), +13.2 ps (SS) |
@@ -75,9 +74,9 @@ estimates.
 | Starting utilization of the L | 46% | 45.55% | not applicable |
 | West band density, final layout (own check) | at most 60% | 56.0% | 56.0% |
 | Static IR drop | at most 3% per rail | 1.59% | 1.59% |
-| Clock slew (sign-off's clocks figure) | at most 60 ps at TT | 36.2 ps | not measured (audit time-out) |
+| Clock slew (sign-off's clocks figure) | at most 60 ps at TT | 36.2 ps | 36.2 ps |
 | Clock-pin slew, every tree pin (own check) | at most 60 ps at TT | 93.1 ps (open) | 95.1 ps (open) |
-| Port register skew | 5% or 30 ps | 20.3 ps | not measured (audit time-out); own check passes |
+| Port register skew | 5% or 30 ps | 20.3 ps | 20.2 ps |
 | Ready flop input | 700 ps budget | 642.1 ps at placement | 669.3 ps (A), 663.5 ps (B) |
 | ECO cells added or resized | at most 250 each | not applicable | A 60 + 41, B 35 + 0 |
 | ECO cells moved | at most 1% (718) | not applicable | A 3, B 0 |
@@ -94,7 +93,7 @@ placement with its constraint, macro and supply checks and the equivalence of
 the stitched netlist, detailed placement with the early sign-off, the
 floorplan and scan target check with its failing case, the ready path check
 and the bank proof of two mutant survivors with its failing case. From a clean
-clone with an empty HOME it passed in about 22 minutes (commit ccbf02a, 7
+clone with an empty HOME it passed in about 19 minutes (commit d1d49c6, 7
 steps passed).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
