@@ -52,7 +52,10 @@ that path (`runs/eco_ready_path.rst`). The views of both revisions were built
 with `make handoff` and `make handoff-eco` and read back by their checks.
 
 Every miss stands in `signoff/pending` with its figure. Release 1.0 has not
-been made, since the release bars allow nothing open.
+been made. A release run of the base (`signoff run --release`, run
+`release_8cb1528`, `runs/release_8cb1528.rst`) ended SIGNOFF FAIL with 27
+checks passed and only mutants failed, since a release allows nothing open.
+The release run of the ECO revision was not started.
 
 ## Targets and results
 
