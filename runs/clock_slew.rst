@@ -162,10 +162,11 @@ the figure of that run, after eight trials.
 --------------------------------------
 
 Three more trials ran on 2026-12-25 from the clean build of the layout of
-record (commit 7b7c662's build). Trial 9 ran the route and finish stages from
-that build's tree stage, and trials 10 and 11 ran the tree, route and finish
-stages from its detailed placement, each at 10 threads in a scratch build
-folder. Each final layout was read with ``make check-slew`` and ``make
+record (commit 7b7c662's build), each with the scripts of commit cb1720b and
+the one change that the table gives. Trial 9 ran the route and finish stages
+from that build's tree stage, and trials 10 and 11 ran the tree, route and
+finish stages from its detailed placement, each at 10 threads in a scratch
+build folder. Each final layout was read with ``make check-slew`` and ``make
 check-clocks``, and its tree pins over 60 ps at TT were listed from its SPEF
 with a copy of ``scripts/check_slew.tcl`` that prints each one. The layout of
 record has 45 such pins. The table gives the trials in order.
