@@ -61,5 +61,6 @@ signoff_7b7c662_eco,2026-12-25,69d6c20,sign-off of ECO A then ECO B (routed and 
 slew_trial9_cb1720b,2026-12-25,b1c42e4,finish,12.5,0.0,5.1,,0,,,"clock slew trial 9, set aside: 73 long clock nets on a rule of twice the width on M4 to M7, which the router kept at the least width; worst tree pin 95.0 ps at TT"
 slew_trial10_cb1720b,2026-12-25,b1c42e4,finish,45.6,0.0,5.4,,0,,,"clock slew trial 10, set aside: copies of clock gates allowed in the tree builder (253 copies); tracker gate roots unchanged; worst tree pin 100.5 ps at TT, 59 pins over 60 ps"
 slew_trial11_cb1720b,2026-12-25,b1c42e4,finish,24.1,0.0,7.0,,0,,,"clock slew trial 11, not adopted: tree builder's way between tree cells bounded to 100 um; insertion 314.8 to 330.7 ps; worst tree pin 77.2 ps at TT, 14 pins over 60 ps; port registers within 22.4 ps of their mean at SS"
+signoff_eco_cb1720b,2026-12-25,69d6c20,sign-off of ECO A then ECO B (routed and filled),34.4,0.0,4.8,0,0,11579,71931,"whole sign-off of opm_eco on the layout of signoff_7b7c662 (make eco-signoff at cb1720b, patience 2): SIGNOFF FAIL, 23 passed; clocks, sdc, constrained and exceptions passed their items and failed only on their stale pending rows; mutants open (tool row); led to the rows being removed at 1aca327"
 signoff_eco_1aca327,2026-12-25,69d6c20,sign-off of ECO A then ECO B (routed and filled),34.4,0.0,4.8,0,0,11579,71931,"whole sign-off of opm_eco alone on the layout of signoff_7b7c662 (make eco-signoff at 1aca327, patience 2): SIGNOFF OPEN, 27 passed, only mutants open (25 of 30, tool row); clock slew 36.2 ps, port skew 20.2 ps; own checks pass but tree pin slew (95.1 ps)"
 release_8cb1528,2026-12-25,b1c42e4,release run of the base (routed and filled),,,,0,0,,71897,"signoff run --release on the layout of signoff_7b7c662: SIGNOFF FAIL, 27 passed, only mutants failed (25 of 30, tool row, which a release does not allow open); record check 17 of 17 within 2%; the ECO revision's release run was not started"

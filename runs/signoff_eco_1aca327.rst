@@ -40,10 +40,11 @@ of 6). The revision with both ECOs ended as follows::
 
 The clock audit that the last four checks share took about 43 minutes here,
 within its time-out of 120 minutes at patience 2. The same four checks had
-already passed in an earlier run on the same layout that morning, which ended
-SIGNOFF FAIL only because their pending rows were still listed. The lock was
-not applicable because the clean clone has no lock folder beside it. The
-main figures are listed in the table.
+already passed in an earlier run on the same layout that morning (run
+``signoff_eco_cb1720b``, 03:08 to 04:45 UTC, beside trials 9 to 11 of
+``runs/clock_slew.rst``), which ended SIGNOFF FAIL only because their pending
+rows were still listed. The lock was not applicable because the clean clone
+has no lock folder beside it. The main figures are listed in the table.
 
 =====================================  ===============
 Figure                                 Value
