@@ -56,10 +56,11 @@ synth: $(BUILD)/synth/opm.v
 # ------------------------------------------------------------------------------
 # Layout stages
 # ------------------------------------------------------------------------------
-# layout_stage NAME INPUT: flow/NAME.tcl reads the checkpoint INPUT and writes
-# its own .odb and .def under $(BUILD)/NAME.
+# layout_stage NAME INPUT [SCRIPTS]: flow/NAME.tcl reads the checkpoint INPUT
+# and writes its own .odb and .def under $(BUILD)/NAME. SCRIPTS are the files
+# that it sources besides the settings.
 define layout_stage
-$(BUILD)/$(1)/inputs.sha: flow/$(1).tcl $(SETTINGS) $(SDC_FUNC) $(2) FORCE
+$(BUILD)/$(1)/inputs.sha: flow/$(1).tcl $(3) $(SETTINGS) $(SDC_FUNC) $(2) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/opm.odb: $(BUILD)/$(1)/inputs.sha
@@ -228,7 +229,7 @@ check-slew-bad:
 # ------------------------------------------------------------------------------
 .PHONY: cts route finish gds picture-routed picture-final signoff check-floorplan-final
 
-$(eval $(call layout_stage,cts,$(BUILD)/detail_place/opm.odb))
+$(eval $(call layout_stage,cts,$(BUILD)/detail_place/opm.odb,flow/input_buffers.tcl flow/scan_order.tcl))
 $(eval $(call layout_stage,route,$(BUILD)/cts/opm.odb))
 $(eval $(call layout_stage,finish,$(BUILD)/route/opm.odb))
 

@@ -19,25 +19,12 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Input buffers
 # ------------------------------------------------------------------------------
-# An input that reaches logic other than registers, or more than one cell, gets
-# a buffer at its pin, so that no port drives the design's gates directly. The
-# resets each feed the synchronizers of both clocks, so they count too.
+source flow/input_buffers.tcl
+
 set port_buffers 0
 foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
-    if {[$bterm getName] in {clk reg_clk}} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set logic 0
-    foreach iterm [$net getITerms] {
-        if {![regexp {^(SDF|DFF|BUF)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
-    }
-    if {!$logic && [llength [$net getITerms]] < 2} continue
-    set box [$bterm getBBox]
-    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -location $location \
-                  -buffer_name input_buffer -net_name input_net
+    if {![input_needs_buffer $bterm]} continue
+    buffer_input $bterm input_buffer input_net
     incr port_buffers
 }
 puts "input buffers: $port_buffers"

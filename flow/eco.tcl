@@ -918,6 +918,18 @@ proc destroy_wires {names} {
 }
 
 # ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# Setup repair changes a few cells at a time around the locked layout, and the
+# LVT delay cells, which the platform's pattern bars, are freed for hold alone.
+proc repair_eco_paths {setup_margin} {
+    repair_timing -setup -skip_pin_swap -few_cells -setup_margin $setup_margin
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+    repair_timing -hold -hold_margin -1
+    set_dont_use $::dont_use
+}
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 # The nets of cells that are new, resized or moved since the snapshot, and
@@ -933,35 +945,20 @@ proc route_changes {snapshot names drc_file} {
 # ------------------------------------------------------------------------------
 # Input buffers
 # ------------------------------------------------------------------------------
-# As in the tree stage, an input whose net the ECO changed or gave a new load,
-# and that now reaches logic other than registers, or more than one cell, gets
-# a buffer at its pin. An ECO that reads an input the base left unread
-# (reg_wdata[2] in ECO B) needs one.
+# The rule of the tree stage, on the inputs whose nets the ECO changed or gave
+# a new load. An ECO that reads an input the base left unread (reg_wdata[2] in
+# ECO B) needs one.
 proc buffer_inputs {prefix} {
     set added {}
     foreach bterm [$::eco_block getBTerms] {
-        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
-        if {[$bterm getName] in {clk reg_clk}} continue
         set net [$bterm getNet]
         if {$net eq "NULL"} continue
         set touched [expr {[$net getName] in $::eco_touched}]
         foreach iterm [$net getITerms] {
             if {[string match ${prefix}_cell* [[$iterm getInst] getName]]} { set touched 1 }
         }
-        if {!$touched} continue
-        set logic 0
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            incr loads
-            if {![regexp {^(SDF|DFF|BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
-        }
-        if {!$logic && $loads < 2} continue
-        set box [$bterm getBBox]
-        set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                           [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -location $location \
-                      -buffer_name ${prefix}_input_buffer -net_name ${prefix}_input_net
+        if {!$touched || ![input_needs_buffer $bterm]} continue
+        buffer_input $bterm ${prefix}_input_buffer ${prefix}_input_net
         set net [$bterm getNet]
         set inst ""
         foreach iterm [$net getITerms] {

@@ -57,7 +57,7 @@ eco-synth: $(BUILD)/eco_a/synth/opm.v $(BUILD)/eco_b/synth/opm.v
 # Layout of each revision
 # ------------------------------------------------------------------------------
 define eco_layout_rule
-$(BUILD)/eco_$(1)/inputs.sha: flow/eco_$(1).tcl flow/eco.tcl $(SETTINGS) $(SDC_FUNC) \
+$(BUILD)/eco_$(1)/inputs.sha: flow/eco_$(1).tcl flow/eco_stage.tcl flow/eco.tcl flow/input_buffers.tcl $(SETTINGS) $(SDC_FUNC) \
                               $(BUILD)/eco_$(1)/synth/opm.v $(ECO_START_$(1)) FORCE
 	$$(stamp)
 
