@@ -63,5 +63,11 @@ result = pya.Layout()
 result.dbu = layout.dbu
 result_top = result.create_cell(top_name)
 result_top.copy_tree(top)
-result.write(out)
+
+# Without the write time in the library and cell headers, a rebuild of the
+# same layout gives the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+result.write(out, save_options)
 print(f"gds: wrote {out} with {len(list(result.each_cell()))} cells")
