@@ -64,3 +64,5 @@ slew_trial11_cb1720b,2026-12-25,b1c42e4,finish,24.1,0.0,7.0,,0,,,"clock slew tri
 signoff_eco_cb1720b,2026-12-25,69d6c20,sign-off of ECO A then ECO B (routed and filled),34.4,0.0,4.8,0,0,11579,71931,"whole sign-off of opm_eco on the layout of signoff_7b7c662 (make eco-signoff at cb1720b, patience 2): SIGNOFF FAIL, 23 passed; clocks, sdc, constrained and exceptions passed their items and failed only on their stale pending rows; mutants open (tool row); led to the rows being removed at 1aca327"
 signoff_eco_1aca327,2026-12-25,69d6c20,sign-off of ECO A then ECO B (routed and filled),34.4,0.0,4.8,0,0,11579,71931,"whole sign-off of opm_eco alone on the layout of signoff_7b7c662 (make eco-signoff at 1aca327, patience 2): SIGNOFF OPEN, 27 passed, only mutants open (25 of 30, tool row); clock slew 36.2 ps, port skew 20.2 ps; own checks pass but tree pin slew (95.1 ps)"
 release_8cb1528,2026-12-25,b1c42e4,release run of the base (routed and filled),,,,0,0,,71897,"signoff run --release on the layout of signoff_7b7c662: SIGNOFF FAIL, 27 passed, only mutants failed (25 of 30, tool row, which a release does not allow open); record check 17 of 17 within 2%; the ECO revision's release run was not started"
+rebuild_3fec59a,2026-12-25,b1c42e4,finish and ECO B (rebuilt from placement),31.0,0.0,3.1,,,,71897,"flow's own figures (ECO B 20.1 ps setup); tree stage onward rebuilt after the script repairs; tree, route and final DEF, netlists and SPEF of the base, ECO A and ECO B byte for byte equal to those of signoff_7b7c662 and signoff_eco_1aca327, GDS equal apart from write times; no sign-off run"
+ci_3fec59a,2026-12-25,b1c42e4,CI (make ci from a clean clone with an empty HOME),,,,,,,,"7 passed, 0 failed in about 15 minutes; function checks with lock passed and mutants open under the tool row"
