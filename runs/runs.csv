@@ -66,3 +66,6 @@ signoff_eco_1aca327,2026-12-25,69d6c20,sign-off of ECO A then ECO B (routed and 
 release_8cb1528,2026-12-25,b1c42e4,release run of the base (routed and filled),,,,0,0,,71897,"signoff run --release on the layout of signoff_7b7c662: SIGNOFF FAIL, 27 passed, only mutants failed (25 of 30, tool row, which a release does not allow open); record check 17 of 17 within 2%; the ECO revision's release run was not started"
 rebuild_3fec59a,2026-12-25,b1c42e4,finish and ECO B (rebuilt from placement),31.0,0.0,3.1,,,,71897,"flow's own figures (ECO B 20.1 ps setup); tree stage onward rebuilt after the script repairs; tree, route and final DEF, netlists and SPEF of the base, ECO A and ECO B byte for byte equal to those of signoff_7b7c662 and signoff_eco_1aca327, GDS equal apart from write times; no sign-off run"
 ci_3fec59a,2026-12-25,b1c42e4,CI (make ci from a clean clone with an empty HOME),,,,,,,,"7 passed, 0 failed in about 15 minutes; function checks with lock passed and mutants open under the tool row"
+release_eco_3fec59a,2026-12-25,69d6c20,release run of ECO A then ECO B (routed and filled),34.4,0.0,4.8,0,0,11579,71931,"signoff run signoff/opm_eco.toml --release in a clean clone of 3fec59a with the locked limits beside it: SIGNOFF FAIL, 29 passed, only mutants failed (25 of 30, tool row); lock passed; frozen 11 of 11; record 18 of 18; own checks pass but tree pin slew (95.1 ps)"
+release_eco_a_3fec59a,2026-12-25,69d6c20,ECO A alone (routed and filled),,,,,,,,"signoff run signoff/opm_eco_a.toml --only frozen,equiv in the same clone: frozen 11 of 11 and equiv 6 of 6 passed"
+release_3fec59a,2026-12-25,b1c42e4,release run of the base (routed and filled),34.5,0.0,4.8,0,0,11572,71897,"signoff run signoff/opm.toml --release in the same clone after the ECO revision's run: SIGNOFF FAIL, 28 passed, only mutants failed (25 of 30, tool row); lock passed; record 17 of 17; own checks pass but tree pin slew (93.1 ps); SLVT 5.9%"
