@@ -181,10 +181,38 @@ the butterfly and register ports and 10 fF on the load/unload port.
 =======
 
 VDD and VSS enter on M9 pins over the block's M8 and M9 mesh. The chip grid
-must feed them from straps no further apart than the block's own. The block's
-power at the SS corner and the IR drop with its own grid are given in the
-README with the run that measured them. Each bank macro is counted at 3 mW at
-full activity, as the specification assumes, so both figures are estimates.
+must feed them from straps no further apart than the block's own.
+
+The power figure is the sign-off command's average over the testbench's
+sustained workload (run ``test=workload``), at the TT corner (0.70 V, 25 C),
+on the final layout with its extracted parasitics. Its activity comes from a
+simulation without cell delays, so glitch power is left out. The table below
+splits the figure of each revision as the release runs gave it (runs
+``release_3fec59a`` and ``release_eco_3fec59a``).
+
+=========================================== ========== ========== =========
+Part                                        Base (mW)  ECO (mW)   Basis
+=========================================== ========== ========== =========
+Logic cells, clock tree included             18.9       19.3      Liberty
+Bank macros, from their Liberty              89.5       89.6      estimate
+Bank macros, 3 mW per macro added            48.0       48.0      estimate
+Total                                       156.4      156.9      estimate
+=========================================== ========== ========== =========
+
+The logic's share is the standard cells' internal, switching and leakage
+power from the kit's TT Liberty. It holds 4.5 mW of clock tree, 6.9 mW (ECO
+7.1 mW) of registers and 7.5 mW (ECO 7.8 mW) of combinational cells. The
+banks' share has two parts. The first is the power that the macro's own
+Liberty gives for the workload's activity, and that Liberty is a typical-only
+view, so the same figure stands at every corner. The second is the 3 mW at
+full activity that the specification assumes for each macro, which the
+sign-off configuration adds to each of the 16 instances whatever its
+activity. Both parts are estimates, and so is the total. No power figure was
+taken at SS or FF.
+
+The static IR drop is 1.59% on VDD and 1.58% on VSS in both revisions (11.1
+to 11.2 mV, at banks 4 and 5), against 3% per rail, from the same instance
+powers with ideal supplies at the M9 pins. It rests on the same estimates.
 
 7 Test
 ======
@@ -198,13 +226,13 @@ is transparent while ``scan_en`` is 1.
 8 Known limits
 ==============
 
-The block is not signed off until the README says so. The open items stand in
-``signoff/pending`` with their figures.
+Neither revision is signed off. Release 1.0 hands over the best routed
+database of each, and its release note gives the open items with their
+figures. They also stand in ``signoff/pending``.
 
-The base views were built and checked on the layout of the frozen RTL (run
-freeze_b1c42e4). Their constraints gave the same arrival and required times as
-the project constraints at all 6,628 compared entries of each mode, within
-0.001 ps, and every broken input of ``make handoff-check-bad`` failed its
-check. The ECO revision's views have not
-been built, because its layout does not exist yet. Until both revisions are
-signed off, the views are handed over from the best routed database of each.
+The views of release 1.0 were built from both revisions in a clean clone of
+the release commit and read back by ``make handoff-check`` and ``make
+handoff-eco-check``, which passed. The constraints of each mode gave the same
+arrival and required times as the project constraints at all 6,628 compared
+entries, within 0.001 ps. ``make handoff-check-bad`` broke the base views and
+constraints of that clone, and every broken input failed its check.

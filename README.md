@@ -20,51 +20,52 @@ The picture shows the final layout's cells and banks without wires.
 
 ## Status
 
-The block is **not signed off**, in either revision. The RTL is frozen at
-commit b1c42e4. Both revisions were built and signed off by one `make
-signoff` from a clean checkout of commit 7b7c662 (run `signoff_7b7c662`,
-`runs/signoff_7b7c662.rst`), the ECO part at commit daa0bfe, which only
-tightens an ECO goal.
+The block is **not signed off**, in either revision. Release 1.0 is commit
+3fec59a (tag `v1.0`, `doc/release_notes.rst`), and it hands both revisions to
+chip integration from their best routed databases. The RTL is frozen at
+commit b1c42e4.
 
-The base's verdict is SIGNOFF OPEN. Every check passed except mutants, which
-stands at 25 of 30 caught against a bar of 26. Its pending row starts with
-`tool:`, because the sign-off command's analysis that sets aside survivors
-changing only a RAM's pins while idle, or showing only when a clock gate's
-test pin rises, printed that the design is too large. Two survivors, 11 and
-17, are of those classes, and the project's own proof `make
-prove-idle-mutants` stands in for that analysis. It proves on the bank that
-each gives the macro the same writes and reads as the bank as written. The
-other three survivors reach no port (`signoff/pending`). Of the project's own
-checks only clock tree pin slew fails, at 93.1 ps at TT against 60 ps, after
-eleven trials (`runs/clock_slew.rst`).
+Commit 3fec59a was cloned into an empty folder with the locked limits beside
+it, and both revisions were built there with make. Their final DEF, netlists
+and SPEF came out byte for byte equal to those of the earlier whole sign-off
+runs `signoff_7b7c662` and `signoff_eco_1aca327`, and their GDS equal apart
+from write times (`runs/rebuild_3fec59a.rst`). The release runs were then made
+one after the other, `signoff run signoff/opm_eco.toml --release` (run
+`release_eco_3fec59a`) and `signoff run signoff/opm.toml --release` (run
+`release_3fec59a`). Each ended SIGNOFF FAIL with the lock check passed and
+every check passed except mutants (`runs/release_3fec59a.rst`).
 
-The ECO revision (ECO A then ECO B) was built by the same call on that base,
-within its budgets (ECO A 60 added, 41 resized, 3 moved, ECO B 35 added, 0
-resized, 0 moved), and both frozen checks and equivalence proofs passed. In
-that call its clock audit ran past its time-out while the hand-off views were
-built beside it. It was then signed off again as a whole and alone on the same
-layout, with patience 2, at commit 1aca327 (run `signoff_eco_1aca327`,
-`runs/signoff_eco_1aca327.rst`). Its verdict is SIGNOFF OPEN, with 27 checks
-passed and only mutants open under the same tool row as the base. Its own
-checks pass except tree pin slew (95.1 ps), and ECO A's ready flop input meets
-its 700 ps budget (669.3 ps) since the ECO stages place the new cells along
-that path (`runs/eco_ready_path.rst`). The views of both revisions were built
-with `make handoff` and `make handoff-eco` and read back by their checks.
+Neither revision is signed off for two reasons. First, mutants stands at 25
+of 30 caught against a bar of 26 in both. Its pending row starts with `tool:`,
+because the sign-off command's analysis that sets aside survivors changing
+only a RAM's pins while idle, or showing only when a clock gate's test pin
+rises, prints that the design is too large, as it did again in both release
+runs. Survivors 11 and 17 are of those classes, and the project's own proof
+`make prove-idle-mutants` stands in for that analysis. It proves on the bank
+that each gives the macro the same writes and reads as the bank as written.
+The other three survivors reach no port (`signoff/pending`). A release run
+allows nothing open, so it fails on that row. Second, of the project's own
+checks the clock tree pin slew fails, at 93.1 ps (base) and 95.1 ps (ECO) at
+TT against 60 ps, after eleven trials (`runs/clock_slew.rst`). Every other own
+check passed on both revisions in the release clone.
 
-Every miss stands in `signoff/pending` with its figure. Release 1.0 has not
-been made. A release run of the base (`signoff run --release`, run
-`release_8cb1528`, `runs/release_8cb1528.rst`) ended SIGNOFF FAIL with 27
-checks passed and only mutants failed, since a release allows nothing open.
-The release run of the ECO revision was not started.
+The ECO revision (ECO A then ECO B) stays within its budgets (ECO A 60 added,
+41 resized, 3 moved, ECO B 35 added, 0 resized, 0 moved), its frozen checks
+and equivalence proofs pass, and ECO A's ready flop input meets its 700 ps
+budget (`runs/eco_ready_path.rst`). ECO A is for the next stepping and ECO B
+awaits its customer's approval. The views of both revisions were built in the
+release clone with `make handoff` and `make handoff-eco` and read back by
+their checks. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-The table gives each target of the specification against the figure measured,
-with the run that made it. Runs are recorded in `runs/`. Figures on paths that
-touch the banks rest on the banks' typical-only timing views and are
-estimates.
+The table gives each target of the specification against the figure measured
+in the release runs of release 1.0 and by the project's own checks in the same
+clone (`runs/release_3fec59a.rst`). Runs are recorded in `runs/`. Figures on
+paths that touch the banks rest on the banks' typical-only timing views and
+are estimates, and so are power and IR drop.
 
-| Target | Limit | Base (signoff_7b7c662) | ECO revision (signoff_eco_1aca327) |
+| Target | Limit | Base (release_3fec59a) | ECO revision (release_eco_3fec59a) |
 |---|---|---|---|
 | Core clock at SS, setup | 1.0 GHz, slack >= 0 | +34.5 ps | +34.4 ps |
 | Hold at FF and SS | slack >= 0 | +4.8 ps (FF), +13.2 ps (SS) | +4.8 ps (FF), +13.2 ps (SS) |
@@ -75,6 +76,7 @@ estimates.
 | Die area | at most 39,490 um2 | 39,490 um2 (198.72 um box) | outline frozen |
 | Cells | at most 104,000 | 56,877 at synthesis, 71,897 placed | 56,794 at synthesis, 71,931 placed; A 60 added, 41 resized, B 35 added, 0 resized, 59 removed |
 | Starting utilization of the L | 46% | 45.55% | not applicable |
+| SLVT share of cells (own check) | at most 35% | 5.9% (4,234 of 71,897) | 5.9% (4,243 of 71,931) |
 | West band density, final layout (own check) | at most 60% | 56.0% | 56.0% |
 | Static IR drop | at most 3% per rail | 1.59% | 1.59% |
 | Clock slew (sign-off's clocks figure) | at most 60 ps at TT | 36.2 ps | 36.2 ps |
@@ -86,7 +88,7 @@ estimates.
 | DRC, LVS | no new class, clean | pass | pass |
 | Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | 99.6% lines, 99.3% branches |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30 (open, tool row), 17 of 20 | 25 of 30 (open, tool row), 18 of 20 |
-| Power (workload, TT) | estimate | 156.4 mW | 156.9 mW |
+| Power (workload, TT) | estimate | 156.4 mW, logic 18.9 mW | 156.9 mW, logic 19.3 mW |
 
 ## Building and testing
 
@@ -96,7 +98,7 @@ placement with its constraint, macro and supply checks and the equivalence of
 the stitched netlist, detailed placement with the early sign-off, the
 floorplan and scan target check with its failing case, the ready path check
 and the bank proof of two mutant survivors with its failing case. From a clean
-clone with an empty HOME it passed in about 19 minutes (commit d1d49c6, 7
+clone with an empty HOME it passed in about 15 minutes (commit 3fec59a, 7
 steps passed).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
@@ -104,7 +106,11 @@ sign-off command on it with `--record` and then the project's own checks on
 the final layout and netlist, and then builds the ECO revision on that base
 (`make eco-gds`) and signs it off with its own checks (`make eco-signoff`).
 `make handoff` and `make handoff-eco` build the views of each revision for
-chip integration, and `make model` runs the ordering models (outside CI).
+chip integration, and `make model` runs the ordering models (outside CI). A
+release is judged by `signoff run signoff/opm_eco.toml --release` and then
+`signoff run signoff/opm.toml --release` in a clean clone of the release
+commit with both revisions built by `make gds eco-gds`, and with the locked
+limits beside it, so that the lock check compares them.
 
 The project needs these tools on the machine: the sign-off command `signoff`,
 the synthesis, layout, simulation and equivalence tools named in
@@ -120,5 +126,6 @@ read from the installed flow scripts (`FLOW_HOME`, default `/opt/orfs/flow`).
 - `doc/interface.rst`: ports, registers, bank map, stage walk and every outcome.
 - `doc/design_review.rst`: review findings with their fixes and tests.
 - `doc/integration.rst`: views, clocks, resets, port timing and power for chip integration.
+- `doc/release_notes.rst`: release 1.0, its release runs, views and open items.
 - `model/README.rst`: the ordering models and what they found.
 - `tools/README.rst`: the tools, their versions and which step each runs.
