@@ -25,26 +25,26 @@ level are both ``opm``.
 
 The block has the following modules, one per file.
 
-================= ================================================================
-Module            Function
-================= ================================================================
-opm               top level, port registers for scan and clock entry
-opm_pkg           sizes, widths and the map's constants
-opm_addr_gen      walks the stages and registers the next two sets in bank order
-opm_hazard        tracker of sets in flight, per-bank compare, ``opd_req_ready``
-opm_ctrl          commands, stage sequencing, done, flags, port arbitration
-opm_lane_port     operand output register, write-back input register, ``wb_ready``
-opm_read_xbar     16x16 crossbar of 64 bits, bank order to lane order, and its register
-opm_write_xbar    16x16 crossbar of 64 bits, lane order to bank order
-opm_bank          one bank: row register, write-data register and the macro
-opm_ls_port       load/unload request register, beat map, response places
-opm_reg_port      registers, command handshake (register side), status capture
-opm_cmd_sync      command handshake and status synchronizer, core side
-opm_sync          two-stage synchronizer wrapper
-opm_reset_sync    three-stage reset synchronizer wrapper
-opm_clock_gate    clock gate wrapper around ICGx1_ASAP7_75t_L
+========================== =====================================================================
+Module                     Function
+========================== =====================================================================
+opm                        top level, port registers for scan and clock entry
+opm_pkg                    sizes, widths and the map's constants
+opm_addr_gen               walks the stages and registers the next two sets in bank order
+opm_hazard                 tracker of sets in flight, per-bank compare, ``opd_req_ready``
+opm_ctrl                   commands, stage sequencing, done, flags, port arbitration
+opm_lane_port              operand output register, write-back input register, ``wb_ready``
+opm_read_xbar              16x16 crossbar of 64 bits, bank order to lane order, and its register
+opm_write_xbar             16x16 crossbar of 64 bits, lane order to bank order
+opm_bank                   one bank: row register, write-data register and the macro
+opm_ls_port                load/unload request register, beat map, response places
+opm_reg_port               registers, command handshake (register side), status capture
+opm_cmd_sync               command handshake and status synchronizer, core side
+opm_sync                   two-stage synchronizer wrapper
+opm_reset_sync             three-stage reset synchronizer wrapper
+opm_clock_gate             clock gate wrapper around ICGx1_ASAP7_75t_L
 fakeregfile_128x64 (model) behavioral model of the bank macro for simulation
-================= ================================================================
+========================== =====================================================================
 
 ``BANKS`` in ``opm_pkg`` is the bank count. The crossbars, tracker and port
 mapping follow it. Only 16 is implemented, because the first synthesis came
@@ -413,13 +413,13 @@ delay cells north of the hub just east of it while the band is over 56%.
 The pins per edge and the share of the edge's tracks that they take are given
 below, for M4 and M5 at 48 nm and M6 and M7 at 64 nm.
 
-================================= ====== ============== ==========
-Edge and layers                   Pins   Tracks         Share
-================================= ====== ============== ==========
-West, M4 and M6 (198.7 um)        2,163  7,245          30%
+================================== ====== ============== ==========
+Edge and layers                    Pins   Tracks         Share
+================================== ====== ============== ==========
+West, M4 and M6 (198.7 um)         2,163  7,245          30%
 South west half, M5 and M7 (99 um) 1,037  3,610          29%
-East below the notch, M4 and M6   110    3,620          3%
-================================= ====== ============== ==========
+East below the notch, M4 and M6    110    3,620          3%
+================================== ====== ============== ==========
 
 10 Budgets
 ==========
