@@ -17,7 +17,8 @@ of ``runs/rebuild_3fec59a.rst``, whose DEF, netlists and SPEF equal those of
 runs ``signoff_7b7c662`` and ``signoff_eco_1aca327``.
 
 The two release runs were then made one after the other, each with its own
-output folder and nothing else of the sign-off command beside it.
+output folder. No other whole run went beside either. The run of ECO A alone
+(section 7), which takes two checks, went beside the base's run.
 
 =================================================== ======================= =================
 Command                                             Run                     Time (UTC)
