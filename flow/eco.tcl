@@ -924,7 +924,7 @@ proc destroy_wires {names} {
 # LVT delay cells, which the platform's pattern bars, are freed for hold alone.
 proc repair_eco_paths {setup_margin} {
     repair_timing -setup -skip_pin_swap -few_cells -setup_margin $setup_margin
-    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+    unset_dont_use [get_lib_cells $::hold_cells]
     repair_timing -hold -hold_margin -1
     set_dont_use $::dont_use
 }

@@ -13,7 +13,6 @@ source flow/input_buffers.tcl
 source flow/eco.tcl
 
 set reports $build/$stage
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ------------------------------------------------------------------------------
 # Incremental routing
@@ -105,18 +104,12 @@ puts "eco: cells of the start in other places: [lsort $moved]"
 # ------------------------------------------------------------------------------
 # Fill and supplies
 # ------------------------------------------------------------------------------
-filler_placement $fillers
-check_placement -verbose
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-global_connect
-check_power_grid -net VDD
-check_power_grid -net VSS
+fill_and_connect
 
 # ------------------------------------------------------------------------------
 # Final views
 # ------------------------------------------------------------------------------
-write_checkpoint $stage -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L]
+write_checkpoint $stage -remove_cells [concat $fill_cells $tap_cell]
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $reports/opm.spef

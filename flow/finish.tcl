@@ -8,25 +8,14 @@ source flow/stage.tcl
 load_design $build/route/opm.odb -corners {slow fast} -clock_tree -timing
 
 # ------------------------------------------------------------------------------
-# Fill
+# Fill and supplies
 # ------------------------------------------------------------------------------
-# Every gap in every row gets filler of the Vt beside it, and the taps stay.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
-
-# ------------------------------------------------------------------------------
-# Supplies
-# ------------------------------------------------------------------------------
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-global_connect
-check_power_grid -net VDD
-check_power_grid -net VSS
+fill_and_connect
 
 # ------------------------------------------------------------------------------
 # Final views
 # ------------------------------------------------------------------------------
-write_checkpoint finish -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL TAPCELL_ASAP7_75t_L}
+write_checkpoint finish -remove_cells [concat $fill_cells $tap_cell]
 
 # ------------------------------------------------------------------------------
 # Reports on extracted wires

@@ -67,7 +67,7 @@ set_case_analysis 0 [get_ports scan_en]
 # The repair aims 20 ps above zero, since the detailed route and the repair
 # rounds after it lengthen some wires that the global route had short.
 repair_timing -setup -setup_margin 20 -skip_pin_swap
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin 5
 set_dont_use $dont_use
 relieve_west_band $west_band_density

@@ -31,6 +31,10 @@ lappend fast_libs $platform/lib/NLDM/fakeregfile_128x64.lib
 
 set dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* DFFASRHQN* DFFL* DHL* DLL* SDFL*}
 
+# The platform's pattern bars the LVT delay cells, which hold repair frees.
+set hold_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # ------------------------------------------------------------------------------
 # Layers
 # ------------------------------------------------------------------------------

@@ -89,6 +89,20 @@ proc write_checkpoint {stage args} {
 }
 
 # ------------------------------------------------------------------------------
+# Fill and supplies
+# ------------------------------------------------------------------------------
+# Every gap in every row gets filler of the Vt beside it, and the taps stay.
+proc fill_and_connect {} {
+    filler_placement $::fill_cells
+    check_placement -verbose
+    add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+    global_connect
+    check_power_grid -net VDD
+    check_power_grid -net VSS
+}
+
+# ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 proc write_figures {file} {
