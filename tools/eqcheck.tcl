@@ -1,5 +1,5 @@
 # ==============================================================================
-# eqcheck.tcl : layout netlist against the RTL, scan held off
+# eqcheck.tcl : synthesized netlist against the RTL, scan held off
 # ==============================================================================
 # Arguments: top, build folder, threads, netlist, then the RTL files.
 

@@ -5,6 +5,7 @@
 SYNTHESIZE      = gatesyn tools/synth.tcl
 LAYOUT          = laypnr -exit
 EQUIV_JOB       = tools/eqcheck.tcl
+EQUIV_SYNTH_JOB = tools/eqcheck_synth.tcl
 SIMULATE_4STATE = poppy sim --threads 3 --build-threads 3
 
 VERSION_SYNTHESIS   = gatesyn --version

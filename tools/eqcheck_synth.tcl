@@ -1,13 +1,13 @@
 # ==============================================================================
-# eqcheck_eco.tcl : ECO netlist against its synthesized netlist
+# eqcheck_synth.tcl : layout netlist against its synthesized netlist
 # ==============================================================================
-# Arguments: top, ECO folder, threads, final netlist, synthesized netlist.
+# Arguments: top, work folder, threads, layout netlist, synthesized netlist.
 
 lassign $argv top folder threads netlist golden
 set platform $env(FLOW_HOME)/platforms/asap7
 
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
-# in the real ECO folder with its inputs one folder below.
+# in the real work folder with its inputs one folder below.
 set work [file join [exec realpath $folder] eqcheck]
 file delete -force $work
 file mkdir $work/in
@@ -50,8 +50,11 @@ copy_without_scan_out $top $netlist $work/in/net.v
 # ------------------------------------------------------------------------------
 # Job
 # ------------------------------------------------------------------------------
-# Registers keep their names through the ECO, so they are paired one to one.
-# Two clocks make the pulse rule meaningless here, as in the base's job.
+# Registers keep their names through the layout and the ECOs, so they are
+# paired one to one. Two clocks make the pulse rule meaningless here, as in
+# the job against the RTL.
+# The layout gives a clock gate one copy for each region of its registers, so
+# registers may take a copy of their gate.
 set job [open $work/job.yaml w]
 puts $job "input_paths: \['in/golden.v', 'in/net.v'\]"
 puts $job "verilog_design1_top: '$top'"
@@ -60,6 +63,7 @@ puts $job "liberty_files: \[[join [lmap lib $libraries { string cat ' $lib ' }] 
 puts $job "registers: paired"
 puts $job "clock: \['clk', 'reg_clk'\]"
 puts $job "control_rule: off"
+puts $job "cloned_gates: allow"
 puts $job "constants: {scan_en: 0}"
 puts $job "ignored_cells: \['TAPCELL*', 'FILLER*'\]"
 puts $job "threads: $threads"
