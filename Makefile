@@ -23,7 +23,7 @@ SDC_FUNC  = constraints/opm_func.sdc
 SDC_SHIFT = constraints/opm_shift.sdc
 SETTINGS  = flow/settings.tcl flow/stage.tcl
 
-.PHONY: all synth floorplan power scan global-place stitch place picture \
+.PHONY: all synth floorplan power scan global-place clock-gates stitch place picture \
         check-floorplan check-floorplan-bad early equivalence ci-flow versions clean FORCE
 
 all: place
@@ -71,13 +71,15 @@ $(eval $(call layout_stage,floorplan,$(BUILD)/synth/opm.v))
 $(eval $(call layout_stage,power,$(BUILD)/floorplan/opm.odb))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/power/opm.odb))
 $(eval $(call layout_stage,global_place,$(BUILD)/scan_swap/opm.odb))
-$(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place/opm.odb))
+$(eval $(call layout_stage,clock_gates,$(BUILD)/global_place/opm.odb))
+$(eval $(call layout_stage,scan_stitch,$(BUILD)/clock_gates/opm.odb))
 $(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch/opm.odb))
 
 floorplan:    $(BUILD)/floorplan/opm.odb
 power:        $(BUILD)/power/opm.odb
 scan:         $(BUILD)/scan_swap/opm.odb
 global-place: $(BUILD)/global_place/opm.odb
+clock-gates:  $(BUILD)/clock_gates/opm.odb
 stitch:       $(BUILD)/scan_stitch/opm.odb
 place:        $(BUILD)/detail_place/opm.odb
 
@@ -120,10 +122,14 @@ early: $(BUILD)/detail_place/opm.odb
 # ------------------------------------------------------------------------------
 # Equivalence of a layout netlist, scan held off
 # ------------------------------------------------------------------------------
+# The synthesized netlist is proved equal to the RTL, and the layout netlist,
+# whose clock gates have regional copies, equal to the synthesized netlist
+# register by register.
 EQ_STAGE ?= detail_place
 
 equivalence: $(BUILD)/$(EQ_STAGE)/opm.odb
-	tclsh $(EQUIV_JOB) $(TOP) $(BUILD) $(THREADS) $(BUILD)/$(EQ_STAGE)/opm.v $(RTL_FILES)
+	tclsh $(EQUIV_JOB) $(TOP) $(BUILD) $(THREADS) $(BUILD)/synth/opm.v $(RTL_FILES)
+	tclsh $(EQUIV_SYNTH_JOB) $(TOP) $(BUILD)/$(EQ_STAGE) $(THREADS) $(BUILD)/$(EQ_STAGE)/opm.v $(BUILD)/synth/opm.v
 
 # ------------------------------------------------------------------------------
 # CI: the flow through global placement

@@ -15,6 +15,10 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Shift holds the scan enable high, which also opens every clock gate.
 set_case_analysis 1 [get_ports scan_en]
 
+# Clock tree slew: 60 ps at TT times 1.06, the least ratio of SS to TT slew
+# at the tree's pins, where the wire sets the edge at every corner.
+set_max_transition -clock_path 63 [all_clocks]
+
 # ------------------------------------------------------------------------------
 # Drivers, loads and derates
 # ------------------------------------------------------------------------------

@@ -63,7 +63,8 @@ puts "bank clock pins taken off the tree: [llength $bank_pins]"
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set_cts_config -sink_clustering_size 24 -sink_clustering_max_diameter 40
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers \
-                     -max_skew 30 -max_slew 55 -no_gate_clones
+                     -max_skew 30 -max_slew 55 -no_gate_clones \
+                     -distance_between_buffers 60
 report_cts -out_file $build/cts/cts.rpt
 
 # ------------------------------------------------------------------------------
@@ -112,15 +113,21 @@ if {![llength $clk_leaves]} { error "no ungated clk leaf found for the banks" }
 # Banks on the register tree
 # ------------------------------------------------------------------------------
 # Each bank's two clock pins load 50 fF, as much as 50 flops, so a bank gets a
-# clock buffer of its own beside its pins. A BUFx6f gave them 74 ps at TT, so
-# the buffer is a BUFx12f.
+# clock buffer of its own beside its pins. A BUFx6f gave them 74 ps at TT, and
+# a BUFx12f 62 to 66 ps at SS against the clock-path limit of 63 ps, so the
+# buffer is a BUFx16f, whose input loads the tree as a BUFx12f's does.
 set banks {}
 foreach entry $bank_pins {
     set inst [[lindex $entry 0] getInst]
     dict lappend banks [$inst getName] [lindex $entry 0]
 }
 
-set bank_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set clock_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend clock_gates $inst }
+}
+
+set bank_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set bank_count 0
 dict for {name pins} $banks {
     set inst [$block findInst $name]
@@ -142,9 +149,17 @@ dict for {name pins} $banks {
     # clock gates, which the tree places well above its leaves. The bank is
     # clocked from the net that feeds its write gate, at about their depth,
     # which spares the delay cells that its 50 ps input hold would otherwise
-    # take on every pin.
+    # take on every pin. Of the write gate's regional copies the one nearest
+    # the bank's pins serves.
     regsub {u_ram$} $name {u_write_gate.u_icg} gate_name
-    set gate [$block findInst $gate_name]
+    set gate NULL
+    foreach copy $clock_gates {
+        set copy_name [$copy getName]
+        set tail [string range $copy_name [string length $gate_name] end]
+        if {![string equal -length [string length $gate_name] $gate_name $copy_name]} continue
+        if {$tail ne "" && ![regexp {^_x\d+y\d+$} $tail]} continue
+        if {$gate eq "NULL" || [distance $here [center $copy]] < [distance $here [center $gate]]} { set gate $copy }
+    }
     if {$gate ne "NULL"} {
         set parent [[$gate findITerm CLK] getNet]
         set best $gate
@@ -224,7 +239,9 @@ dict for {net_name flops} $groups {
 # The slew aim of the tree holds at register pins only. The first net below a
 # tracker entry's gate runs 105 to 150 um to its buffers, and a bank's write
 # gate drives registers along the whole bank, so the driver of each clock net
-# that runs over 55 um to a load takes the strongest cell of its kind.
+# that runs over 55 um to a load takes the strongest cell of its kind. So does
+# the driver of each net that feeds a bank's clock buffer, whose input reached
+# 62.8 ps at SS behind a BUFx6f leaf buffer.
 set strongest [dict create BUF BUFx16f_ASAP7_75t_L ICG ICGx8DC_ASAP7_75t_L]
 set span_limit [ord::microns_to_dbu 55.0]
 set queue [list [[$block findBTerm clk] getNet]]
@@ -236,10 +253,12 @@ while {[llength $queue]} {
     dict set seen [$net getName] 1
     set driver [clock_driver $net]
     set span 0
+    set feeds_bank 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
+        if {[string match clkbuf_bank_* [$inst getName]]} { set feeds_bank 1 }
         if {$driver ne "NULL"} {
             set span [expr {max($span, [distance [center $inst] [center [$driver getInst]]])}]
         }
@@ -249,7 +268,7 @@ while {[llength $queue]} {
             }
         }
     }
-    if {$driver eq "NULL" || $span <= $span_limit} continue
+    if {$driver eq "NULL" || ($span <= $span_limit && !$feeds_bank)} continue
     set inst [$driver getInst]
     set kind [string range [[$inst getMaster] getName] 0 2]
     if {![dict exists $strongest $kind]} continue

@@ -26,7 +26,7 @@ proc scan_next {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
         set next [scan_next [[$inst findITerm Y] getNet]]
         if {$next ne "NULL"} { return $next }
     }
@@ -387,7 +387,7 @@ set again 1
 while {$again} {
     set again 0
     foreach inst [$order_block getInsts] {
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
         set net [[$inst findITerm Y] getNet]
         if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
         odb::dbInst_destroy $inst

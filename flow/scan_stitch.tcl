@@ -5,7 +5,7 @@
 source flow/settings.tcl
 source flow/stage.tcl
 
-load_design $build/global_place/opm.odb
+load_design $build/clock_gates/opm.odb
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

@@ -77,6 +77,15 @@ set west_band_density 0.56
 set hub_cells {u_read_xbar.* u_write_xbar.* macro_select_q*}
 
 # ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+# A clock gate gets one copy for each region that holds at least the given
+# count of its registers. Regions are squares of a quarter of the box side,
+# twelve in the L.
+set gate_region_side [expr {$box_side / 4}]
+set gate_region_sinks 8
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 set scan_chains 16

@@ -80,12 +80,9 @@ eco-gds: $(BUILD)/eco_a/opm.gds $(BUILD)/eco_b/opm.gds
 # ------------------------------------------------------------------------------
 # Equivalence of each final netlist with its synthesized netlist
 # ------------------------------------------------------------------------------
-# The ECO's job stands beside the base's equivalence job.
-EQUIV_ECO_JOB = $(EQUIV_JOB:.tcl=_eco.tcl)
-
 eco-equivalence: $(BUILD)/eco_a/opm.odb $(BUILD)/eco_b/opm.odb
 	@for revision in $(ECO_REVISIONS); do \
-	  tclsh $(EQUIV_ECO_JOB) $(TOP) $(BUILD)/eco_$$revision $(THREADS) $(BUILD)/eco_$$revision/opm.v \
+	  tclsh $(EQUIV_SYNTH_JOB) $(TOP) $(BUILD)/eco_$$revision $(THREADS) $(BUILD)/eco_$$revision/opm.v \
 	    $(BUILD)/eco_$$revision/synth/opm.v || exit 1; done
 
 # The ready flop of ECO A's netlist takes its own output, and the check must
@@ -95,7 +92,7 @@ ECO_EQUIV_CASE = tests/cases/eco_ready_held.txt
 eco-equivalence-bad: $(BUILD)/eco_a/opm.odb
 	@mkdir -p $(BUILD)/eco_a/bad
 	tclsh scripts/break_netlist.tcl $(BUILD)/eco_a/opm.v $(ECO_EQUIV_CASE) $(BUILD)/eco_a/bad/opm.v
-	@if tclsh $(EQUIV_ECO_JOB) $(TOP) $(BUILD)/eco_a/bad $(THREADS) $(BUILD)/eco_a/bad/opm.v \
+	@if tclsh $(EQUIV_SYNTH_JOB) $(TOP) $(BUILD)/eco_a/bad $(THREADS) $(BUILD)/eco_a/bad/opm.v \
 	    $(BUILD)/eco_a/synth/opm.v > $(BUILD)/eco_a/bad/equivalence.log 2>&1; then \
 	  echo "the ECO equivalence passed a ready flop that holds its state"; exit 1; fi
 	@grep 'differs from its synthesis' $(BUILD)/eco_a/bad/equivalence.log

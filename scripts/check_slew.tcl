@@ -25,6 +25,9 @@ foreach file [list $sdc {*}$extra_sdc] {
 }
 set typical_limit 60.0
 
+# OPM_CHECK_SLEW_LIST lists every pin over that slew (ps) at each corner.
+set list_limit [setting OPM_CHECK_SLEW_LIST]
+
 # ------------------------------------------------------------------------------
 # Pins of the clock tree
 # ------------------------------------------------------------------------------
@@ -95,6 +98,9 @@ dict for {corner tag} $corners {
         set text [sta::redirect_string_end]
         set slew 0.0
         foreach {-> value} [regexp -all -inline {[0-9.]+:([0-9.]+)} $text] { set slew [expr {max($slew, $value)}] }
+        if {$list_limit ne "" && $slew > $list_limit} {
+            puts [format "$check_name: %-7s %8.1f ps at %s" $corner $slew $name]
+        }
         if {$slew > $worst} {
             set worst $slew
             set worst_pin $name
