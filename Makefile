@@ -167,7 +167,7 @@ CLOCK_TREE ?= $(if $(filter %/detail_place/opm.def,$(CLOCK_DEF)),ideal,propagate
 CLOCK_ENV   = OPM_CHECK_DEF=$(CLOCK_DEF) OPM_CHECK_SPEF=$(CLOCK_SPEF) OPM_CHECK_CLOCKS=$(CLOCK_TREE)
 
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-clocks check-clocks-bad \
-        check-slew check-slew-bad
+        check-slew check-slew-bad tree-figures
 
 $(CHECKS)/cells.v: scripts/cell_models.tcl
 	@mkdir -p $(@D)
@@ -221,6 +221,13 @@ check-slew:
 	    > $(CHECKS)/slew_$$mode.log 2>&1 || status=1; \
 	  grep '^check_slew' $(CHECKS)/slew_$$mode.log; done; exit $$status
 
+# Counts of clock gates, tree buffers and delay cells by the path they serve,
+# and the insertion of clk at SS, for the run records
+tree-figures:
+	$(CLOCK_ENV) OPM_CHECK_SDC=$(SDC_FUNC) $(CHECK_LAYOUT) scripts/tree_figures.tcl > $(CHECKS)/tree_figures.log 2>&1 \
+	  || (tail -20 $(CHECKS)/tree_figures.log; exit 1)
+	grep '^tree_figures' $(CHECKS)/tree_figures.log
+
 # A clock-path limit of 20 ps, which no clock tree pin meets.
 check-slew-bad:
 	@mkdir -p $(CHECKS)
@@ -265,16 +272,22 @@ runs/opm_final.png: $(BUILD)/finish/opm.odb flow/picture_final.tcl
 picture-final: runs/opm_final.png
 
 # Sign-off runs on the GDS and the final DEF and records its figures in
-# runs/signoff.csv. Every own check then runs on the final layout and its
-# netlist, even when one fails, so that one call lists every miss. The ECO
-# revision follows, built on this base, with its own sign-off and checks.
-OWN_CHECKS   = check-floorplan check-floorplan-final check-ready check-scan check-xprop check-clocks check-slew \
-               prove-idle-mutants
-FINAL_CHECKS = SCAN_NETLIST=$(BUILD)/finish/opm.v XPROP_NETLIST=$(BUILD)/finish/opm.v
+# runs/signoff.csv. Every own check runs beside it on the final layout and its
+# netlist, even when one fails, so that one call lists every miss, and their
+# output follows the sign-off's. The ECO revision, built on this base before
+# either run starts, then gets its own sign-off and checks. SIGNOFF_FLAGS
+# takes --release for a release.
+OWN_CHECKS    = check-floorplan check-floorplan-final check-ready check-scan check-xprop check-clocks check-slew \
+                prove-idle-mutants
+FINAL_CHECKS  = SCAN_NETLIST=$(BUILD)/finish/opm.v XPROP_NETLIST=$(BUILD)/finish/opm.v
+SIGNOFF_FLAGS ?= --record
 
-signoff: $(BUILD)/finish/opm.gds
-	@status=0; signoff run signoff/opm.toml -D build=$(BUILD) --record || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(FINAL_CHECKS) || status=1; done; \
+signoff: $(BUILD)/finish/opm.gds $(BUILD)/eco_a/opm.gds $(BUILD)/eco_b/opm.gds
+	@mkdir -p $(CHECKS); status=0; \
+	( own=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(FINAL_CHECKS) || own=1; done; \
+	  exit $$own ) > $(CHECKS)/own.log 2>&1 & checks=$$!; \
+	signoff run signoff/opm.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$checks || status=1; cat $(CHECKS)/own.log; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 

@@ -102,9 +102,9 @@ eco-equivalence-bad: $(BUILD)/eco_a/opm.odb
 # Sign-off of both revisions
 # ------------------------------------------------------------------------------
 # ECO A alone is held to its frozen figures and its equivalence. The revision
-# with both ECOs gets every check.
-# The own checks then run on the revision's final layout, its netlist and its
-# patched RTL. The ready path is timed on the placed cells of each ECO.
+# with both ECOs gets every check, and the own checks run beside it on the
+# revision's final layout, its netlist and its patched RTL. The ready path is
+# timed on the placed cells of each ECO.
 ECO_FINAL_CHECKS = FINAL_STAGE=eco FINAL_DEF=$(BUILD)/eco_b/opm.def \
                    SCAN_NETLIST=$(BUILD)/eco_b/opm.v XPROP_NETLIST=$(BUILD)/eco_b/opm.v \
                    RTL_FILES="$(addprefix $(ECO_SRC)/src_b/,$(RTL_FILES))" \
@@ -113,10 +113,12 @@ ECO_FINAL_CHECKS = FINAL_STAGE=eco FINAL_DEF=$(BUILD)/eco_b/opm.def \
 ECO_CHECKS       = check-floorplan-final check-scan check-xprop check-clocks check-slew
 
 eco-signoff: $(ECO_SRC)/design_a.json $(ECO_SRC)/design_b.json $(BUILD)/eco_a/opm.gds $(BUILD)/eco_b/opm.gds
-	@status=0; \
+	@mkdir -p $(BUILD)/eco_b/checks; status=0; \
 	signoff run signoff/opm_eco_a.toml -D build=$(BUILD) --only frozen,equiv || status=1; \
-	signoff run signoff/opm_eco.toml -D build=$(BUILD) --record || status=1; \
-	for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check $(ECO_FINAL_CHECKS) || status=1; done; \
-	for revision in a b; do \
-	  $(MAKE) --no-print-directory check-ready READY_DB=$(BUILD)/eco_$$revision/opm.odb || status=1; done; \
+	( own=0; for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check $(ECO_FINAL_CHECKS) || own=1; done; \
+	  for revision in a b; do \
+	    $(MAKE) --no-print-directory check-ready READY_DB=$(BUILD)/eco_$$revision/opm.odb || own=1; done; \
+	  exit $$own ) > $(BUILD)/eco_b/checks/own.log 2>&1 & checks=$$!; \
+	signoff run signoff/opm_eco.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$checks || status=1; cat $(BUILD)/eco_b/checks/own.log; \
 	exit $$status
