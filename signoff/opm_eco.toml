@@ -98,15 +98,14 @@ except = [
   "u_cmd_sync.hazard_flag_q*", "u_hazard.hazard_hold_q*",
   # row hit flop, and the gates and buffers that fed only it and the old inputs
   "u_hazard.row_hit_q*",
-  "_43201_", "_43751_", "_44206_", "_44208_", "_44209_", "_44210_",
-  "_44211_", "_44212_", "_44213_", "_52876_", "_52877_", "_57970_",
-  "_62025_", "_62026_", "_62027_", "_62028_", "rebuffer10723",
-  "rebuffer10725", "rebuffer2129"
+  "_43201_", "_44206_", "_44208_", "_44209_", "_44210_", "_44211_", "_44212_",
+  "_44213_", "_52876_", "_52877_", "_57970_", "_62025_", "_62026_", "_62027_",
+  "_62028_", "rebuffer2129", "rebuffer8819"
 ]
 reason = "ECO B adds the hazard clear command flops on ECO leaves, renames the hazard flag and hazard-hold flops after their new enable and reset, removes the row hit flop with the gates that fed only it and the old inputs"
 
-# Each ECO adds or resizes at most 250 cells and moves at most 718 cells, under
-# 1% of the 71,897 placed cells of the base, macros, fill and taps aside.
+# Each ECO adds or resizes at most 250 cells and moves at most 735 cells, under
+# 1% of the 73,532 placed cells of the base, macros, fill and taps aside.
 [[goal]]
 figure = "cells_added"
 max = 250
@@ -117,4 +116,4 @@ max = 250
 
 [[goal]]
 figure = "cells_moved"
-max = 718
+max = 735

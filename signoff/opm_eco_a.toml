@@ -93,22 +93,22 @@ except = [
   # wait count flops on clk_eco_leaf_0
   "u_hazard.wait_count_q*",
   # gates and buffers of the old ready, hold mask and request ready inputs
-  "_48636_", "_52548_", "_52549_", "_56747_", "_56748_", "_56749_",
-  "_61894_", "_61895_", "_61896_", "_65410_", "_65412_", "_65413_",
-  "_65460_", "_65508_", "_65509_", "_66833_", "_66844_", "_66845_",
-  "_66846_", "_66847_", "_66848_", "_66849_", "_66850_", "_66851_",
-  "_66852_", "_66853_", "_66854_", "_66867_", "_66868_", "_66869_",
-  "rebuffer18036", "rebuffer18598", "rebuffer18599", "rebuffer18600",
-  "rebuffer4687", "rebuffer5368", "rebuffer8608", "rebuffer9037",
-  "rebuffer9038",
-  # resized by repair and legalized beside their place
-  "_54873_", "_62597_", "_63191_", "_65376_", "_65379_", "rebuffer19835",
-  "rebuffer3316", "rebuffer4306", "rebuffer5213"
+  "_45407_", "_52548_", "_52549_", "_56747_", "_56748_", "_56749_", "_61894_",
+  "_61895_", "_61896_", "_65410_", "_65412_", "_65413_", "_65460_", "_65508_",
+  "_65509_", "_66833_", "_66844_", "_66845_", "_66846_", "_66847_", "_66848_",
+  "_66849_", "_66850_", "_66851_", "_66852_", "_66853_", "_66854_", "_66867_",
+  "_66868_", "_66869_", "hold20335", "rebuffer1205", "rebuffer4688",
+  "rebuffer5218", "rebuffer5219", "rebuffer6515", "rebuffer8342",
+  "rebuffer8512",
+  # resized by repair and legalized beside their place, and a crossbar
+  # register that legalization moved to make room
+  "_54572_", "_65411_", "_65461_", "rebuffer4307",
+  "u_read_xbar.g_lane[9].data_q[42]*"
 ]
-reason = "ECO A adds the wait count flops on an ECO leaf of the clock tree, removes the gates and buffers that fed only the old ready, hold mask and request ready inputs, and moves the cells that repair resized"
+reason = "ECO A adds the wait count flops on an ECO leaf of the clock tree, removes the gates and buffers that fed only the old ready, hold mask and request ready inputs, and moves the cells that repair resized and one register that legalization moved beside them"
 
-# Each ECO adds or resizes at most 250 cells and moves at most 718 cells, under
-# 1% of the 71,897 placed cells of the base, macros, fill and taps aside.
+# Each ECO adds or resizes at most 250 cells and moves at most 735 cells, under
+# 1% of the 73,532 placed cells of the base, macros, fill and taps aside.
 [[goal]]
 figure = "cells_added"
 max = 250
@@ -119,4 +119,4 @@ max = 250
 
 [[goal]]
 figure = "cells_moved"
-max = 718
+max = 735
