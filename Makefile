@@ -275,8 +275,9 @@ picture-final: runs/opm_final.png
 # runs/signoff.csv. Every own check runs beside it on the final layout and its
 # netlist, even when one fails, so that one call lists every miss, and their
 # output follows the sign-off's. The ECO revision, built on this base before
-# either run starts, then gets its own sign-off and checks. SIGNOFF_FLAGS
-# takes --release for a release.
+# either run starts, then gets its own sign-off and checks. A release run
+# compares its figures with the record, so it takes SIGNOFF_FLAGS=--release
+# once a run with the default --record has written them.
 OWN_CHECKS    = check-floorplan check-floorplan-final check-ready check-scan check-xprop check-clocks check-slew \
                 prove-idle-mutants
 FINAL_CHECKS  = SCAN_NETLIST=$(BUILD)/finish/opm.v XPROP_NETLIST=$(BUILD)/finish/opm.v

@@ -304,28 +304,38 @@ Two clocks are defined, ``clk`` (1.0 ns) and ``reg_clk`` (10 ns), asynchronous
 to each other. The modes are ``func`` and ``shift``. In ``shift`` both clocks
 run at 10 ns, ``scan_en`` is 1 by case analysis, and every port budget is 50%
 of the period. The bank macros' ``rclk`` and ``wclk`` take ``clk`` and hang on
-the register tree. Each bank has a BUFx12f of its own beside its pins, fed
-from the net that feeds the bank's write gate, so that the bank is clocked at
-about the depth of the registers that drive its inputs and the 50 ps hold of
-its inputs costs few delay cells. The two pins load 50 fF, on which a BUFx6f
-gave 74 ps at TT.
+the register tree. Each bank has a BUFx16f of its own beside its pins, fed
+from the net that feeds the copy of the bank's write gate nearest those pins,
+so that the bank is clocked at about the depth of the registers that drive its
+inputs and the 50 ps hold of its inputs costs fewer delay cells. The two pins
+load 50 fF, on which a BUFx6f gave 74 ps at TT and a BUFx12f 62 to 66 ps at
+SS.
 
-The tree has seven stages from the ``clk`` port to a gated flop at SS: three
-buffers, the clock gate and three buffers below it. About 14,500 sinks in
-clusters of 24 need about 600 leaves, and each stage costs 30 to 45 ps at SS
-with the sink slew held to 55 ps, so the insertion is about 310 ps at SS and
-180 ps at FF (run ``clock_hold``). Common path pessimism removal gives back the
-derates of the shared part of two flops' clock paths, 44 ps at SS between two
-flops of one leaf.
+The tree is built after detailed placement with LVT buffers and a BUFx12f
+root. Skew is bounded to 30 ps, the slew aim at register pins is 55 ps at SS,
+and no way between two cells of the tree is longer than 60 um. The port
+registers then stay within 9.3 ps of their mean at SS, against sign-off's
+30 ps. With the 5% late derate, the flops' clock pins see the edge 317.5 to
+344.3 ps after the ``clk`` port at SS (``make tree-figures`` on the final
+layout of release 1.1). Common path pessimism removal gives back the derates
+of the shared part of two flops' clock paths, 44 ps at SS between two flops of
+one leaf.
 
-The tree builder holds its slew aim at register pins only. The slew check
-holds every tree pin to 60 ps at TT, but the tree's own nets can run long
-where a gate's registers spread over the die (a tracker entry) or along a
-bank (its write data). Every tree net that runs over 55 um from its driver to a load has its
-driver sized up to the strongest cell of its kind (BUFx16f, ICGx8DC) after
-the tree. Buffers on the long wires were tried and set aside, since they
-delayed the branches that they cut past the port skew limit (run
-``clock_slew``).
+The slew check holds every pin of the tree (buffers, gates and clock pins) to
+60 ps at TT, and both constraint files set a clock-path transition limit of
+63 ps, which sign-off's electrical check applies at every corner. The limit is
+60 ps times 1.06, the least ratio of SS to TT slew seen over the tree's pins at
+the tree stage. That ratio belongs to nets whose wire sets the edge, since one
+set of RC rules serves every corner, so a pin within 63 ps at SS is within
+60 ps at TT. Three rules keep the tree within the limit. The clock gates are
+split by region (section 8.2), so no gate's net crosses the die. The tree
+builder keeps every way between two tree cells within 60 um. The driver of
+each tree net that runs over 55 um to a load, or that feeds a bank's clock
+buffer, takes the strongest cell of its kind (BUFx16f, ICGx8DC). Buffers on the
+long wires after the tree were tried and set aside, since they delayed the
+branches that they cut past the port skew limit (run ``clock_slew``). In
+release 1.1 the worst tree pin is 53.9 ps at SS and 42.2 ps at TT (run
+``clock_gate_split``).
 
 8.2 Clock gating
 ----------------
@@ -336,6 +346,20 @@ crossbar register) and per bank register group (row register, write-data
 register), one per tracker entry and one per response place. A gate is
 enabled when its register loads, when the domain is in reset, or when
 ``scan_en`` is 1 (the cell's SE pin).
+
+Many gates serve registers that stand far apart. A tracker entry holds a row,
+a lane and a valid bit for every bank, and its 192 registers stand beside the
+banks of both bank quadrants, and a bank's write-data register runs from the
+hub to the bank. The layout therefore gives a gate one copy for each region of
+its registers, once global placement has put them (``flow/clock_gates.tcl``).
+A region is a square of a quarter of the box side, 49.68 um, twelve in the L.
+Each region that holds at least 8 of a gate's registers gets a copy with the
+gate's clock, enable and test enable, placed at the centre of those registers.
+A smaller group joins the nearest copy within one region side, or makes a copy
+of its own where none is that near, and the group nearest the original gate
+keeps it. The 120 gates of the netlist become 340, and 85 of them are split. A
+tracker entry's gate stands in five to seven places, and a bank's write gate
+in two to six.
 
 8.3 Scan
 --------
