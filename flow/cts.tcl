@@ -59,7 +59,9 @@ puts "bank clock pins taken off the tree: [llength $bank_pins]"
 # ------------------------------------------------------------------------------
 # LVT buffers throughout with a BUFx12f trunk. Skew is bounded to 30 ps so that
 # the port registers stay within sign-off's 30 ps of the mean, and the sink slew
-# aim at SS keeps the typical clock-pin slew under 60 ps.
+# aim at SS keeps the typical clock-pin slew under 60 ps. No way between two
+# cells of the tree is longer than 60 um, since the wire sets the slew of the
+# tree's own nets, which the sink aim does not hold.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set_cts_config -sink_clustering_size 24 -sink_clustering_max_diameter 40
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers \
@@ -236,12 +238,10 @@ dict for {net_name flops} $groups {
 # ------------------------------------------------------------------------------
 # Drivers of long clock nets
 # ------------------------------------------------------------------------------
-# The slew aim of the tree holds at register pins only. The first net below a
-# tracker entry's gate runs 105 to 150 um to its buffers, and a bank's write
-# gate drives registers along the whole bank, so the driver of each clock net
-# that runs over 55 um to a load takes the strongest cell of its kind. So does
-# the driver of each net that feeds a bank's clock buffer, whose input reached
-# 62.8 ps at SS behind a BUFx6f leaf buffer.
+# The slew aim of the tree holds at register pins only, so the driver of each
+# clock net that runs over 55 um to a load takes the strongest cell of its
+# kind. So does the driver of each net that feeds a bank's clock buffer, whose
+# input reached 62.8 ps at SS behind a BUFx6f leaf buffer.
 set strongest [dict create BUF BUFx16f_ASAP7_75t_L ICG ICGx8DC_ASAP7_75t_L]
 set span_limit [ord::microns_to_dbu 55.0]
 set queue [list [[$block findBTerm clk] getNet]]
