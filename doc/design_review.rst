@@ -139,3 +139,37 @@ for a load, the unchanged stage figure and read latency, the count of 16 and
 its restart, the resets' effect on the port turn and the flag, and the
 700 ps budget of the ready flop's input, which the drop enters only through a
 term built from registers.
+
+6 Findings of the clock gate review
+===================================
+
+The clock sections of the specification (8.1 and 8.2) and the constraint
+files' clock-path limit were reviewed against the requirements for release
+1.1, after the layout of the regional gate copies had been built and before
+its whole sign-off had ended. The findings are listed below.
+
+==== ========= ============================================= ================================================ ==========================================
+No.  Severity  Failing case                                  Fix                                              Covered by
+==== ========= ============================================= ================================================ ==========================================
+C1   moderate  a 60 um clock wire into two gate clock pins,  8.1 states that the ratio is no bound, and the   ``make check-slew``, part of
+               driven by a BUFx16f, reads about 61.6 ps at   own slew check holds every tree pin to 60 ps at  ``make signoff``; a limit of 60 ps at every
+               SS and 60.4 ps at TT, inside the limit of     TT as well as to 63 ps at every corner in both   corner, which the tree of release 1.1
+               63 ps and over 60 ps at TT, since the wire's  modes                                            meets (53.9 ps at SS), is left for the
+               share of a slew is alike at every corner                                                       next change to the constraints
+C2   minor     8.1 claimed 44 ps of common path pessimism    the figure is given as about a tenth of the      specification 8.1
+               removal between flops of one leaf, but 5%     shared latency at SS
+               derates return at most 0.10/1.05 of a
+               344 ps path, 32.8 ps
+C3   minor     BUFx24 has the input of a BUFx16f and a       none in release 1.1, whose worst tree pin is     not covered
+               faster edge (38.7 ps into 46 fF at SS, 44.5   53.9 ps at SS
+               ps for BUFx16f), so BUFx16f is not the
+               strongest buffer
+==== ========= ============================================= ================================================ ==========================================
+
+A further reading of the plan's own slew check as reading TT alone did not
+hold, since the check reads SS, TT and FF in both modes, which 8.1 now says.
+The review found sound the enable path to a far copy of a tracker entry's gate
+(about 70 ps to spare by its estimate, with 40 ps of it spent on the larger
+setup of an ICGx8DC), hold at the banks, scan shift through the copies, which
+all take ``scan_en``, the ECO rules, port register skew, and the power of the
+220 added gates (0.25 to 0.66 mW of switching at TT by its estimate).

@@ -318,22 +318,24 @@ registers then stay within 9.3 ps of their mean at SS, against sign-off's
 30 ps. With the 5% late derate, the flops' clock pins see the edge 317.5 to
 344.3 ps after the ``clk`` port at SS (``make tree-figures`` on the final
 layout of release 1.1). Common path pessimism removal gives back the derates
-of the shared part of two flops' clock paths, 44 ps at SS between two flops of
-one leaf.
+of the shared part of two flops' clock paths, about a tenth of the shared
+latency at SS.
 
-The slew check holds every pin of the tree (buffers, gates and clock pins) to
-60 ps at TT, and both constraint files set a clock-path transition limit of
-63 ps, which sign-off's electrical check applies at every corner. The limit is
-60 ps times 1.06, the least ratio of SS to TT slew seen over the tree's pins at
-the tree stage. That ratio belongs to nets whose wire sets the edge, since one
-set of RC rules serves every corner, so a pin within 63 ps at SS is within
-60 ps at TT. Three rules keep the tree within the limit. The clock gates are
-split by region (section 8.2), so no gate's net crosses the die. The tree
-builder keeps every way between two tree cells within 60 um. The driver of
-each tree net that runs over 55 um to a load, or that feeds a bank's clock
-buffer, takes the strongest cell of its kind (BUFx16f, ICGx8DC). Buffers on the
-long wires after the tree were tried and set aside, since they delayed the
-branches that they cut past the port skew limit (run ``clock_slew``). In
+Both constraint files set a clock-path transition limit of 63 ps, which
+sign-off's electrical check applies at every corner. The limit is 60 ps times
+1.06, the least ratio of SS to TT slew seen over the tree's pins at the tree
+stage, on nets whose wire sets the edge, since one set of RC rules serves every
+corner. The ratio is not a bound, because a pin whose edge the wire sets almost
+alone has a ratio near 1. The project's slew check (``make check-slew``, part
+of ``make signoff``) therefore reads every pin of the tree (buffers, gates and
+clock pins) at SS, TT and FF in both modes, and fails where a pin is over 63 ps
+at any corner or over 60 ps at TT. Three rules keep the tree within both. The
+clock gates are split by region (section 8.2), so no gate's net crosses the
+die. The tree builder keeps every way between two tree cells within 60 um. The
+driver of each tree net that runs over 55 um to a load, or that feeds a bank's
+clock buffer, takes the strongest cell of its kind (BUFx16f, ICGx8DC). Buffers
+on the long wires after the tree were tried and set aside, since they delayed
+the branches that they cut past the port skew limit (run ``clock_slew``). In
 release 1.1 the worst tree pin is 53.9 ps at SS and 42.2 ps at TT (run
 ``clock_gate_split``).
 
