@@ -217,3 +217,15 @@ insertion and 7 ps of flow setup, and a new base needs both whole sign-offs
 and the ECO revisions' except lists again. The next attempt would take trial
 11 and bound the bank write gates' nets in the same way, with the own checks
 read before any whole run.
+
+9. Outcome in release 1.1
+-------------------------
+
+The cause that trials 1 to 11 worked around, one gate whose net crosses the
+die, was removed at its source in release 1.1. Each clock gate gets one copy
+for each region of its registers after global placement, the tree builder
+bounds the way between tree cells to 60 um as in trial 11, and the bank
+clock buffers and the drivers that feed them are sized up. The worst tree pin
+fell from 93.1 to 42.2 ps at TT, with port registers within 9.3 ps of their
+mean at SS. ``runs/clock_gate_split.rst`` records the seven trials of that
+change and its figures.

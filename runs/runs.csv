@@ -69,3 +69,16 @@ ci_3fec59a,2026-12-25,b1c42e4,CI (make ci from a clean clone with an empty HOME)
 release_eco_3fec59a,2026-12-25,69d6c20,release run of ECO A then ECO B (routed and filled),34.4,0.0,4.8,0,0,11579,71931,"signoff run signoff/opm_eco.toml --release in a clean clone of 3fec59a with the locked limits beside it: SIGNOFF FAIL, 29 passed, only mutants failed (25 of 30, tool row); lock passed; frozen 11 of 11; record 18 of 18; own checks pass but tree pin slew (95.1 ps)"
 release_eco_a_3fec59a,2026-12-25,69d6c20,ECO A alone (routed and filled),,,,,,,,"signoff run signoff/opm_eco_a.toml --only frozen,equiv in the same clone: frozen 11 of 11 and equiv 6 of 6 passed"
 release_3fec59a,2026-12-25,b1c42e4,release run of the base (routed and filled),34.5,0.0,4.8,0,0,11572,71897,"signoff run signoff/opm.toml --release in the same clone after the ECO revision's run: SIGNOFF FAIL, 28 passed, only mutants failed (25 of 30, tool row); lock passed; record 17 of 17; own checks pass but tree pin slew (93.1 ps); SLVT 5.9%"
+split_trial1,2026-12-25,b1c42e4,clock tree (working build),16.0,0.0,5.1,,,,,"clock gates split by region with small groups joined to the nearest copy (317 gates); global-route estimate 128.7 ps at TT on clknet_3_4__f_clk; port registers up to 35.5 ps from their mean at SS; set aside"
+split_trial2,2026-12-25,b1c42e4,clock tree (scratch at 4 threads),7.1,0.0,6.0,,,,,"small groups join a copy only within one region side (352 gates); estimate 120.7 ps at TT at clkbuf_0_clk/A, 9 pins over 60 ps"
+split_trial3,2026-12-25,b1c42e4,clock tree (scratch at 4 threads),12.6,0.0,5.7,,,,,"as split_trial2 with tree cells at most 100 um apart; estimate 79.7 ps at TT at clkbuf_0_clk/A, 3 pins over 60 ps"
+split_trial4,2026-12-25,b1c42e4,clock tree (scratch at 4 threads),17.1,0.0,5.8,,,,,"as split_trial2 with tree cells at most 60 um apart; estimate 54.3 ps at TT and 65.1 ps at SS; port registers within 13.0 ps of their mean at SS; the same DEF at 10 threads"
+split_trial5,2026-12-25,b1c42e4,finish (working build),32.5,0.0,6.2,0,0,,,"as split_trial4 with the clock-path limit of 63 ps (340 gates); extracted 47.3 ps at TT, 65.8 ps at SS at clkbuf_bank_6/Y, 5 bank buffer outputs over 63 ps at SS; port registers within 11.6 ps at SS"
+split_trial6,2026-12-25,b1c42e4,finish (working build),28.7,0.0,6.4,0,0,,74399,"BUFx16f bank buffers; 47.4 ps at TT, 62.8 ps at SS at clkbuf_bank_3/A behind a BUFx6f leaf buffer, 0.2 ps within the limit"
+split_trial7,2026-12-25,b1c42e4,finish (working build),46.3,0.0,6.7,0,0,,73532,"drivers of the nets that feed bank buffers sized up (scripts of 17bb283); 42.2 ps at TT, 53.9 ps at SS, 40.1 ps at FF; port registers within 9.3 ps of their mean at SS; ready flop 600.6 ps, ECO A 634.4 ps, ECO B 615.0 ps; ECO frozen checks 11 of 11 each"
+equiv_split,2026-12-25,b1c42e4,equivalence of the stitched netlist,,,,,,,,"split netlist against the RTL with registers free: no answer after 1800 s, as it stood and with cloned gates allowed (4588 registers without partner); synthesized netlist against the RTL and stitched netlist against the synthesized one with cloned gates allowed: both passed"
+ci_54900d8,2026-12-25,b1c42e4,CI (make ci from a clean clone with an empty HOME),,,,,,,,"7 passed, 0 failed in 13 minutes; both equivalence steps passed on the stitched netlist with the regional gate copies"
+signoff_5899f17,2026-12-25,b1c42e4,whole sign-off of the base (routed and filled),44.7,0.0,6.7,0,0,11844,73532,"make signoff in a clean clone of 5899f17 with the locked limits beside it: SIGNOFF OPEN, 27 passed, only mutants open (25 of 30, tool row); lock 3 of 3; runs/signoff.csv recorded; port skew 9.1 ps; power 158.55 mW; own checks all pass, tree pins 42.2 ps TT, 53.9 ps SS, 40.1 ps FF"
+signoff_eco_a_5899f17,2026-12-25,69d6c20,ECO A alone (routed and filled),,,,,,,,"signoff run signoff/opm_eco_a.toml --only frozen,equiv in the same clone: frozen 11 of 11 and equiv 6 of 6; 59 added, 10 resized, 5 moved, 38 removed"
+signoff_eco_5899f17,2026-12-25,69d6c20,whole sign-off of ECO A then ECO B (routed and filled),36.5,0.0,6.7,0,0,11850,73567,"make signoff in the same clone: SIGNOFF OPEN, 28 passed, only mutants open (25 of 30, tool row); frozen 11 of 11 (ECO B 34 added, 0 resized, 0 moved, 20 removed); own checks all pass, tree pins 42.7 ps TT, 53.9 ps SS; ready flop 634.4 ps (A), 615.0 ps (B)"
+ci_7e30ede,2026-12-25,b1c42e4,CI (make ci from a clean clone with an empty HOME),,,,,,,,"7 passed, 0 failed in 15 minutes, beside the base's sign-off run"
