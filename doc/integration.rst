@@ -150,6 +150,16 @@ It passes only when each check fails for its own reason.
 other. In scan shift both clocks run at 100 MHz. Both clock pins and both
 reset pins are on the east edge below the notch.
 
+The block's own tree brings ``clk`` to its port registers 304.7 ps after the
+pin at SS on average, 229.3 ps at TT and 186.6 ps at FF in the base of release
+1.1 (sign-off run ``signoff_5899f17``), against 284.8, 211.1 and 169.9 ps in
+release 1.0. The handed-over constraints and the timing models carry that
+latency in the port timing. Inside the block every pin of the tree stays
+within 60 ps at TT and within the constraint files' clock-path limit of 63 ps
+at every corner. The constraints drive ``clk`` and ``reg_clk`` with a
+``BUFx4_ASAP7_75t_L``, so the chip's tree should bring its edge to the pins no
+slower than that cell would.
+
 ``rst_n`` and ``reg_rst_n`` may be asserted and released at any time, each
 for at least its minimum length (interface section 6). The butterfly lanes and
 the load-store unit must be reset with ``rst_n``, and must drop any write-back
@@ -184,35 +194,38 @@ VDD and VSS enter on M9 pins over the block's M8 and M9 mesh. The chip grid
 must feed them from straps no further apart than the block's own.
 
 The power figure is the sign-off command's average over the testbench's
-sustained workload (run ``test=workload``), at the TT corner (0.70 V, 25 C),
-on the final layout with its extracted parasitics. Its activity comes from a
+sustained workload (run ``test=workload``), at the TT corner (0.70 V, 25 C), on
+the final layout with its extracted parasitics. Its activity comes from a
 simulation without cell delays, so glitch power is left out. The table below
-splits the figure of each revision as the release runs gave it (runs
-``release_3fec59a`` and ``release_eco_3fec59a``).
+splits the figure of each revision as the sign-off runs of release 1.1 gave it
+(runs ``signoff_5899f17`` and ``signoff_eco_5899f17``).
 
 =========================================== ========== ========== =========
 Part                                        Base (mW)  ECO (mW)   Basis
 =========================================== ========== ========== =========
-Logic cells, clock tree included             18.9       19.3      Liberty
+Logic cells, clock tree included             21.0       21.4      Liberty
 Bank macros, from their Liberty              89.5       89.6      estimate
 Bank macros, 3 mW per macro added            48.0       48.0      estimate
-Total                                       156.4      156.9      estimate
+Total                                        158.6      159.0     estimate
 =========================================== ========== ========== =========
 
-The logic's share is the standard cells' internal, switching and leakage
-power from the kit's TT Liberty. It holds 4.5 mW of clock tree, 6.9 mW (ECO
-7.1 mW) of registers and 7.5 mW (ECO 7.8 mW) of combinational cells. The
-banks' share has two parts. The first is the power that the macro's own
-Liberty gives for the workload's activity, and that Liberty is a typical-only
-view, so the same figure stands at every corner. The second is the 3 mW at
-full activity that the specification assumes for each macro, which the
-sign-off configuration adds to each of the 16 instances whatever its
-activity. Both parts are estimates, and so is the total. No power figure was
-taken at SS or FF.
+The logic's share is the standard cells' internal, switching and leakage power
+from the kit's TT Liberty. It holds 6.4 mW of clock tree (6.4 mW in the ECO
+revision), 6.9 mW (7.0 mW) of registers and 7.8 mW (8.0 mW) of combinational
+cells. The clock tree's share was 4.5 mW in release 1.0, before the regional
+copies of the clock gates. The banks' share has two parts. The first is the
+power that the macro's own Liberty gives for the workload's activity, and that
+Liberty is a typical-only view, so the same figure stands at every corner. The
+second is the 3 mW at full activity that the specification assumes for each
+macro, which the sign-off configuration adds to each of the 16 instances
+whatever its activity. Both parts are estimates, and so is the total. No power
+figure was taken at SS or FF.
 
-The static IR drop is 1.59% on VDD and 1.58% on VSS in both revisions (11.1
-to 11.2 mV, at banks 4 and 5), against 3% per rail, from the same instance
-powers with ideal supplies at the M9 pins. It rests on the same estimates.
+The static IR drop of the base is 1.71% on VDD and 1.69% on VSS, and that of
+the ECO revision 1.71% and 1.69%, against 3% per rail, from the same instance
+powers with ideal supplies at the M9 pins. The worst drop sits at the clock
+buffer of bank 4 (``clkbuf_bank_10``) in the base. It rests on the same
+estimates.
 
 7 Test
 ======
@@ -226,12 +239,12 @@ is transparent while ``scan_en`` is 1.
 8 Known limits
 ==============
 
-Neither revision is signed off. Release 1.0 hands over the best routed
-database of each, and its release note gives the open items with their
-figures. They also stand in ``signoff/pending``.
+Neither revision is signed off. Release 1.1 hands over the best routed
+database of each, and its release note gives the open item with its figures.
+It also stands in ``signoff/pending``.
 
-The views of release 1.0 were built from both revisions in a clean clone of
-the release commit and read back by ``make handoff-check`` and ``make
+The views of release 1.1 were built from both revisions in a clean clone of
+commit 5899f17 and read back by ``make handoff-check`` and ``make
 handoff-eco-check``, which passed. The constraints of each mode gave the same
 arrival and required times as the project constraints at all 6,628 compared
 entries, within 0.001 ps. ``make handoff-check-bad`` broke the base views and

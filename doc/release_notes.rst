@@ -1,16 +1,19 @@
 =========================================
-Arusha-OPM operand memory: release 1.0
+Arusha-OPM operand memory: release notes
 =========================================
 
-1 Release
-=========
+1 Release 1.1
+=============
 
-Release 1.0 hands both revisions of the hard block ``opm`` to chip
-integration. It is commit 3fec59a (tag ``v1.0``). Neither revision is signed
-off. The release run of each ended SIGNOFF FAIL on the mutants check alone,
-which stands open under a row of ``signoff/pending`` whose reason starts with
-'tool:', and a release run allows no open item. Section 6 gives that item and
-the one miss of the project's own checks.
+Release 1.1 hands both revisions of the hard block ``opm`` to chip
+integration again, with a new clock tree. Its layout and flow are those of
+commit 5899f17, on which both revisions were built and signed off, and its
+documents follow that commit. The later commit db30010 changes only comments
+of the tree stage, which then gave the same DEF byte for byte. The RTL, the testbench, the port timing and the
+function are those of release 1.0. Neither revision is signed off, since the
+mutants check stays open under its 'tool:' row (section 7). Every other check
+of the sign-off command and every own check of the project passed on both
+revisions.
 
 2 Revisions
 ===========
@@ -34,40 +37,74 @@ load/unload request waits. ECO B makes STATUS bit 6 a sticky hazard-hold flag,
 cleared by COMMAND bit 2, and the revision reads ID 0x4F50_1002. Section 7 of
 the interface specification gives both changes exactly.
 
-3 Build and release runs
-========================
+3 Changes from release 1.0
+==========================
 
-Commit 3fec59a was cloned into an empty folder with the locked limits beside
-it, and both revisions were built there with ``make gds eco-gds`` (10
-threads). Every final DEF, netlist and SPEF came out byte for byte equal to
-those of runs ``signoff_7b7c662`` (base) and ``signoff_eco_1aca327`` (ECO),
-and every GDS equal to them apart from the write times, which the GDS of
-this release no longer carries (``runs/rebuild_3fec59a.rst``).
+In release 1.0 the worst pin of the clock tree was 93.1 ps at TT against
+60 ps, on the first net below a tracker entry's clock gate. Each such gate
+clocks registers beside the banks of both bank quadrants, so its net ran 220
+to 310 um of wire. Release 1.1 removes that cause and holds the tree to a
+clock-path transition limit at every corner. The changes are these:
 
-Two release runs were made in that clone, one after the other and each with
-its own output folder. The table below gives their verdicts.
+- A layout stage after global placement gives each clock gate one copy for
+  each region of its registers, a square of a quarter of the box side, with
+  the gate's clock, enable and test enable. The 120 gates of the netlist
+  become 340. The RTL is unchanged.
+- The tree builder keeps every way between two tree cells within 60 um, the
+  bank clock buffers are BUFx16f, and the driver of each net that feeds a bank
+  buffer takes the strongest buffer.
+- Both constraint files set a clock-path transition limit of 63 ps, and the
+  project's slew check holds every tree pin to it at every corner and to
+  60 ps at TT (specification section 8.1).
+- Equivalence is proved in two steps, the synthesized netlist against the RTL
+  and each layout netlist against the synthesized one, with copies of a gate
+  allowed.
+- ``make signoff`` builds both revisions before either sign-off run and runs
+  the project's own checks beside each run.
+- ECO A and ECO B were applied again as scripts on the new base, with their
+  except lists and the moved-cell goal, 735 cells or 1% of the new base's
+  73,532 placed cells, written again.
 
-=================================================== ======================= ==================================
-Command                                             Run                     Verdict
-=================================================== ======================= ==================================
-``signoff run signoff/opm_eco.toml --release``      ``release_eco_3fec59a`` SIGNOFF FAIL, 29 passed, only
-                                                                            mutants failed
-``signoff run signoff/opm.toml --release``          ``release_3fec59a``     SIGNOFF FAIL, 28 passed, only
-                                                                            mutants failed
-=================================================== ======================= ==================================
+``runs/clock_gate_split.rst`` records the change, its seven trials and the
+figures before and after it.
 
-The lock check passed in both, so the limits of ``signoff/opm.limits.toml``
-are those of the specification as locked. The record check held each run's
-figures to ``runs/signoff.csv``. ``runs/release_3fec59a.rst`` records both
-runs.
+4 Build and sign-off runs
+=========================
 
-4 Views
+Commit 5899f17 was cloned into an empty folder with the locked limits beside
+it, and ``make signoff`` was run there at 10 threads. It built both revisions
+from synthesis. Every DEF, netlist and SPEF came out byte for byte equal to
+those of the working build in which the flow was tried. It then ran the
+sign-off command on each revision with ``--record``, which wrote
+``runs/signoff.csv``, with the own checks beside each run. The table below
+gives the verdicts.
+
+=================================================== ========================= ==================================
+Command                                             Run                       Verdict
+=================================================== ========================= ==================================
+``signoff run signoff/opm.toml --record``           ``signoff_5899f17``       SIGNOFF OPEN, 27 passed, only
+                                                                              mutants open
+``signoff run signoff/opm_eco_a.toml --only``       ``signoff_eco_a_5899f17`` frozen and equiv passed
+``frozen,equiv``
+``signoff run signoff/opm_eco.toml --record``       ``signoff_eco_5899f17``   SIGNOFF OPEN, 28 passed, only
+                                                                              mutants open
+=================================================== ========================= ==================================
+
+The lock check passed in both whole runs, so the limits and the testbench are
+those of the locked copy. ``runs/signoff_5899f17.rst`` records the runs. The
+release runs of release 1.1, ``signoff run`` with ``--release`` on each
+revision, have not been made. A release run compares its figures with the
+record, so it must follow a run with ``--record`` and cannot be combined with
+one. Both would fail on the mutants row, as those of release 1.0 did.
+
+5 Views
 =======
 
 The views of each revision were built in the same clone with ``make
 handoff`` and ``make handoff-eco``, and read back by ``make handoff-check``
-and ``make handoff-eco-check``, which passed. The table below gives the
-folders. Section 3 of the integration notes describes each file.
+and ``make handoff-eco-check``, which passed. ``make handoff-check-bad``
+failed on each broken input, as it must. The table below gives the folders.
+Section 3 of the integration notes describes each file.
 
 ========= ========================= ==================================================
 Revision  Folder                    Files
@@ -81,69 +118,94 @@ ECO       ``build/opm/handoff_eco`` the same files for the ECO revision
 Figures on paths that touch the banks, and every power and IR drop figure,
 rest on the banks' typical-only views and are estimates.
 
-5 Figures
+6 Figures
 =========
 
-The table below gives the main figures of each revision.
+The table below gives the main figures of each revision in release 1.1, with
+the base's figures of release 1.0 for comparison.
 
-================================= ================== ================= =================
-Figure                            Limit              Base              ECO revision
-================================= ================== ================= =================
-Setup slack, ``clk`` at SS        at least 0         +34.5 ps          +34.4 ps
-Hold slack at FF and SS           at least 0         +4.8 ps, +13.2 ps +4.8 ps, +13.2 ps
-Scan shift setup slack at SS      at least 0         +811.6 ps         +811.5 ps
-Port register skew, ``clk`` at SS at most 50 ps      20.3 ps           20.2 ps
-Clock slew at TT (sign-off)       at most 60 ps      36.2 ps           36.2 ps
-Tree pin slew at TT (own check)   at most 60 ps      93.1 ps, open     95.1 ps, open
-Read latency                      at most 7 cycles   5 cycles          5 cycles
-2,048-point radix-4 stage         at most 135 cycles 133 cycles        133 cycles
-Cells at synthesis                at most 104,000    56,877            56,794
-Cells placed                                         71,897            71,931
-SLVT share (own check)            at most 35%        5.9%              5.9%
-Static IR drop, VDD               at most 3%         1.59%             1.59%
-Power at TT, workload             estimate           156.4 mW          156.9 mW
-Coverage, lines and branches      at least 90%       99.6%, 99.3%      99.6%, 99.3%
-Mutants caught, full draw         at least 26 of 30  25 of 30, open    25 of 30, open
-Mutants caught, control draw      at least 14 of 20  17 of 20          18 of 20
-DRC and LVS                       no new class       pass              pass
-ECO A added, resized, moved       250, 250, 718                        60, 41, 3
-ECO B added, resized, moved       250, 250, 718                        35, 0, 0
-================================= ================== ================= =================
+================================= ================== ================= ================= =================
+Figure                            Limit              Base 1.0          Base 1.1          ECO 1.1
+================================= ================== ================= ================= =================
+Setup slack, ``clk`` at SS        at least 0         +34.5 ps          +44.7 ps          +36.5 ps
+Hold slack at FF                  at least 0         +4.8 ps           +6.7 ps           +6.7 ps
+Hold slack at SS                  at least 0         +13.2 ps          +23.4 ps          +23.4 ps
+Scan shift setup slack at SS      at least 0         +811.6 ps         +817.7 ps         +817.4 ps
+Port register skew, ``clk`` at SS at most 50 ps      20.3 ps           9.1 ps            9.1 ps
+Clock slew at TT (sign-off)       at most 60 ps      36.2 ps           37.3 ps           37.3 ps
+Tree pin slew at TT (own check)   at most 60 ps      93.1 ps           42.2 ps           42.7 ps
+Tree pin slew at SS (own check)   at most 63 ps      101.0 ps          53.9 ps           53.9 ps
+Read latency                      at most 7 cycles   5 cycles          5 cycles          5 cycles
+2,048-point radix-4 stage         at most 135 cycles 133 cycles        133 cycles        133 cycles
+Cells at synthesis                at most 104,000    56,877            56,877            56,794
+Cells placed                                         71,897            73,532            73,567
+Clock gates                                          120               340               340
+SLVT share (own check)            at most 35%        5.9%              7.1%              7.1%
+Static IR drop                    at most 3%         1.59%             1.71%             1.71%
+Power at TT, workload             estimate           156.4 mW          158.6 mW          159.0 mW
+Clock tree power at TT, workload  estimate           4.5 mW            6.4 mW            6.4 mW
+Coverage, lines and branches      at least 90%       99.6%, 99.3%      99.6%, 99.3%      99.6%, 99.3%
+Mutants caught, full draw         at least 26 of 30  25 of 30, open    25 of 30, open    25 of 30, open
+Mutants caught, control draw      at least 14 of 20  17 of 20          17 of 20          18 of 20
+DRC and LVS                       no new class       pass              pass              pass
+================================= ================== ================= ================= =================
 
-The base figures come from run ``release_3fec59a`` and the ECO figures from
-run ``release_eco_3fec59a``. The tree pin slew and the SLVT share come from
-the project's own checks, and ECO A's counts from its stage log, in the same
-clone.
+The base figures of release 1.0 come from run ``release_3fec59a``, those of
+release 1.1 from runs ``signoff_5899f17`` and ``signoff_eco_5899f17``, and the
+tree pin slew and the SLVT share from the own checks beside them.
 
-6 Open items
+The table below gives each ECO's cells as the sign-off command's frozen check
+counts them, against the limits of the specification.
+
+====== ============ ============ ============ ============
+ECO    Added        Resized      Moved        Removed
+====== ============ ============ ============ ============
+Limit  250          250          735
+A      59           10           5            38
+B      34           0            0            20
+====== ============ ============ ============ ============
+
+ECO A's stage log counts 1 cell moved, since it leaves out the four cells that
+repair resized and legalization moved as well, and ECO B's counts 18 removed.
+In release 1.0 the README and this note gave ECO A's 3 moved cells from its
+stage log, and the README gave 59 removed cells for the ECO revision, which is
+neither ECO's figure. The command's figures for release 1.0 were 60 added,
+41 resized, 9 moved and 39 removed for ECO A, and 35 added, 0 resized,
+0 moved and 22 removed for ECO B. ECO A's ready flop input arrives
+at 634.4 ps and ECO B's at 615.0 ps, within the 700 ps budget.
+
+7 Open items
 ============
 
-The items below keep both revisions from sign-off. Each stands in
+The item below keeps both revisions from sign-off. It stands in
 ``signoff/pending`` with its figure.
 
 Mutants. Both revisions catch 25 of the 30 mutants of the full draw against a
 bar of 26. The sign-off command sets aside a survivor that changes only a
 RAM's pins while idle, or that shows only when a clock gate's test pin rises,
 but on this design its analysis prints that the design is too large, so
-survivors 11 and 17, one of each class, count against the bar. The release
-runs of version 1.6d printed the same. ``make prove-idle-mutants`` stands in
-for that analysis. It proves on ``opm_bank`` that each of the two gives the
-macro the same writes and reads as the bank as written, and it fails on a
-case that loses a write. The other three survivors reach no port in
-functional mode.
+survivors 11 and 17, one of each class, count against the bar. The runs of
+release 1.1 printed the same. ``make prove-idle-mutants`` stands in for that
+analysis. It proves on ``opm_bank`` that each of the two gives the macro the
+same writes and reads as the bank as written, and it fails on a case that
+loses a write. The other three survivors reach no port in functional mode.
 
-Clock tree pin slew. The project's own check reads the slew at every pin of
-the clock tree, and the worst is 93.1 ps at TT on the base and 95.1 ps on the
-ECO revision, against 60 ps, on the first net below a tracker entry's clock
-gate. The sign-off command's clock slew figure, 36.2 ps, passes. Eleven trials
-are recorded in ``runs/clock_slew.rst``. The best, 67.9 ps, came with wire
-buffers that cost port skew, and the last, a 100 um bound between tree cells,
-gave 77.2 ps. The next step is that bound with the bank write gates' nets
-bounded as well.
+The clock tree pin slew, the second open item of release 1.0, is closed.
 
-7 Sign-off status
+8 Release 1.0
+=============
+
+Release 1.0 is commit 3fec59a (tag ``v1.0``). Its release runs
+``release_3fec59a`` and ``release_eco_3fec59a`` ended SIGNOFF FAIL, each with
+only the mutants check failed, and its clock tree pin slew was 93.1 ps (base)
+and 95.1 ps (ECO) at TT (``runs/release_3fec59a.rst``). It is still built from
+its own commit. A clone of 3fec59a builds both revisions with ``make gds
+eco-gds``, whose outputs ``runs/rebuild_3fec59a.rst`` records, and its views
+with ``make handoff`` and ``make handoff-eco``.
+
+9 Sign-off status
 =================
 
-Neither revision is signed off, and release 1.0 is handed over as the best
-routed database of each. A later release that brings both rows to a pass will
+Neither revision is signed off, and release 1.1 is handed over as the best
+routed database of each. A release that brings the mutants row to a pass will
 be signed off by a release run that ends SIGNOFF PASS.

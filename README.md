@@ -20,97 +20,101 @@ The picture shows the final layout's cells and banks without wires.
 
 ## Status
 
-The block is **not signed off**, in either revision. Release 1.0 is commit
-3fec59a (tag `v1.0`, `doc/release_notes.rst`), and it hands both revisions to
-chip integration from their best routed databases. The RTL is frozen at
-commit b1c42e4.
+The block is **not signed off**, in either revision. Release 1.1 is the
+layout and flow of commit 5899f17, with the documents that follow it, and it
+hands both revisions to chip integration from their routed databases, with a
+clock tree whose every pin is now within 60 ps at TT
+(`doc/release_notes.rst`). The RTL is frozen at commit b1c42e4 and
+is unchanged since release 1.0 (commit 3fec59a, tag `v1.0`).
 
-Commit 3fec59a was cloned into an empty folder with the locked limits beside
-it, and both revisions were built there with make. Their final DEF, netlists
-and SPEF came out byte for byte equal to those of the earlier whole sign-off
-runs `signoff_7b7c662` and `signoff_eco_1aca327`, and their GDS equal apart
-from write times (`runs/rebuild_3fec59a.rst`). The release runs were then made
-one after the other, `signoff run signoff/opm_eco.toml --release` (run
-`release_eco_3fec59a`) and `signoff run signoff/opm.toml --release` (run
-`release_3fec59a`). Each ended SIGNOFF FAIL with the lock check passed and
-every check passed except mutants (`runs/release_3fec59a.rst`).
+Commit 5899f17 was cloned into an empty folder with the locked limits beside
+it, and `make signoff` was run there (10 threads). It built both revisions from
+synthesis, and their final DEF, netlists and SPEF came out byte for byte equal
+to those of the working build in which the flow was tried
+(`runs/clock_gate_split.rst`). The sign-off command then ran on each with
+`--record`, with the project's own checks beside it (`runs/signoff_5899f17.rst`).
+The base ended SIGNOFF OPEN with 27 checks passed (run `signoff_5899f17`),
+and the ECO revision ended SIGNOFF OPEN with 28 checks passed (run
+`signoff_eco_5899f17`). In both the lock check passed and only mutants is open, under its pending row. ECO A alone
+passed its frozen and equivalence checks. Every own check passed on both
+revisions, the clock tree pin slew among them.
 
-Neither revision is signed off for two reasons. First, mutants stands at 25
-of 30 caught against a bar of 26 in both. Its pending row starts with `tool:`,
-because the sign-off command's analysis that sets aside survivors changing
-only a RAM's pins while idle, or showing only when a clock gate's test pin
-rises, prints that the design is too large, as it did again in both release
-runs. Survivors 11 and 17 are of those classes, and the project's own proof
-`make prove-idle-mutants` stands in for that analysis. It proves on the bank
-that each gives the macro the same writes and reads as the bank as written.
-The other three survivors reach no port (`signoff/pending`). A release run
-allows nothing open, so it fails on that row. Second, of the project's own
-checks the clock tree pin slew fails, at 93.1 ps (base) and 95.1 ps (ECO) at
-TT against 60 ps, after eleven trials (`runs/clock_slew.rst`). Every other own
-check passed on both revisions in the release clone.
+Neither revision is signed off, because mutants stands at 25 of 30 caught
+against a bar of 26. Its pending row starts with `tool:`, because the sign-off
+command's analysis that sets aside survivors changing only a RAM's pins while
+idle, or showing only when a clock gate's test pin rises, prints that the
+design is too large, as it did again in both runs. Survivors 11 and 17 are of
+those classes, and the project's own proof `make prove-idle-mutants` stands in
+for that analysis. It proves on the bank that each gives the macro the same
+writes and reads as the bank as written. The other three survivors reach no
+port (`signoff/pending`). The release runs of release 1.1, which allow no open
+item and would fail on that row as those of release 1.0 did, have not been
+made.
 
-The ECO revision (ECO A then ECO B) stays within its budgets (ECO A 60 added,
-41 resized, 3 moved, ECO B 35 added, 0 resized, 0 moved), its frozen checks
-and equivalence proofs pass, and ECO A's ready flop input meets its 700 ps
-budget (`runs/eco_ready_path.rst`). ECO A is for the next stepping and ECO B
-awaits its customer's approval. The views of both revisions were built in the
-release clone with `make handoff` and `make handoff-eco` and read back by
-their checks. Every miss stands in `signoff/pending` with its figure.
+The ECO revision (ECO A then ECO B) stays within its budgets, its frozen
+checks and equivalence proofs pass, and ECO A's ready flop input meets its
+700 ps budget. ECO A is for the next stepping and ECO B awaits its customer's
+approval. The views of both revisions were built in the same clone with `make
+handoff` and `make handoff-eco` and read back by their checks, which passed.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure measured
-in the release runs of release 1.0 and by the project's own checks in the same
-clone (`runs/release_3fec59a.rst`). Runs are recorded in `runs/`. Figures on
-paths that touch the banks rest on the banks' typical-only timing views and
-are estimates, and so are power and IR drop.
+in the whole sign-off of release 1.1 and by the project's own checks beside it
+(`runs/signoff_5899f17.rst`). Runs are recorded in `runs/`. Figures on paths
+that touch the banks rest on the banks' typical-only timing views and are
+estimates, and so are power and IR drop.
 
-| Target | Limit | Base (release_3fec59a) | ECO revision (release_eco_3fec59a) |
+| Target | Limit | Base (signoff_5899f17) | ECO revision (signoff_eco_5899f17) |
 |---|---|---|---|
-| Core clock at SS, setup | 1.0 GHz, slack >= 0 | +34.5 ps | +34.4 ps |
-| Hold at FF and SS | slack >= 0 | +4.8 ps (FF), +13.2 ps (SS) | +4.8 ps (FF), +13.2 ps (SS) |
-| Scan shift at 100 MHz | slack >= 0 | +811.6 ps setup, +4.8 ps hold | +811.5 ps setup |
+| Core clock at SS, setup | 1.0 GHz, slack >= 0 | +44.7 ps | +36.5 ps |
+| Hold at FF and SS | slack >= 0 | +6.7 ps (FF), +23.4 ps (SS) | +6.7 ps (FF), +23.4 ps (SS) |
+| Scan shift at 100 MHz | slack >= 0 | +817.7 ps setup, +6.7 ps hold | +817.4 ps setup, +6.7 ps hold |
 | Register clock 100 MHz, asynchronous | crossings listed | 6 of 6 crossing items pass | 6 of 6 crossing items pass |
 | Read latency | at most 7 cycles | 5 | 5 |
 | 2,048-point radix-4 stage | at most 135 cycles | 133 | 133, 189 with load/unload traffic |
 | Die area | at most 39,490 um2 | 39,490 um2 (198.72 um box) | outline frozen |
-| Cells | at most 104,000 | 56,877 at synthesis, 71,897 placed | 56,794 at synthesis, 71,931 placed; A 60 added, 41 resized, B 35 added, 0 resized, 59 removed |
+| Cells | at most 104,000 | 56,877 at synthesis, 73,532 placed | 56,794 at synthesis, 73,567 placed; A 59 added, 10 resized, 38 removed; B 34 added, 0 resized, 20 removed |
 | Starting utilization of the L | 46% | 45.55% | not applicable |
-| SLVT share of cells (own check) | at most 35% | 5.9% (4,234 of 71,897) | 5.9% (4,243 of 71,931) |
+| SLVT share of cells (own check) | at most 35% | 7.1% (5,256 of 73,532) | 7.1% (5,248 of 73,567) |
 | West band density, final layout (own check) | at most 60% | 56.0% | 56.0% |
-| Static IR drop | at most 3% per rail | 1.59% | 1.59% |
-| Clock slew (sign-off's clocks figure) | at most 60 ps at TT | 36.2 ps | 36.2 ps |
-| Clock-pin slew, every tree pin (own check) | at most 60 ps at TT | 93.1 ps (open) | 95.1 ps (open) |
-| Port register skew | 5% or 30 ps | 20.3 ps | 20.2 ps |
-| Ready flop input | 700 ps budget | 642.1 ps at placement | 669.3 ps (A), 663.5 ps (B) |
-| ECO cells added or resized | at most 250 each | not applicable | A 60 + 41, B 35 + 0 |
-| ECO cells moved | at most 1% (718) | not applicable | A 3, B 0 |
+| Static IR drop | at most 3% per rail | 1.71% | 1.71% |
+| Clock slew at register pins (sign-off) | at most 60 ps at TT | 37.3 ps | 37.3 ps |
+| Clock-pin slew, every tree pin (own check) | 60 ps at TT, 63 ps at every corner | 42.2 ps TT, 53.9 ps SS, 40.1 ps FF | 42.7 ps TT, 53.9 ps SS, 40.1 ps FF |
+| Port register skew | 5% or 30 ps | 9.1 ps | 9.1 ps |
+| Ready flop input | 700 ps budget | 600.6 ps at placement | 634.4 ps (A), 615.0 ps (B) |
+| ECO cells added or resized | at most 250 each | not applicable | A 59 + 10, B 34 + 0 |
+| ECO cells moved | at most 1% (735) | not applicable | A 5, B 0 |
 | DRC, LVS | no new class, clean | pass | pass |
 | Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | 99.6% lines, 99.3% branches |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30 (open, tool row), 17 of 20 | 25 of 30 (open, tool row), 18 of 20 |
-| Power (workload, TT) | estimate | 156.4 mW, logic 18.9 mW | 156.9 mW, logic 19.3 mW |
+| Power (workload, TT) | estimate | 158.6 mW, logic 21.0 mW, clock tree 6.4 mW | 159.0 mW, logic 21.4 mW, clock tree 6.4 mW |
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the function
-checks of the sign-off command (lock, design, bench, coverage, mutants), the flow through global
-placement with its constraint, macro and supply checks and the equivalence of
-the stitched netlist, detailed placement with the early sign-off, the
-floorplan and scan target check with its failing case, the ready path check
-and the bank proof of two mutant survivors with its failing case. From a clean
-clone with an empty HOME it passed in about 15 minutes (commit 3fec59a, 7
-steps passed).
+checks of the sign-off command (lock, design, bench, coverage, mutants), the
+flow through global placement and the clock gate copies with its constraint,
+macro and supply checks, the equivalence of the synthesized netlist with the
+RTL and of the stitched netlist with the synthesized one, detailed placement
+with the early sign-off, the floorplan and scan target check with its failing
+case, the ready path check and the bank proof of two mutant survivors with its
+failing case. From a clean clone of commit 7e30ede with an empty HOME it
+passed 7 steps, 0 failed, in 15 minutes. The commits after it change only
+documents and records.
 
-`make signoff` rebuilds the block from a clean checkout to GDS, runs the
-sign-off command on it with `--record` and then the project's own checks on
-the final layout and netlist, and then builds the ECO revision on that base
-(`make eco-gds`) and signs it off with its own checks (`make eco-signoff`).
-`make handoff` and `make handoff-eco` build the views of each revision for
-chip integration, and `make model` runs the ordering models (outside CI). A
-release is judged by `signoff run signoff/opm_eco.toml --release` and then
-`signoff run signoff/opm.toml --release` in a clean clone of the release
-commit with both revisions built by `make gds eco-gds`, and with the locked
-limits beside it, so that the lock check compares them.
+`make signoff` rebuilds both revisions from a clean checkout to GDS, the base
+and then the ECO revision on it (`make eco-gds`). It then runs the sign-off
+command on the base with `--record`, with the project's own checks on the final
+layout and netlist beside it, and then signs the ECO revision off in the same
+way (`make eco-signoff`). `make handoff` and `make handoff-eco` build the views
+of each revision for chip integration, and `make model` runs the ordering
+models (outside CI). A release is judged in a clean clone of the release
+commit, with the locked limits beside it so that the lock check compares them,
+by `make signoff SIGNOFF_FLAGS=--release` once a run with `--record` has
+written the figures that a release run compares, or by `signoff run
+signoff/opm_eco.toml --release` and `signoff run signoff/opm.toml --release`
+on the built revisions.
 
 The project needs these tools on the machine: the sign-off command `signoff`,
 the synthesis, layout, simulation and equivalence tools named in
@@ -126,6 +130,6 @@ read from the installed flow scripts (`FLOW_HOME`, default `/opt/orfs/flow`).
 - `doc/interface.rst`: ports, registers, bank map, stage walk and every outcome.
 - `doc/design_review.rst`: review findings with their fixes and tests.
 - `doc/integration.rst`: views, clocks, resets, port timing and power for chip integration.
-- `doc/release_notes.rst`: release 1.0, its release runs, views and open items.
+- `doc/release_notes.rst`: releases 1.1 and 1.0, their runs, views and open items.
 - `model/README.rst`: the ordering models and what they found.
 - `tools/README.rst`: the tools, their versions and which step each runs.
