@@ -224,6 +224,7 @@ check-slew:
 # Counts of clock gates, tree buffers and delay cells by the path they serve,
 # and the insertion of clk at SS, for the run records
 tree-figures:
+	@mkdir -p $(CHECKS)
 	$(CLOCK_ENV) OPM_CHECK_SDC=$(SDC_FUNC) $(CHECK_LAYOUT) scripts/tree_figures.tcl > $(CHECKS)/tree_figures.log 2>&1 \
 	  || (tail -20 $(CHECKS)/tree_figures.log; exit 1)
 	grep '^tree_figures' $(CHECKS)/tree_figures.log
