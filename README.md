@@ -101,7 +101,7 @@ with the early sign-off, the floorplan and scan target check with its failing
 case, the ready path check and the bank proof of two mutant survivors with its
 failing case. From a clean clone of commit 7e30ede with an empty HOME it
 passed 7 steps, 0 failed, in 15 minutes. The commits after it change only
-documents and records.
+documents, records and the `tree-figures` target, which CI does not run.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS, the base
 and then the ECO revision on it (`make eco-gds`). It then runs the sign-off
