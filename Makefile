@@ -24,7 +24,7 @@ SDC_SHIFT = constraints/opm_shift.sdc
 SETTINGS  = flow/settings.tcl flow/stage.tcl
 
 .PHONY: all synth floorplan power scan global-place clock-gates stitch place picture \
-        check-floorplan check-floorplan-bad early equivalence ci-flow versions clean FORCE
+        check-floorplan check-floorplan-bad early equivalence equivalence-bad ci-flow versions clean FORCE
 
 all: place
 
@@ -130,6 +130,21 @@ EQ_STAGE ?= detail_place
 equivalence: $(BUILD)/$(EQ_STAGE)/opm.odb
 	tclsh $(EQUIV_JOB) $(TOP) $(BUILD) $(THREADS) $(BUILD)/synth/opm.v $(RTL_FILES)
 	tclsh $(EQUIV_SYNTH_JOB) $(TOP) $(BUILD)/$(EQ_STAGE) $(THREADS) $(BUILD)/$(EQ_STAGE)/opm.v $(BUILD)/synth/opm.v
+
+# The ready flop of the synthesized netlist takes its own output, and the proof
+# against the RTL must find the difference.
+EQUIV_CASE = tests/cases/synth_ready_held.txt
+EQUIV_BAD  = $(BUILD)/equivalence_bad
+
+equivalence-bad: $(BUILD)/synth/opm.v
+	@rm -rf $(EQUIV_BAD); mkdir -p $(EQUIV_BAD)/synth
+	tclsh scripts/break_netlist.tcl $(BUILD)/synth/opm.v $(EQUIV_CASE) $(EQUIV_BAD)/synth/opm.v
+	cp -r $(BUILD)/synth/stages $(EQUIV_BAD)/synth/
+	@if tclsh $(EQUIV_JOB) $(TOP) $(EQUIV_BAD) $(THREADS) $(EQUIV_BAD)/synth/opm.v $(RTL_FILES) \
+	    > $(EQUIV_BAD)/equivalence.log 2>&1; then \
+	  echo "the equivalence with the RTL passed a ready flop that holds its state"; exit 1; fi
+	@grep 'differs from the RTL' $(EQUIV_BAD)/equivalence.log
+	@echo "the equivalence with the RTL failed on the held ready flop, as it must"
 
 # ------------------------------------------------------------------------------
 # CI: the flow through global placement
