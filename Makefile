@@ -412,9 +412,9 @@ handoff-eco:
 handoff-eco-check:
 	$(MAKE) --no-print-directory handoff-check HANDOFF=$(ECO_HANDOFF)
 
-# The abstract loses one pin and the SS model is cut short, and the functional
-# constraints are broken three ways, as the case files say. Each check must
-# fail for that reason.
+# The abstract loses one pin, the SS model is cut short, the FF model is the SS
+# model renamed, and the functional constraints are broken three ways, as the
+# case files say. Each check must fail for that reason.
 HANDOFF_CASE     = tests/cases/handoff_views_broken.txt
 HANDOFF_SDC_CASE = tests/cases/handoff_sdc_broken.txt
 HANDOFF_BAD      = $(HANDOFF_LOGS)/bad
@@ -434,7 +434,13 @@ handoff-check-bad:
 	if OPM_CHECK_HANDOFF=$(HANDOFF_BAD) OPM_CHECK_LEF=$(HANDOFF)/opm.lef OPM_CHECK_MODELS=SS $(HANDOFF_TIMING) \
 	    > $(HANDOFF_BAD)/check_liberty.log 2>&1; then echo "check_handoff_liberty passed a cut model"; exit 1; fi; \
 	grep 'opm_SS.lib does not read' $(HANDOFF_BAD)/check_liberty.log || exit 1; \
-	echo "the hand-off checks failed on the broken abstract and model, as they must"
+	grep -q '^fast_from_slow' $(HANDOFF_CASE) || { echo "$(HANDOFF_CASE) names no slow fast model"; exit 1; }; \
+	mkdir -p $(HANDOFF_BAD)/corners; cp $(HANDOFF)/opm_TT.lib $(HANDOFF_BAD)/corners/; \
+	sed 's/opm_SS/opm_FF/' $(HANDOFF)/opm_SS.lib > $(HANDOFF_BAD)/corners/opm_FF.lib; \
+	if OPM_CHECK_HANDOFF=$(HANDOFF_BAD)/corners OPM_CHECK_LEF=$(HANDOFF)/opm.lef OPM_CHECK_MODELS="FF TT" $(HANDOFF_TIMING) \
+	    > $(HANDOFF_BAD)/check_corners.log 2>&1; then echo "check_handoff_liberty passed a fast model with slow delays"; exit 1; fi; \
+	grep 'clock to output of opm_FF.lib' $(HANDOFF_BAD)/check_corners.log || exit 1; \
+	echo "the hand-off checks failed on the broken abstract and models, as they must"
 	@test -s $(HANDOFF)/opm_func.sdc || { echo "no constraints in $(HANDOFF) to break"; exit 1; }; \
 	awk '$$1 == "prepend" { sub(/^prepend +/, ""); print }' $(HANDOFF_SDC_CASE) > $(HANDOFF_BAD)/source.sdc; \
 	cat $(HANDOFF)/opm_func.sdc >> $(HANDOFF_BAD)/source.sdc; \
