@@ -10,15 +10,6 @@ load_design $build/global_place/opm.odb
 set block [ord::get_db_block]
 set side  [ord::microns_to_dbu $gate_region_side]
 
-proc center {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc distance {a b} {
-    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
 proc centroid {points} {
     set x 0
     set y 0

@@ -79,15 +79,6 @@ proc clock_driver {net} {
     return NULL
 }
 
-proc center {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc distance {a b} {
-    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
 # Ungated leaves: nets reached from the clk port through buffers alone that
 # drive register clock pins
 set clk_leaves {}

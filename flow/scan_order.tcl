@@ -56,11 +56,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # ------------------------------------------------------------------------------
 # Depth first from each clock port. Among the cells and flops on one net the
 # nearest to the last flop taken comes next, which keeps the scan wires short.
-proc inst_center {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 proc tree_loads {net} {
     set cells {}
     set flops {}
@@ -86,10 +81,10 @@ proc tree_order {net cursor_name order_name} {
     lassign [tree_loads $net] cells flops
 
     set items {}
-    foreach flop $flops { lappend items [list flop $flop [inst_center $flop]] }
+    foreach flop $flops { lappend items [list flop $flop [center $flop]] }
     foreach cell $cells {
         lassign $cell inst out
-        if {$out ne "NULL"} { lappend items [list tree $out [inst_center $inst]] }
+        if {$out ne "NULL"} { lappend items [list tree $out [center $inst]] }
     }
     while {[llength $items]} {
         set best 0
@@ -200,7 +195,7 @@ proc first_stage {inst} { regexp {stage_q\\?\[0\\?\]} [$inst getName] }
 # that alternate in direction. Within a tile the flops go leaf by leaf, the
 # leaves in tree order, and within a leaf each next flop is the nearest.
 proc nearest_order {flops cursor} {
-    set items [lmap inst $flops { list $inst {*}[inst_center $inst] }]
+    set items [lmap inst $flops { list $inst {*}[center $inst] }]
     set result {}
     lassign $cursor cx cy
     while {[llength $items]} {
@@ -230,14 +225,14 @@ proc tile_order {order} {
     foreach inst $order {
         set leaf [[[$inst findITerm CLK] getNet] getName]
         if {![dict exists $leaf_rank $leaf]} { dict set leaf_rank $leaf [incr rank] }
-        lassign [inst_center $inst] x y
+        lassign [center $inst] x y
         set row [expr {$y / $tile}]
         set column [expr {$x / $tile}]
         dict lappend tiles [list $row [expr {$row % 2 ? -$column : $column}]] [list [dict get $leaf_rank $leaf] $inst]
     }
 
     set keys [lsort -integer -index 0 [lsort -integer -index 1 [dict keys $tiles]]]
-    set cursor [inst_center [lindex $order 0]]
+    set cursor [center [lindex $order 0]]
     set result {}
     foreach key $keys {
         set leaves [dict create]
@@ -247,7 +242,7 @@ proc tile_order {order} {
         dict for {leaf flops} $leaves {
             set flops [nearest_order $flops $cursor]
             lappend result {*}$flops
-            set cursor [inst_center [lindex $flops end]]
+            set cursor [center [lindex $flops end]]
         }
     }
     return $result
@@ -304,7 +299,7 @@ dict for {port chains} $domains {
         set best -1
         set best_gap -1
         for {set index 0} {$index < [llength $candidates]} {incr index} {
-            lassign [inst_center [lindex $candidates $index]] x y
+            lassign [center [lindex $candidates $index]] x y
             set gap [expr {abs($x - $px) + abs($y - $py)}]
             if {$best_gap < 0 || $gap < $best_gap} {
                 set best $index
@@ -338,16 +333,6 @@ dict for {port chains} $domains {
 # ------------------------------------------------------------------------------
 # Every SI pin is taken off its net and joined to the QN net of its new
 # predecessor. Nets made for the old stitch that now drive nothing go.
-proc scan_output_net {inst block} {
-    set pin [$inst findITerm QN]
-    set net [$pin getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
-        $pin connect $net
-    }
-    return $net
-}
-
 set changes_after 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set flops [lindex $new_chains $chain]

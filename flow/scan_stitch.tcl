@@ -91,16 +91,6 @@ lappend chains $reg_order
 # with its neighbour.
 proc first_stage {inst} { regexp {stage_q\\?\[0\\?\]} [$inst getName] }
 
-proc output_net {inst block} {
-    set pin [$inst findITerm QN]
-    set net [$pin getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
-        $pin connect $net
-    }
-    return $net
-}
-
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set chain 0
 foreach flops $chains {
@@ -116,7 +106,7 @@ foreach flops $chains {
         set pin [$inst findITerm SI]
         if {[$pin getNet] ne "NULL"} { $pin disconnect }
         $pin connect $previous
-        set previous [output_net $inst $block]
+        set previous [scan_output_net $inst $block]
     }
 
     # The port keeps a buffer of its own, which replaces the tie of the RTL.

@@ -89,6 +89,31 @@ proc write_checkpoint {stage args} {
 }
 
 # ------------------------------------------------------------------------------
+# Places and scan nets
+# ------------------------------------------------------------------------------
+# Centre of a cell's box, and the Manhattan distance of two such points, in
+# database units
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Net of a scan flop's QN output, made where the output has none
+proc scan_output_net {inst block} {
+    set pin [$inst findITerm QN]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+        $pin connect $net
+    }
+    return $net
+}
+
+# ------------------------------------------------------------------------------
 # Fill and supplies
 # ------------------------------------------------------------------------------
 # Every gap in every row gets filler of the Vt beside it, and the taps stay.
