@@ -156,6 +156,7 @@ ci-flow: $(BUILD)/scan_stitch/opm.odb
 	  || (grep -E 'FAIL|Error' $(BUILD)/check_flow_shift.log; exit 1)
 	grep -h 'check_flow:' $(BUILD)/check_flow_func.log $(BUILD)/check_flow_shift.log
 	$(MAKE) equivalence EQ_STAGE=scan_stitch
+	$(MAKE) equivalence-bad
 
 versions:
 	@$(VERSION_SYNTHESIS); $(VERSION_LAYOUT); $(VERSION_EQUIVALENCE); $(VERSION_SIMULATION)

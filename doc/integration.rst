@@ -127,7 +127,12 @@ figures of bank paths given for the block.
 ``make handoff-eco-check`` those of the ECO revision. The abstract, netlist
 and parasitics are read in OpenROAD, the timing models in OpenSTA, the GDS in
 KLayout, and the database in the flow's router. The check fails where a view
-does not read or does not match the netlist's ports.
+does not read or does not match the netlist's ports. It also fails where the
+least or the largest clock-to-output delay of the three models does not rise
+from FF to TT to SS, as it would not in a fast model written with the slow
+corner loaded. The base's models of release 1.1, built in the clean clone of
+its release runs, give 60.09 to 323.21 ps at FF, 77.52 to 403.74 ps at TT and
+107.35 to 548.31 ps at SS (``runs/release_1cba450.rst``).
 
 The constraints of each mode are timed twice on the handed-over database with
 its parasitics at SS, once from the project file with the SDC procedures and once from

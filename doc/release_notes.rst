@@ -6,14 +6,15 @@ Arusha-OPM operand memory: release notes
 =============
 
 Release 1.1 hands both revisions of the hard block ``opm`` to chip
-integration again, with a new clock tree. Its layout and flow are those of
-commit 5899f17, on which both revisions were built and signed off, and its
-documents follow that commit. The later commit db30010 changes only comments
-of the tree stage, which then gave the same DEF byte for byte. The RTL, the testbench, the port timing and the
-function are those of release 1.0. Neither revision is signed off, since the
-mutants check stays open under its 'tool:' row (section 7). Every other check
-of the sign-off command and every own check of the project passed on both
-revisions.
+integration again, with a new clock tree. It is commit 1cba450 (tag
+``v1.1``). Its layout and flow are those of commit 5899f17, on which both
+revisions were built and signed off, and its documents follow that commit.
+The later commit db30010 changes only comments of the tree stage, which then
+gave the same DEF byte for byte. The RTL, the testbench, the port timing and
+the function are those of release 1.0. Neither revision is signed off, since
+the mutants check stays open under its 'tool:' row (section 7), and the
+release runs of release 1.1 fail on it alone. Every other check of the
+sign-off command and every own check of the project passed on both revisions.
 
 2 Revisions
 ===========
@@ -91,19 +92,47 @@ Command                                             Run                       Ve
 =================================================== ========================= ==================================
 
 The lock check passed in both whole runs, so the limits and the testbench are
-those of the locked copy. ``runs/signoff_5899f17.rst`` records the runs. The
-release runs of release 1.1, ``signoff run`` with ``--release`` on each
-revision, have not been made. A release run compares its figures with the
-record, so it must follow a run with ``--record`` and cannot be combined with
-one. Both would fail on the mutants row, as those of release 1.0 did.
+those of the locked copy. ``runs/signoff_5899f17.rst`` records the runs.
+
+A release run compares its figures with the record, so it must follow a run
+with ``--record`` and cannot be combined with one. Commit 1cba450 was then
+cloned into an empty folder with the locked limits beside it, and ``make
+signoff SIGNOFF_FLAGS=--release`` was run there at 10 threads. Both revisions
+were built again from synthesis, byte for byte equal to those of the run
+above, and the table below gives the verdicts of the release runs.
+
+=================================================== ========================= ==================================
+Command                                             Run                       Verdict
+=================================================== ========================= ==================================
+``signoff run signoff/opm.toml --release``          ``release_1cba450``       SIGNOFF FAIL, 28 passed, only
+                                                                              mutants failed
+``signoff run signoff/opm_eco_a.toml --only``       ``release_eco_a_1cba450`` frozen and equiv passed
+``frozen,equiv``
+``signoff run signoff/opm_eco.toml --release``      ``release_eco_1cba450``   SIGNOFF FAIL, 29 passed, only
+                                                                              mutants failed
+=================================================== ========================= ==================================
+
+In both release runs the lock check passed, the record check held every
+figure to ``runs/signoff.csv`` and passed, and every figure equals that of the
+run with ``--record``. Every own check passed beside them.
+``runs/release_1cba450.rst`` records the release runs. Section 8 of that
+record gives the commits made after 1cba450, which change the equivalence
+jobs, the model check and their failing cases, and share three procedures
+among the layout scripts with a layout that stays the same byte for byte.
 
 5 Views
 =======
 
-The views of each revision were built in the same clone with ``make
-handoff`` and ``make handoff-eco``, and read back by ``make handoff-check``
-and ``make handoff-eco-check``, which passed. ``make handoff-check-bad``
-failed on each broken input, as it must. The table below gives the folders.
+The views of each revision were built in the clean clone of 5899f17 and
+again in that of 1cba450 with ``make handoff`` and ``make handoff-eco``, and
+read back by ``make handoff-check`` and ``make handoff-eco-check``, which
+passed both times. ``make handoff-check-bad`` failed on each broken input, as
+it must. Each timing model is written in a session with only its corner's
+Liberty loaded, since a model written with several corners loaded takes the
+slow corner's clock-to-output delays and would hide hold misses at the top.
+The model check now holds those delays in corner order (commit 8e2ad65). The
+views of 1cba450 pass it, with the base's clock-to-output delays at 60.09 to
+323.21 ps (FF), 77.52 to 403.74 ps (TT) and 107.35 to 548.31 ps (SS). The table below gives the folders.
 Section 3 of the integration notes describes each file.
 
 ========= ========================= ==================================================
@@ -152,7 +181,8 @@ DRC and LVS                       no new class       pass              pass     
 
 The base figures of release 1.0 come from run ``release_3fec59a``, those of
 release 1.1 from runs ``signoff_5899f17`` and ``signoff_eco_5899f17``, and the
-tree pin slew and the SLVT share from the own checks beside them.
+tree pin slew and the SLVT share from the own checks beside them. The release
+runs ``release_1cba450`` and ``release_eco_1cba450`` gave the same figures.
 
 The table below gives each ECO's cells as the sign-off command's frozen check
 counts them, against the limits of the specification.
@@ -185,7 +215,8 @@ bar of 26. The sign-off command sets aside a survivor that changes only a
 RAM's pins while idle, or that shows only when a clock gate's test pin rises,
 but on this design its analysis prints that the design is too large, so
 survivors 11 and 17, one of each class, count against the bar. The runs of
-release 1.1 printed the same. ``make prove-idle-mutants`` stands in for that
+release 1.1 printed the same, the release runs and a run of mutants alone
+(``mutants_1cba450``) among them. ``make prove-idle-mutants`` stands in for that
 analysis. It proves on ``opm_bank`` that each of the two gives the macro the
 same writes and reads as the bank as written, and it fails on a case that
 loses a write. The other three survivors reach no port in functional mode.
@@ -207,5 +238,7 @@ with ``make handoff`` and ``make handoff-eco``.
 =================
 
 Neither revision is signed off, and release 1.1 is handed over as the best
-routed database of each. A release that brings the mutants row to a pass will
+routed database of each. Its release runs ``release_1cba450`` and
+``release_eco_1cba450`` ended SIGNOFF FAIL with only the mutants check
+failed. A release that brings the mutants row to a pass will
 be signed off by a release run that ends SIGNOFF PASS.

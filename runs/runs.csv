@@ -82,3 +82,8 @@ signoff_5899f17,2026-12-25,b1c42e4,whole sign-off of the base (routed and filled
 signoff_eco_a_5899f17,2026-12-25,69d6c20,ECO A alone (routed and filled),,,,,,,,"signoff run signoff/opm_eco_a.toml --only frozen,equiv in the same clone: frozen 11 of 11 and equiv 6 of 6; 59 added, 10 resized, 5 moved, 38 removed"
 signoff_eco_5899f17,2026-12-25,69d6c20,whole sign-off of ECO A then ECO B (routed and filled),36.5,0.0,6.7,0,0,11850,73567,"make signoff in the same clone: SIGNOFF OPEN, 28 passed, only mutants open (25 of 30, tool row); frozen 11 of 11 (ECO B 34 added, 0 resized, 0 moved, 20 removed); own checks all pass, tree pins 42.7 ps TT, 53.9 ps SS; ready flop 634.4 ps (A), 615.0 ps (B)"
 ci_7e30ede,2026-12-25,b1c42e4,CI (make ci from a clean clone with an empty HOME),,,,,,,,"7 passed, 0 failed in 15 minutes, beside the base's sign-off run"
+mutants_1cba450,2026-12-25,b1c42e4,mutants alone (sign-off command 1.6d),,,,,,,,"signoff run signoff/opm.toml --only mutants -j 4 on the working build of 1cba450, own output folder, 508 s: 25 of 30 caught, the same five survivors, and again 'survivors were not tried for differences that no output uses: the design is too large'; the tool row stays"
+release_1cba450,2026-12-25,b1c42e4,release run of the base (routed and filled),44.7,0.0,6.7,0,0,11844,73532,"make signoff SIGNOFF_FLAGS=--release in a clean clone of 1cba450 with the locked limits beside it, layout byte-equal to signoff_5899f17: SIGNOFF FAIL, 28 passed, only mutants failed (25 of 30, tool row, which a release does not allow open); lock 3 of 3; record 17 of 17; own checks all pass, tree pins 42.2 ps TT, 53.9 ps SS, 40.1 ps FF"
+release_eco_a_1cba450,2026-12-25,69d6c20,ECO A alone (routed and filled),,,,,,,,"signoff run signoff/opm_eco_a.toml --only frozen,equiv in the same clone: frozen 11 of 11 and equiv 6 of 6; 59 added, 10 resized, 5 moved, 38 removed"
+release_eco_1cba450,2026-12-25,69d6c20,release run of ECO A then ECO B (routed and filled),36.5,0.0,6.7,0,0,11850,73567,"same make signoff: SIGNOFF FAIL, 29 passed, only mutants failed (25 of 30, tool row); lock 2 of 2; frozen 11 of 11 (ECO B 34 added, 0 resized, 0 moved, 20 removed); record 18 of 18; own checks all pass, tree pins 42.7 ps TT, 53.9 ps SS; ready flop 634.4 ps (A), 615.0 ps (B)"
+rebuild_9f20120,2026-12-26,b1c42e4,rebuild of both revisions from synthesis,,,,,,,,"make gds eco-gds at 10 threads in the working build after the stage procedures were shared: every stage's DEF and netlist and the final DEF, netlist, SPEF and GDS of the base, ECO A and ECO B byte-equal to release_1cba450's clone, in 7.5 minutes"

@@ -128,9 +128,10 @@ same arrival and required times as the project constraints at all 6,628
 compared entries within 0.000 ps, and every broken input of the failing case
 failed its check.
 
-6. Not run
-----------
+6. Release runs
+---------------
 
-The release runs of release 1.1 (``--release``) have not been made. Each takes
-about 70 minutes, and both would fail on the mutants row, which a release
-does not allow open.
+The release runs of release 1.1 (``--release``) were not made in this clone.
+They were made later in a clean clone of commit 1cba450, whose layout equals
+this one byte for byte, and both failed on the mutants row alone, which a
+release does not allow open (``runs/release_1cba450.rst``).

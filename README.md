@@ -20,36 +20,40 @@ The picture shows the final layout's cells and banks without wires.
 
 ## Status
 
-The block is **not signed off**, in either revision. Release 1.1 is the
-layout and flow of commit 5899f17, with the documents that follow it, and it
-hands both revisions to chip integration from their routed databases, with a
-clock tree whose every pin is now within 60 ps at TT
-(`doc/release_notes.rst`). The RTL is frozen at commit b1c42e4 and
-is unchanged since release 1.0 (commit 3fec59a, tag `v1.0`).
+The block is **not signed off**, in either revision. Release 1.1 is commit
+1cba450 (tag `v1.1`), whose layout and flow are those of commit 5899f17, and
+it hands both revisions to chip integration from their routed databases, with
+a clock tree whose every pin is now within 60 ps at TT
+(`doc/release_notes.rst`). The RTL is frozen at commit b1c42e4 and is
+unchanged since release 1.0 (commit 3fec59a, tag `v1.0`).
 
-Commit 5899f17 was cloned into an empty folder with the locked limits beside
-it, and `make signoff` was run there (10 threads). It built both revisions from
-synthesis, and their final DEF, netlists and SPEF came out byte for byte equal
-to those of the working build in which the flow was tried
-(`runs/clock_gate_split.rst`). The sign-off command then ran on each with
-`--record`, with the project's own checks beside it (`runs/signoff_5899f17.rst`).
-The base ended SIGNOFF OPEN with 27 checks passed (run `signoff_5899f17`),
-and the ECO revision ended SIGNOFF OPEN with 28 checks passed (run
-`signoff_eco_5899f17`). In both the lock check passed and only mutants is open, under its pending row. ECO A alone
+Commit 1cba450 was cloned into an empty folder with the locked limits beside
+it, and `make signoff SIGNOFF_FLAGS=--release` was run there (10 threads). It
+built both revisions from synthesis, and their final DEF, netlists, SPEF and
+GDS came out byte for byte equal to those of the whole sign-off of commit
+5899f17 (`runs/signoff_5899f17.rst`), whose runs wrote `runs/signoff.csv`. It
+then made the two release runs, with the project's own checks beside each
+(`runs/release_1cba450.rst`). The base ended SIGNOFF FAIL with 28 checks
+passed (run `release_1cba450`), and the ECO revision ended SIGNOFF FAIL with
+29 checks passed (run `release_eco_1cba450`). In both the lock check and the
+record check passed, and mutants was the only check that failed. ECO A alone
 passed its frozen and equivalence checks. Every own check passed on both
-revisions, the clock tree pin slew among them.
+revisions, the clock tree pin slew among them. The whole sign-off of 5899f17
+with `--record` had ended SIGNOFF OPEN in both revisions (runs
+`signoff_5899f17` and `signoff_eco_5899f17`), with only mutants open under
+its pending row.
 
 Neither revision is signed off, because mutants stands at 25 of 30 caught
 against a bar of 26. Its pending row starts with `tool:`, because the sign-off
 command's analysis that sets aside survivors changing only a RAM's pins while
 idle, or showing only when a clock gate's test pin rises, prints that the
-design is too large, as it did again in both runs. Survivors 11 and 17 are of
-those classes, and the project's own proof `make prove-idle-mutants` stands in
-for that analysis. It proves on the bank that each gives the macro the same
-writes and reads as the bank as written. The other three survivors reach no
-port (`signoff/pending`). The release runs of release 1.1, which allow no open
-item and would fail on that row as those of release 1.0 did, have not been
-made.
+design is too large, as it did again in both release runs and in a run of
+mutants alone (`mutants_1cba450`). Survivors 11 and 17 are of those classes,
+and the project's own proof `make prove-idle-mutants` stands in for that
+analysis. It proves on the bank that each gives the macro the same writes and
+reads as the bank as written. The other three survivors reach no port
+(`signoff/pending`). A release allows no open item, so the release runs fail
+on that row, as those of release 1.0 did.
 
 The ECO revision (ECO A then ECO B) stays within its budgets, its frozen
 checks and equivalence proofs pass, and ECO A's ready flop input meets its
@@ -57,15 +61,22 @@ checks and equivalence proofs pass, and ECO A's ready flop input meets its
 approval. The views of both revisions were built in the same clone with `make
 handoff` and `make handoff-eco` and read back by their checks, which passed.
 
+The commits after 1cba450 change the equivalence jobs, the hand-off model
+check, the failing cases of both, the sharing of three procedures among the
+layout scripts, and the documents and records. The layout scripts' change was
+shown to give the same layout byte for byte (`runs/release_1cba450.rst`,
+section 8).
+
 ## Targets and results
 
 The table gives each target of the specification against the figure measured
-in the whole sign-off of release 1.1 and by the project's own checks beside it
-(`runs/signoff_5899f17.rst`). Runs are recorded in `runs/`. Figures on paths
+in the release runs of release 1.1 and by the project's own checks beside them
+(`runs/release_1cba450.rst`). Every figure equals that of the whole sign-off
+of 5899f17 (`runs/signoff_5899f17.rst`). Runs are recorded in `runs/`. Figures on paths
 that touch the banks rest on the banks' typical-only timing views and are
 estimates, and so are power and IR drop.
 
-| Target | Limit | Base (signoff_5899f17) | ECO revision (signoff_eco_5899f17) |
+| Target | Limit | Base (release_1cba450) | ECO revision (release_eco_1cba450) |
 |---|---|---|---|
 | Core clock at SS, setup | 1.0 GHz, slack >= 0 | +44.7 ps | +36.5 ps |
 | Hold at FF and SS | slack >= 0 | +6.7 ps (FF), +23.4 ps (SS) | +6.7 ps (FF), +23.4 ps (SS) |
@@ -87,7 +98,7 @@ estimates, and so are power and IR drop.
 | ECO cells moved | at most 1% (735) | not applicable | A 5, B 0 |
 | DRC, LVS | no new class, clean | pass | pass |
 | Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | 99.6% lines, 99.3% branches |
-| Mutants | 26 of 30, 14 of 20 | 25 of 30 (open, tool row), 17 of 20 | 25 of 30 (open, tool row), 18 of 20 |
+| Mutants | 26 of 30, 14 of 20 | 25 of 30 (fails, tool row), 17 of 20 | 25 of 30 (fails, tool row), 18 of 20 |
 | Power (workload, TT) | estimate | 158.6 mW, logic 21.0 mW, clock tree 6.4 mW | 159.0 mW, logic 21.4 mW, clock tree 6.4 mW |
 
 ## Building and testing
@@ -96,7 +107,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function
 checks of the sign-off command (lock, design, bench, coverage, mutants), the
 flow through global placement and the clock gate copies with its constraint,
 macro and supply checks, the equivalence of the synthesized netlist with the
-RTL and of the stitched netlist with the synthesized one, detailed placement
+RTL and of the stitched netlist with the synthesized one, the proof against
+the RTL failing on a netlist whose ready flop holds its own output, detailed placement
 with the early sign-off, the floorplan and scan target check with its failing
 case, the ready path check and the bank proof of two mutant survivors with its
 failing case. From a clean clone of commit 7e30ede with an empty HOME it
