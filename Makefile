@@ -21,7 +21,7 @@ endif
 
 SDC_FUNC  = constraints/opm_func.sdc
 SDC_SHIFT = constraints/opm_shift.sdc
-SETTINGS  = flow/settings.tcl flow/stage.tcl
+SETTINGS  = flow/settings.tcl flow/libraries.tcl flow/stage.tcl
 
 .PHONY: all synth floorplan power scan global-place clock-gates stitch place picture \
         check-floorplan check-floorplan-bad early equivalence equivalence-bad ci-flow versions clean FORCE
@@ -42,7 +42,7 @@ endef
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-$(BUILD)/synth/inputs.sha: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE
+$(BUILD)/synth/inputs.sha: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/libraries.tcl tools/tools.mk FORCE
 	$(stamp)
 
 $(BUILD)/synth/opm.v: $(BUILD)/synth/inputs.sha

@@ -16,14 +16,8 @@ set cell_lefs  [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 set macro_lef  $platform/lef/fakeregfile_128x64.lef
 set macro_cell fakeregfile_128x64
 
-set slow_libs {}
-foreach group {SEQ INVBUF SIMPLE AO OA} {
-    lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib*]
-}
-foreach group {INVBUF SIMPLE AO OA} {
-    lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_SLVT_SS_nldm_*.lib*]
-}
-lappend slow_libs $platform/lib/NLDM/fakeregfile_128x64.lib
+source flow/libraries.tcl
+set slow_libs [slow_liberty_files $platform]
 
 # Fast corner for hold, with the register file's one typical view
 set fast_libs [lmap lib [lrange $slow_libs 0 end-1] { string map {_SS_ _FF_} $lib }]

@@ -37,7 +37,7 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_design_rule,$(revision))))
 # in the order of its design file and without the macro's model.
 define eco_synth_rule
 $(BUILD)/eco_$(1)/synth/inputs.sha: $(ECO_SRC)/src_$(1).sha $(ECO_SRC)/src_$(1)/design.json $(SDC_FUNC) \
-                                    tools/synth.tcl tools/tools.mk FORCE
+                                    tools/synth.tcl flow/libraries.tcl tools/tools.mk FORCE
 	$$(stamp)
 
 $(BUILD)/eco_$(1)/synth/opm.v: $(BUILD)/eco_$(1)/synth/inputs.sha
