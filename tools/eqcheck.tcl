@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] eqcheck_common.tcl]
 
 lassign $argv top build threads netlist
 set sources   [lrange $argv 4 end]
-set libraries [eqcheck_libraries $env(FLOW_HOME)/platforms/asap7]
+set libraries [slow_liberty_files $env(FLOW_HOME)/platforms/asap7]
 set work      [eqcheck_work $build]
 
 # ------------------------------------------------------------------------------

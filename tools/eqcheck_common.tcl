@@ -3,18 +3,8 @@
 # ==============================================================================
 # Sourced by tools/eqcheck.tcl and tools/eqcheck_synth.tcl.
 
-# Liberty of the cells that synthesis maps to, slow corner
-proc eqcheck_libraries {platform} {
-    set libraries {}
-    foreach group {SEQ INVBUF SIMPLE AO OA} {
-        lappend libraries {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib*]
-    }
-    foreach group {INVBUF SIMPLE AO OA} {
-        lappend libraries {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_SLVT_SS_nldm_*.lib*]
-    }
-    lappend libraries $platform/lib/NLDM/fakeregfile_128x64.lib
-    return $libraries
-}
+# The Liberty files are those that synthesis reads, from the flow's one list.
+source [file join [file dirname [info script]] .. flow libraries.tcl]
 
 # Work folder, emptied, with an inputs folder below it. eqcheck refuses paths
 # through links and inputs in its own folder.

@@ -12,15 +12,9 @@ set_thread_count $threads
 # ------------------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------------------
-# Flops and clock gates come from LVT alone. SLVT adds fast logic, and the
-# register file goes last because the first library sets the time unit.
-foreach group {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib*]
-}
-foreach group {INVBUF SIMPLE AO OA} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_SLVT_SS_nldm_*.lib*]
-}
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+# The SS views in the order of the flow's one list, whose file says why.
+source flow/libraries.tcl
+foreach lib [slow_liberty_files $platform] { read_liberty $lib }
 
 # DFFHQx4 has no scan twin, and scan flops are put in after the floorplan.
 set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFASRHQN* DFFL* DHL* DLL*}
