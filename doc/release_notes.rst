@@ -118,7 +118,8 @@ run with ``--record``. Every own check passed beside them.
 ``runs/release_1cba450.rst`` records the release runs. Section 8 of that
 record gives the commits made after 1cba450, which change the equivalence
 jobs, the model check and their failing cases, and share three procedures
-among the layout scripts with a layout that stays the same byte for byte.
+among the layout scripts and the Liberty list among synthesis, layout and
+equivalence, with netlists and a layout that stay the same byte for byte.
 
 5 Views
 =======

@@ -172,8 +172,8 @@ revision's run 34 added, 0 resized, 0 moved and 20 removed.
 8. Commits after the release
 ----------------------------
 
-Three later commits change scripts that the release runs did not use or that
-give the same result, and the list below gives what was run on each.
+Later commits change scripts that the release runs did not use or that give
+the same result, and the list below gives what was run on each.
 
 - 805496a and 232e8e0 change the two equivalence jobs and add a failing case
   for the proof against the RTL. On the working build of 1cba450 the proof of
@@ -188,3 +188,12 @@ give the same result, and the list below gives what was run on each.
   stage's DEF and netlist, and the final DEF, netlist, SPEF and GDS of the
   base, ECO A and ECO B, came out byte for byte equal to those of the clone of
   section 1 (run ``rebuild_9f20120``).
+- 35de461 and 357dcce put the SS Liberty list, which the layout settings, the
+  synthesis script and the equivalence jobs each held, once into
+  ``flow/libraries.tcl``. Both revisions were rebuilt from synthesis with it
+  at 10 threads in the working build (2026-12-26, 00:34 to 00:44 UTC). The
+  synthesized netlists of the base, ECO A and ECO B, every layout stage's DEF
+  and netlist, and the final DEF, netlist, SPEF and GDS of all three came out
+  byte for byte equal to those of the clone of section 1 (run
+  ``rebuild_357dcce``). The four proofs passed and both failing cases failed
+  on that build, and ``make handoff handoff-check`` passed on it.

@@ -63,8 +63,9 @@ handoff` and `make handoff-eco` and read back by their checks, which passed.
 
 The commits after 1cba450 change the equivalence jobs, the hand-off model
 check, the failing cases of both, the sharing of three procedures among the
-layout scripts, and the documents and records. The layout scripts' change was
-shown to give the same layout byte for byte (`runs/release_1cba450.rst`,
+layout scripts and of the Liberty list among synthesis, layout and
+equivalence, and the documents and records. The script changes were shown to
+give the same netlists and layout byte for byte (`runs/release_1cba450.rst`,
 section 8).
 
 ## Targets and results
