@@ -89,3 +89,4 @@ release_eco_1cba450,2026-12-25,69d6c20,release run of ECO A then ECO B (routed a
 rebuild_9f20120,2026-12-26,b1c42e4,rebuild of both revisions from synthesis,,,,,,,,"make gds eco-gds at 10 threads in the working build after the stage procedures were shared: every stage's DEF and netlist and the final DEF, netlist, SPEF and GDS of the base, ECO A and ECO B byte-equal to release_1cba450's clone, in 7.5 minutes"
 ci_77f6c9c,2026-12-26,b1c42e4,CI (make ci from a clean clone with an empty HOME),,,,,,,,"7 passed, 0 failed in 16 minutes; the stitched netlist's two equivalence steps passed and the proof against the RTL failed on its held ready flop, as it must"
 rebuild_357dcce,2026-12-26,b1c42e4,rebuild of both revisions from synthesis,,,,,,,,"make gds eco-gds at 10 threads in the working build after the Liberty list moved to flow/libraries.tcl: synthesized netlists of base, ECO A and ECO B, every stage's DEF and netlist and the final DEF, netlist, SPEF and GDS byte-equal to release_1cba450's clone; equivalence, equivalence-bad, eco-equivalence and eco-equivalence-bad as expected"
+ci_268361a,2026-12-26,b1c42e4,CI (make ci from a clean clone with an empty HOME),,,,,,,,"7 passed, 0 failed in 16 minutes, after the Liberty list moved to flow/libraries.tcl; the proof against the RTL failed on its held ready flop, as it must"

@@ -112,9 +112,9 @@ RTL and of the stitched netlist with the synthesized one, the proof against
 the RTL failing on a netlist whose ready flop holds its own output, detailed placement
 with the early sign-off, the floorplan and scan target check with its failing
 case, the ready path check and the bank proof of two mutant survivors with its
-failing case. From a clean clone of commit 77f6c9c with an empty HOME it
-passed 7 steps, 0 failed, in 16 minutes (2026-12-26, 00:16 to 00:32 UTC). The
-commit after it changes only this line and the CI row of `runs/runs.csv`.
+failing case. From a clean clone of commit 268361a with an empty HOME it
+passed 7 steps, 0 failed, in 16 minutes (2026-12-26). The commit after it
+changes only this line and the CI row of `runs/runs.csv`.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS, the base
 and then the ECO revision on it (`make eco-gds`). It then runs the sign-off
