@@ -114,22 +114,27 @@ module opm_cmd_sync
     end
   end
 
-  // status holding register and request
-  assign status_load = ~status_request & ~status_ack_sync;
+  // status request
+  assign status_load = ~status_request & ~status_ack_sync & handshake_reset_n;
 
   always_ff @(posedge clk) begin
     if (!handshake_reset_n) begin
       status_request <= 1'b0;
-      status_hold_q  <= '0;
-      hazard_flag_q  <= 1'b0;
-    end else begin
-      if (status_load) begin
-        status_request <= 1'b1;
-        status_hold_q  <= {sequence_q, stage, started, cmd_error, wb_error, done, busy};
-        hazard_flag_q  <= 1'b0;
-      end else if (status_ack_sync) begin
-        status_request <= 1'b0;
-      end
+    end else if (status_load) begin
+      status_request <= 1'b1;
+    end else if (status_ack_sync) begin
+      status_request <= 1'b0;
+    end
+  end
+
+  // status holding register
+  // No reset clears the word, because the register side can still capture it
+  // on its synchronized copy of a request that a reset has just dropped. The
+  // word is loaded only with the request, so it is known before its first use.
+  always_ff @(posedge clk) begin
+    if (status_load) begin
+      status_hold_q <= {sequence_q, stage, started, cmd_error, wb_error, done, busy};
+      hazard_flag_q <= 1'b0;
     end
   end
 
