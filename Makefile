@@ -167,7 +167,7 @@ clean:
 FORCE:
 
 # ------------------------------------------------------------------------------
-# Own checks: scan shift, reset X, clocks and Vt mix, clock slew
+# Own checks: scan shift, reset X, handshakes, clocks and Vt mix, clock slew
 # ------------------------------------------------------------------------------
 # Each check has a twin that runs it on a bad input from tests/cases/ and
 # passes only when the check fails there for that reason.
@@ -182,8 +182,8 @@ CLOCK_SPEF ?= $(firstword $(wildcard $(BUILD)/finish/opm.spef $(BUILD)/route/opm
 CLOCK_TREE ?= $(if $(filter %/detail_place/opm.def,$(CLOCK_DEF)),ideal,propagated)
 CLOCK_ENV   = OPM_CHECK_DEF=$(CLOCK_DEF) OPM_CHECK_SPEF=$(CLOCK_SPEF) OPM_CHECK_CLOCKS=$(CLOCK_TREE)
 
-.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-clocks check-clocks-bad \
-        check-slew check-slew-bad tree-figures
+.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-handshake-reset \
+        check-clocks check-clocks-bad check-slew check-slew-bad tree-figures
 
 $(CHECKS)/cells.v: scripts/cell_models.tcl
 	@mkdir -p $(@D)
@@ -213,6 +213,12 @@ check-xprop-bad: $(CHECKS)/cells.v
 	    > $(CHECKS)/xprop_bad.log 2>&1; then echo "check_xprop passed a flop without reset"; exit 1; fi
 	@grep 'opd_req_ready is unknown' $(CHECKS)/xprop_bad.log
 	@echo "check_xprop failed on the flop without reset, as it must"
+
+# The command and status crossings are swept with each reset. The modules come
+# from RTL_FILES, so the ECO sign-off runs the check on its patched tree.
+check-handshake-reset:
+	@mkdir -p $(CHECKS)
+	OPM_SIMULATE_4STATE="$(SIMULATE_4STATE)" tclsh scripts/check_handshake_reset.tcl $(CHECKS)/handshake_reset $(RTL_FILES)
 
 check-clocks:
 	@mkdir -p $(CHECKS)
