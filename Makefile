@@ -182,7 +182,7 @@ CLOCK_SPEF ?= $(firstword $(wildcard $(BUILD)/finish/opm.spef $(BUILD)/route/opm
 CLOCK_TREE ?= $(if $(filter %/detail_place/opm.def,$(CLOCK_DEF)),ideal,propagated)
 CLOCK_ENV   = OPM_CHECK_DEF=$(CLOCK_DEF) OPM_CHECK_SPEF=$(CLOCK_SPEF) OPM_CHECK_CLOCKS=$(CLOCK_TREE)
 
-.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-handshake-reset \
+.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-handshake-reset check-handshake-reset-bad \
         check-clocks check-clocks-bad check-slew check-slew-bad tree-figures
 
 $(CHECKS)/cells.v: scripts/cell_models.tcl
@@ -219,6 +219,28 @@ check-xprop-bad: $(CHECKS)/cells.v
 check-handshake-reset:
 	@mkdir -p $(CHECKS)
 	OPM_SIMULATE_4STATE="$(SIMULATE_4STATE)" tclsh scripts/check_handshake_reset.tcl $(CHECKS)/handshake_reset $(RTL_FILES)
+
+# Each case is applied to its own copy of rtl/. In the first the status word is
+# cleared by the resets again, in the second the core is armed by them, and the
+# check must fail on each for that reason.
+HANDSHAKE_BAD   = $(CHECKS)/handshake_bad
+HANDSHAKE_PATCH = patch -p1 -N --batch --fuzz=0 --no-backup-if-mismatch --reject-file=-
+
+define handshake_bad_case
+	@rm -rf $(HANDSHAKE_BAD)/$(1); mkdir -p $(HANDSHAKE_BAD)/$(1)
+	cp -r rtl $(HANDSHAKE_BAD)/$(1)/
+	$(HANDSHAKE_PATCH) -d $(HANDSHAKE_BAD)/$(1) < tests/cases/$(1).patch
+	@if OPM_SIMULATE_4STATE="$(SIMULATE_4STATE)" tclsh scripts/check_handshake_reset.tcl $(HANDSHAKE_BAD)/$(1)/work \
+	    $(HANDSHAKE_BAD)/$(1)/rtl/*.sv > $(HANDSHAKE_BAD)/$(1).log 2>&1; then \
+	  echo "check_handshake_reset passed $(1)"; exit 1; fi
+	@grep -m 2 '$(2)' $(HANDSHAKE_BAD)/$(1).log
+	@grep 'wrong' $(HANDSHAKE_BAD)/$(1).log
+endef
+
+check-handshake-reset-bad:
+	$(call handshake_bad_case,handshake_status_cleared,the register side captured)
+	$(call handshake_bad_case,handshake_command_armed,after a reset had reached the core)
+	@echo "check_handshake_reset failed on the cleared status word and on the armed core, as it must"
 
 check-clocks:
 	@mkdir -p $(CHECKS)
