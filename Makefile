@@ -323,8 +323,8 @@ picture-final: runs/opm_final.png
 # either run starts, then gets its own sign-off and checks. A release run
 # compares its figures with the record, so it takes SIGNOFF_FLAGS=--release
 # once a run with the default --record has written them.
-OWN_CHECKS    = check-floorplan check-floorplan-final check-ready check-scan check-xprop check-clocks check-slew \
-                prove-idle-mutants
+OWN_CHECKS    = check-floorplan check-floorplan-final check-ready check-scan check-xprop check-handshake-reset \
+                check-clocks check-slew prove-idle-mutants
 FINAL_CHECKS  = SCAN_NETLIST=$(BUILD)/finish/opm.v XPROP_NETLIST=$(BUILD)/finish/opm.v
 SIGNOFF_FLAGS ?= --record
 
@@ -360,7 +360,8 @@ prove-idle-mutants:
 # global placement with its constraint, macro and supply checks and the
 # equivalence of the stitched netlist, then detailed placement with the early
 # sign-off and the floorplan and scan target check with its failing case.
-CI_STEPS = ci-function ci-flow ci-early check-floorplan check-floorplan-bad check-ready prove-idle-mutants
+CI_STEPS = ci-function ci-flow ci-early check-floorplan check-floorplan-bad check-ready prove-idle-mutants \
+           check-handshake-reset check-handshake-reset-bad
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

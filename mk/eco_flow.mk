@@ -110,7 +110,7 @@ ECO_FINAL_CHECKS = FINAL_STAGE=eco FINAL_DEF=$(BUILD)/eco_b/opm.def \
                    RTL_FILES="$(addprefix $(ECO_SRC)/src_b/,$(RTL_FILES))" \
                    CLOCK_DEF=$(BUILD)/eco_b/opm.def CLOCK_SPEF=$(BUILD)/eco_b/opm.spef \
                    CHECKS=$(BUILD)/eco_b/checks
-ECO_CHECKS       = check-floorplan-final check-scan check-xprop check-clocks check-slew
+ECO_CHECKS       = check-floorplan-final check-scan check-xprop check-handshake-reset check-clocks check-slew
 
 eco-signoff: $(ECO_SRC)/design_a.json $(ECO_SRC)/design_b.json $(BUILD)/eco_a/opm.gds $(BUILD)/eco_b/opm.gds
 	@mkdir -p $(BUILD)/eco_b/checks; status=0; \
