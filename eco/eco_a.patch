@@ -12,7 +12,22 @@
    logic                                  beat_valid;
    logic                                  write_valid;
  
-@@ -253,6 +254,8 @@
+@@ -218,7 +219,6 @@
+ 
+   logic [ROW_WIDTH-1:0]                  access_row;
+   logic [BANKS-1:0]                      access_bank_mask;
+-  logic [BANKS-1:0]                      hold_bank_mask;
+   logic                                  beat_accept;
+   logic [BANKS-1:0]                      write_bank_valid;
+   logic [BANKS-1:0][ROW_WIDTH-1:0]       write_row;
+@@ -246,13 +246,12 @@
+     .after_row         (after_row),
+     .coming_bank_valid (coming_bank_valid),
+     .coming_row        (coming_row),
+-    .request_take      (ls_req_valid & ls_req_ready),
+-    .request_row       (ls_req_addr[7:1]),
+-    .hold_bank_mask    (hold_bank_mask),
+     .access_row        (access_row),
      .access_bank_mask  (access_bank_mask),
      .access_clear      (access_clear),
      .issue_clear       (issue_clear),
@@ -21,17 +36,27 @@
      .unload_issue      (unload_issue),
      .operand_sent      (opd_valid),
      .beat_accept       (beat_accept),
-@@ -296,6 +299,7 @@
+@@ -296,9 +295,9 @@
      .place_free       (place_free),
      .load_issue       (load_issue),
      .unload_issue     (unload_issue),
 +    .request_waiting  (request_waiting),
      .access_row       (access_row),
      .access_bank_mask (access_bank_mask),
-     .hold_bank_mask   (hold_bank_mask),
+-    .hold_bank_mask   (hold_bank_mask),
+     .load_select      (load_select),
+     .point_valid      (point_valid),
+     .point_bank       (point_bank),
 --- a/rtl/opm_hazard.sv
 +++ b/rtl/opm_hazard.sv
-@@ -33,6 +33,8 @@
+@@ -26,13 +26,12 @@
+   input  logic [BANKS-1:0]                      coming_bank_valid,
+   input  logic [BANKS-1:0][ROW_WIDTH-1:0]       coming_row,
+ 
+-  input  logic                                  request_take,
+-  input  logic [ROW_WIDTH-1:0]                  request_row,
+-  input  logic [BANKS-1:0]                      hold_bank_mask,
+   input  logic [ROW_WIDTH-1:0]                  access_row,
    input  logic [BANKS-1:0]                      access_bank_mask,
    output logic                                  access_clear,
    output logic                                  issue_clear,
@@ -40,7 +65,90 @@
    input  logic                                  unload_issue,
  
    input  logic                                  operand_sent,
-@@ -321,6 +323,9 @@
+@@ -204,37 +203,24 @@
+ 
+   logic                         next_load;
+   logic                         after_load;
+-  logic                         access_load;
+-  logic [ROW_WIDTH-1:0]         access_row_next;
+   logic [DEPTH-1:0]             coming_match;
+   logic [DEPTH-1:0]             next_match_q;
+   logic [DEPTH-1:0]             after_match_q;
+   logic                         coming_next_hit;
+   logic                         coming_after_hit;
+   logic                         after_next_q;
+-  logic [BANKS-1:0]             next_equal;
+-  logic [BANKS-1:0]             after_equal;
+-  logic [BANKS-1:0]             coming_equal;
+-  logic [BANKS-1:0]             next_equal_q;
+-  logic [BANKS-1:0]             after_equal_q;
+   logic [BANKS-1:0]             bank_access_hit;
+   logic                         next_hit;
+   logic                         after_hit;
+-  (* keep *) logic              next_load_hit;
+-  (* keep *) logic              after_load_hit;
+   logic                         access_hit;
+   logic                         issue_hit;
+ 
+-  // Set and request register loads, as the address generator's and the
+-  // load/unload port's clock gates take them.
+-  assign next_load   = accept | ~next_valid | ~reset_n;
+-  assign after_load  = next_load | ~after_valid;
+-  assign access_load = request_take | ~reset_n;
++  // Set register loads, as the address generator's clock gates take them.
++  assign next_load  = accept | ~next_valid | ~reset_n;
++  assign after_load = next_load | ~after_valid;
+ 
+-  assign access_row_next = access_load ? request_row : access_row;
+-
+-  // The sets and the request row are compared one edge ahead, against what
+-  // the registers will hold, so the ready flop sees only registered results.
++  // The sets are compared one edge ahead, against what the registers will
++  // hold, so the ready flop sees only registered results.
+   always_comb begin
+     coming_match     = '0;
+     bank_access_hit  = '0;
+@@ -256,9 +242,6 @@
+         coming_after_hit = 1'b1;
+       if (access_bank_mask[b] && read_valid[b] && read_row[b] == access_row)
+         issue_hit = 1'b1;
+-      next_equal[b]   = next_bank_valid[b] & (next_row[b] == access_row_next);
+-      after_equal[b]  = after_bank_valid[b] & (after_row[b] == access_row_next);
+-      coming_equal[b] = coming_bank_valid[b] & (coming_row[b] == access_row_next);
+     end
+   end
+ 
+@@ -282,19 +265,15 @@
+     end
+   end
+ 
+-  // set overlap and request row
++  // set overlap
+   always_ff @(posedge clk) begin
+     if (after_load) begin
+       after_next_q <= next_load ? coming_after_hit : coming_next_hit;
+     end
+-    next_equal_q  <= next_load ? after_equal : next_equal;
+-    after_equal_q <= after_load ? coming_equal : after_equal;
+   end
+ 
+-  assign next_hit       = |next_match_q;
+-  assign after_hit      = |after_match_q;
+-  assign next_load_hit  = |(hold_bank_mask & next_equal_q);
+-  assign after_load_hit = |(hold_bank_mask & after_equal_q);
++  assign next_hit  = |next_match_q;
++  assign after_hit = |after_match_q;
+ 
+   // The access compare is registered. A set accepted in the last cycle is
+   // still in the issue register, which the unregistered issue compare covers.
+@@ -314,13 +293,15 @@
+ 
+   logic full_idle_q;
+   logic full_accept_q;
+-  logic idle_load_hit;
+   logic ready_accept;
+   logic ready_next;
+   logic hit_idle;
    logic hit_accept;
    logic row_hit_next;
    logic row_hit_q;
@@ -50,13 +158,36 @@
    (* keep *) logic idle_clear;
    (* keep *) logic accept_clear;
    (* keep *) logic ready_idle;
-@@ -357,8 +362,26 @@
-   assign hit_accept   = after_valid & (after_hit | after_load_hit | after_next_q);
+@@ -341,24 +322,41 @@
+ 
+   // The set offered at the next edge is the set after next when this edge
+   // accepts or the next register is empty. The terms are kept apart in
+-  // synthesis, so that the request and the load hit, which arrive late, pass
+-  // only the last gates in front of the ready flop.
+-  assign idle_clear    = (next_valid ? ~next_hit : after_valid & ~after_hit) & running & ~full_idle_q;
+-  assign accept_clear  = after_valid & ~after_hit & ~after_next_q & running & ~full_accept_q;
+-  assign idle_load_hit = next_valid ? next_load_hit : after_load_hit;
++  // synthesis, so that the request, which arrives late, passes only the last
++  // gates in front of the ready flop.
++  assign idle_clear   = (next_valid ? ~next_hit : after_valid & ~after_hit) & running & ~full_idle_q;
++  assign accept_clear = after_valid & ~after_hit & ~after_next_q & running & ~full_accept_q;
+ 
+-  assign ready_idle   = idle_clear & ~idle_load_hit;
+-  assign ready_accept = accept_clear & ~after_load_hit;
++  assign ready_idle   = idle_clear;
++  assign ready_accept = accept_clear;
+   assign ready_valid  = opd_req_ready ? ready_accept : ready_idle;
+   assign ready_next   = opd_req_valid ? ready_valid : ready_idle;
+ 
+   // row hit for the hazard-hold flop
+-  assign hit_idle     = next_valid ? (next_hit | next_load_hit) : after_valid & (after_hit | after_load_hit);
+-  assign hit_accept   = after_valid & (after_hit | after_load_hit | after_next_q);
++  assign hit_idle     = next_valid ? next_hit : after_valid & after_hit;
++  assign hit_accept   = after_valid & (after_hit | after_next_q);
    assign row_hit_next = accept ? hit_accept : hit_idle;
  
 +  // wait count of the load/unload request
-   always_ff @(posedge clk) begin
--    opd_req_ready <= reset_early_n & reset_n & ready_next;
++  always_ff @(posedge clk) begin
 +    if (!reset_n) begin
 +      wait_count_q <= '0;
 +    end else if (request_waiting & ~load_issue & ~unload_issue) begin
@@ -73,14 +204,15 @@
 +  assign ready_drop   = &wait_count_q;
 +  assign ready_enable = reset_early_n & reset_n & ~ready_drop;
 +
-+  always_ff @(posedge clk) begin
+   always_ff @(posedge clk) begin
+-    opd_req_ready <= reset_early_n & reset_n & ready_next;
 +    opd_req_ready <= ready_enable & ready_next;
    end
  
    always_ff @(posedge clk) begin
 --- a/rtl/opm_ls_port.sv
 +++ b/rtl/opm_ls_port.sv
-@@ -28,6 +28,7 @@
+@@ -28,10 +28,10 @@
    output logic                                    place_free,
    input  logic                                    load_issue,
    input  logic                                    unload_issue,
@@ -88,7 +220,11 @@
  
    output logic [ROW_WIDTH-1:0]                    access_row,
    output logic [BANKS-1:0]                        access_bank_mask,
-@@ -54,6 +55,7 @@
+-  output logic [BANKS-1:0]                        hold_bank_mask,
+   output logic [BANKS-1:0][LANES-1:0]             load_select,
+   output logic [BEAT_POINTS-1:0]                  point_valid,
+   output logic [BEAT_POINTS-1:0][BANK_WIDTH-1:0]  point_bank,
+@@ -54,6 +54,7 @@
    logic       checked_q;
    logic       take;
    logic       issue;
@@ -96,7 +232,7 @@
    logic       request_gated_clk;
  
    assign take  = ls_req_valid & ls_req_ready;
-@@ -75,7 +77,7 @@
+@@ -75,7 +76,7 @@
    end
  
    always_ff @(posedge clk) begin
@@ -105,7 +241,7 @@
    end
  
    opm_clock_gate u_request_gate (
-@@ -96,6 +98,7 @@
+@@ -96,6 +97,7 @@
    assign load_eligible   = checked_q & request_write_q;
    assign unload_eligible = checked_q & ~request_write_q;
    assign access_row      = request_addr_q[7:1];
@@ -113,32 +249,31 @@
  
    // ==========================================================================
    // Beat map
-@@ -159,17 +162,19 @@
+@@ -159,23 +161,6 @@
      load_select      <= bank_select;
    end
  
 -  // Until the map is registered a new load holds every bank of its row. The
 -  // hold mask has a register of its own, so that its path across the die to
 -  // the ready flop starts at a flop with no other load.
-+  // Until the map is registered a new request holds every bank of its row.
-+  // An unload holds its rows as a load does, because otherwise the lanes can
-+  // keep one of them in flight whenever ready drops. The hold mask has a
-+  // register of its own, so that its path across the die to the ready flop
-+  // starts at a flop with no other load.
-   always_ff @(posedge clk) begin
-     if (!reset_n) begin
-       hold_bank_mask <= '0;
-     end else if (take) begin
+-  always_ff @(posedge clk) begin
+-    if (!reset_n) begin
+-      hold_bank_mask <= '0;
+-    end else if (take) begin
 -      hold_bank_mask <= {BANKS{ls_req_write}};
-+      hold_bank_mask <= '1;
-     end else if (issue) begin
-       hold_bank_mask <= '0;
+-    end else if (issue) begin
+-      hold_bank_mask <= '0;
 -    end else if (request_valid_q & request_write_q) begin
-+    end else if (request_valid_q) begin
-       hold_bank_mask <= mapped_q ? access_bank_mask : bank_mask;
-     end else begin
-       hold_bank_mask <= '0;
-@@ -206,6 +211,12 @@
+-      hold_bank_mask <= mapped_q ? access_bank_mask : bank_mask;
+-    end else begin
+-      hold_bank_mask <= '0;
+-    end
+-  end
+-
+   // ==========================================================================
+   // Response places
+   // ==========================================================================
+@@ -206,6 +191,12 @@
    assign out_load   = from_ring | direct;
    assign ring_write = unload_arrive & ~direct;
  

@@ -111,7 +111,7 @@
    );
  
    // ==========================================================================
-@@ -266,7 +273,10 @@
+@@ -262,7 +269,10 @@
      .wb_error          (wb_error_pulse),
      .read_valid        (read_valid),
      .read_row          (read_row),
@@ -180,18 +180,18 @@
        if (execute) begin
          command_size <= held_size;
        end
-@@ -126,7 +131,7 @@
-       if (status_load) begin
-         status_request <= 1'b1;
-         status_hold_q  <= {sequence_q, stage, started, cmd_error, wb_error, done, busy};
--        hazard_flag_q  <= 1'b0;
-+        hazard_flag_q  <= hazard_flag;
-       end else if (status_ack_sync) begin
-         status_request <= 1'b0;
-       end
+@@ -134,7 +139,7 @@
+   always_ff @(posedge clk) begin
+     if (status_load) begin
+       status_hold_q <= {sequence_q, stage, started, cmd_error, wb_error, done, busy};
+-      hazard_flag_q <= 1'b0;
++      hazard_flag_q <= hazard_flag;
+     end
+   end
+ 
 --- a/rtl/opm_hazard.sv
 +++ b/rtl/opm_hazard.sv
-@@ -48,7 +48,11 @@
+@@ -45,7 +45,11 @@
    output logic [BANKS-1:0]                      read_valid,
    output logic [BANKS-1:0][ROW_WIDTH-1:0]       read_row,
  
@@ -204,8 +204,8 @@
  );
  
    localparam int POINTER_WIDTH = $clog2(DEPTH);
-@@ -319,18 +323,15 @@
-   logic idle_load_hit;
+@@ -295,18 +299,15 @@
+   logic full_accept_q;
    logic ready_accept;
    logic ready_next;
 -  logic hit_idle;
@@ -225,19 +225,19 @@
  
    // tracker full after the next edge, without and with an acceptance
    always_ff @(posedge clk) begin
-@@ -357,11 +358,6 @@
+@@ -332,11 +333,6 @@
    assign ready_valid  = opd_req_ready ? ready_accept : ready_idle;
    assign ready_next   = opd_req_valid ? ready_valid : ready_idle;
  
 -  // row hit for the hazard-hold flop
--  assign hit_idle     = next_valid ? (next_hit | next_load_hit) : after_valid & (after_hit | after_load_hit);
--  assign hit_accept   = after_valid & (after_hit | after_load_hit | after_next_q);
+-  assign hit_idle     = next_valid ? next_hit : after_valid & after_hit;
+-  assign hit_accept   = after_valid & (after_hit | after_next_q);
 -  assign row_hit_next = accept ? hit_accept : hit_idle;
 -
    // wait count of the load/unload request
    always_ff @(posedge clk) begin
      if (!reset_n) begin
-@@ -384,16 +380,21 @@
+@@ -359,16 +355,21 @@
      opd_req_ready <= ready_enable & ready_next;
    end
  
@@ -298,18 +298,10 @@
    logic                   capture;
    logic                   is_command;
    logic                   respond;
-@@ -162,13 +163,15 @@
-   // command holding flip-flops
+@@ -165,9 +166,10 @@
+   // only with the request, so it is known before the core first samples it.
    always_ff @(posedge reg_clk) begin
-     if (!reset_n) begin
--      held_start <= 1'b0;
--      held_clear <= 1'b0;
--      held_size  <= '0;
-+      held_start        <= 1'b0;
-+      held_clear        <= 1'b0;
-+      held_clear_hazard <= 1'b0;
-+      held_size         <= '0;
-     end else if (command_raise) begin
+     if (command_raise) begin
 -      held_start <= data_q[0];
 -      held_clear <= data_q[1];
 -      held_size  <= config_size_q;
@@ -320,7 +312,7 @@
      end
    end
  
-@@ -177,7 +180,7 @@
+@@ -176,7 +178,7 @@
      if (!reset_n) begin
        config_size_q <= '0;
      end else if (respond & write_q & (address_q == ADDRESS_CONFIG)) begin
