@@ -32,7 +32,12 @@ ECO Port or register               Change
 === ============================== ===========================================
 A   ``opd_req_ready``              held at 0 for one cycle in sixteen while a
                                    load/unload request waits, so the load-store
-                                   unit is never starved
+                                   unit is never starved. No operand set is
+                                   held back for a waiting request, the base's
+                                   load hold included.
+A   ``ls_req_ready``               0 while five unloads are outstanding, so a
+                                   taken unload never waits for a response
+                                   place
 B   STATUS bit 6 (HAZARD_FLAG)     sticky, set when the lanes offer a set and
                                    are held, cleared by the CLEAR command. It
                                    reads 0 in the base.

@@ -93,7 +93,8 @@ then lowers ``reg_req`` or keeps it high with the fields of its next request,
 which the block samples from the following edge on. A read, or a write to any
 register but COMMAND, is acknowledged within 3 ``reg_clk`` cycles of
 ``reg_req`` being first sampled. A COMMAND write is acknowledged within 12
-``reg_clk`` cycles while the core is out of reset.
+``reg_clk`` cycles, counted over the ``reg_clk`` cycles in which
+STATUS.CORE_RESET reads 0.
 
 3 Transform walk
 ================
@@ -342,7 +343,9 @@ last response presented, also after that response was taken, and after a core
 reset it keeps the value of the reset's last edge until the first response.
 The block holds up to five responses, counting those being read, and
 issues an unload to the banks only when a response place is free, so a low
-``ls_rsp_ready`` never loses a beat. The load-store unit may hold
+``ls_rsp_ready`` never loses a beat. A response taken at an edge frees its
+place for an unload issued from the next edge on. A response that waits is
+presented in the cycle after the one before it is taken. The load-store unit may hold
 ``ls_rsp_ready`` low for any time. It must not make ``ls_rsp_ready`` depend on
 ``ls_req_ready``. In revisions a and b, ``ls_req_ready`` also waits for a free
 response place (section 7.2), so a low ``ls_rsp_ready`` holds back the
@@ -351,15 +354,28 @@ load-store unit's own requests but never the lanes.
 4.2 Outcomes against the lanes
 ------------------------------
 
-The lanes have priority. An unload is issued in a cycle in which no operand
-set is accepted, and a load in a cycle in which no write-back beat writes the
-banks. While a transform runs with the lanes requesting every cycle, a request
-can therefore wait until the transform ends.
+The lanes have priority for the banks' cycles. An unload is issued in a
+cycle in which no operand set is accepted, and a load in a cycle in which no
+write-back beat writes the banks. Both kinds wait while any point of their
+beat is in a set awaiting its bank write. A request taken at edge T issues at
+the first edge from T + 3 on at which these conditions hold. While a
+transform runs with the lanes requesting every cycle, an unload, or a load of
+points that no coming set reads, can therefore wait until the transform ends.
 
-Both kinds wait while any point of their beat is in a set awaiting its bank
-write. A load then also holds back every operand set that reads one of its
-points, from the second cycle after its acceptance until it is written. The
-outcomes are:
+A load also holds back every operand set that reads one of its points, from
+the second cycle after its acceptance until it is written, so a load of a
+point that a coming set reads holds the lanes. Let H be the first edge at
+which such a set is held. No set is accepted from H on, so with beats returned as
+section 3.5 gives, the sets accepted before H return their beats by H + 12
+and are written by H + 14. The load
+then issues at H + 15 at the latest and is written at the next edge, and the
+held set can be accepted from H + 17. Each such load therefore holds the
+lanes for at most 17 cycles. Loads can be taken every four cycles, so a
+load-store unit that keeps loading points that the walk is about to read can
+hold the lanes for most of a transform, and the stage figures of the
+specification hold while no such load waits.
+
+The outcomes are:
 
 ======================================== =====================================
 Case                                     Outcome
@@ -397,7 +413,8 @@ Address Name      Access Function
 ======= ========= ====== ==================================================
 0x00    ID        RO     0x4F50_1001 (block code, 16 banks, revision 1)
 0x01    CONFIG    RW     SIZE in bits 1:0, other bits read 0
-0x02    COMMAND   WO     bit 0 START, bit 1 CLEAR, reads 0
+0x02    COMMAND   WO     bit 0 START, bit 1 CLEAR, other bits are ignored,
+                         reads 0
 0x03    STATUS    RO     status word, below
 ======= ========= ====== ==================================================
 
@@ -405,8 +422,10 @@ CONFIG resets to 0 (2,048 points) on ``reg_rst_n``. The core keeps its own
 copy of SIZE, which is 0 after ``rst_n``. It copies SIZE when it executes
 START, and when it executes CLEAR while no transform runs and SIZE is not 3.
 The load/unload port maps beats with the core's copy, so software writes
-CONFIG and then CLEAR before it loads a transform of another size. A CONFIG
-write during a transform applies to the next one.
+CONFIG and then CLEAR before it loads a transform of another size. A request
+taken between the ``reg_req`` and the ``reg_ack`` of a command that changes
+the core's SIZE is mapped with either size, the same for all 8 points. A
+CONFIG write during a transform applies to the next one.
 
 5.2 STATUS
 ----------
@@ -421,9 +440,12 @@ Bits  Field        Meaning
 2     WB_ERROR     sticky: a write-back beat arrived with no set awaiting it
 3     CMD_ERROR    sticky: a START was ignored (transform running, or SIZE = 3)
 4     CMD_DROPPED  sticky: a command was discarded because the core was reset
-5     STARTED      the last command that the core executed was START
+5     STARTED      1 after a START that the core took, also one ignored with
+                   CMD_ERROR, 0 after a CLEAR without START and after ``rst_n``.
+                   Other commands leave it.
 6     HAZARD_FLAG  reserved, reads 0
-7     STALE        no status word has arrived since the last command, or since either reset
+7     STALE        no status word sampled after the last command's execution has
+                   arrived, or none since either reset
 8     CORE_RESET   the core is in reset
 11:9  reserved     0
 15:12 STAGE        stage of the last accepted set, 0 after START and after rst_n
@@ -452,14 +474,13 @@ CLEAR     clears WB_ERROR, CMD_ERROR, DONE and CMD_DROPPED, and copies
 ========= ================================================================
 
 Every executed command sets STALE until a status word sampled after its
-execution arrives. STARTED is 1 after a START that the core took, also one
-ignored with CMD_ERROR, 0 after a CLEAR without START, and 0 after
-``rst_n``.
+execution arrives.
 
 A command write is not acknowledged while the core is in reset. A command
 that the core has not executed when ``rst_n`` is asserted is discarded: the
 write is acknowledged once the core leaves reset, CMD_DROPPED is set, and the
-command is never executed. Each command therefore runs once or not at all. A
+command is never executed. A command written while STATUS.CORE_RESET reads 1
+is discarded in the same way. Each command therefore runs once or not at all. A
 command that the core executes in the last cycles before ``rst_n`` is
 asserted can also be reported as discarded, because the reset clears its
 effects before the register side sees the acknowledge.
@@ -503,7 +524,9 @@ are not cleared. The ready outputs drop one ``clk`` cycle before the rest of
 the core is reset, so no transfer is taken on the edge that applies the reset.
 ``opd_valid`` and ``ls_rsp_valid`` are 0 from the fourth edge of the reset.
 The register side stays out of reset: CONFIG keeps its value, STATUS.CORE_RESET
-reads 1, and a pending command is discarded as in section 5.3.
+reads 1, and a pending command is discarded as in section 5.3. While the core
+is in reset, the fields WB_ERROR, CMD_ERROR, STARTED, STAGE and HAZARD_FLAG
+show either the last word from before the reset or their reset values.
 
 ``opd_lanes``, ``opd_stage``, ``opd_radix`` and ``opd_bfly`` are 0 from edge 4
 of the reset until the first ``opd_valid`` after it. ``opd_data`` and
@@ -574,8 +597,9 @@ be acknowledged at edge 3 is not acknowledged, because ``reg_ack`` is already
 held at 0, but its data is on ``reg_rdata`` for the one cycle after edge 3.
 When both resets are asserted together, the core's outputs follow section 6.2
 and the register port's follow this section.
-After it, STATUS reads STALE until a status word arrives, and STARTED in that
-word tells whether the last START was executed. A command write that was
+After it, STATUS reads STALE until a status word arrives. The first status
+word after ``reg_rst_n`` is sampled after the core side of the reset has
+ended, so STARTED in that word tells whether the last START was executed. A command write that was
 interrupted by ``reg_rst_n`` was executed if and only if the core had taken it
 before the reset reached the core. Software that needs to know reads STATUS
 once STALE is 0.
@@ -596,32 +620,30 @@ revisions are listed below.
 Revision Change against the base                          ID           Sections
 ======== ================================================ ============ ===========
 base     none                                             0x4F50_1001  1 to 6
-a        port turn on ``opd_req_ready``, loads and        0x4F50_1001  7.2 to 7.4
-         unloads hold back operand sets, ``ls_req_ready``
-         waits for a response place
+a        port turn on ``opd_req_ready`` without a request 0x4F50_1001  7.2 to 7.4
+         hold, ``ls_req_ready`` waits for a response
+         place
 b        revision a, HAZARD_FLAG and CLEAR_HAZARD         0x4F50_1002  7.2 to 7.6
 ======== ================================================ ============ ===========
 
 Revision a is not released alone, so it keeps the base's ID. Revision b
 raises the ID's revision field (bits 3:0) to 2, so software can tell from ID
-whether HAZARD_FLAG and CLEAR_HAZARD exist and whether an unload during a
-transform is ordered.
+whether HAZARD_FLAG and CLEAR_HAZARD exist.
 
 In revisions a and b this section replaces the base text listed below.
 
 ======= ================================================= ===================
 Section Base text                                         Replaced by
 ======= ================================================= ===================
-3.6     the reason "the next set reads a row of a load    request hold, 7.2
-        that has been accepted but not written"
-4.2     "The lanes have priority." and "While a transform port turn, 7.2,
-        runs with the lanes requesting every cycle, a     and longest wait,
-        request can therefore wait until the transform    7.3
-        ends."
-4.2     "A load then also holds back every operand set    request hold, 7.2
-        that reads one of its points, from the second
-        cycle after its acceptance until it is written."
-4.2     the outcome of "unload during a transform"        unload order, 7.2
+3.6     the reason "the next set reads a row of a load    no request hold,
+        that has been accepted but not written"           7.2
+4.2     "While a transform runs with the lanes            port turn, 7.2,
+        requesting every cycle, an unload, or a load of   and longest wait,
+        points that no coming set reads, can therefore    7.3
+        wait until the transform ends."
+4.2     the paragraph on the load that holds back every   no request hold,
+        operand set that reads one of its points          7.2
+4.2     the outcome of "load during a transform"          load order, 7.2
 5.1     the ID value and the COMMAND bits (revision b)    7.5
 5.2     bit 6 "reserved, reads 0" (revision b)            7.5
 5.3     the command table (revision b)                    7.5
@@ -639,27 +661,20 @@ cycle, because the drop is decided from registers only. The count of
 its own count at the edge that takes it. A dropped cycle is not moved when
 ``opd_req_ready`` is 0 in it for another reason.
 
-A waiting request also holds back operand sets, an unload as a load does.
-For a request of beat a taken at T and issued at I, no set is accepted that
-reads:
+No operand set is held back for a waiting request, load or unload. In
+revisions a and b, ``opd_req_ready`` is 0 in the cases of section 3.6 less
+its load reason and in the dropped cycles of this section, and in no other
+cycle. While requests keep waiting, the lanes lose only the dropped cycles.
+A 2,048-point radix-4 stage then takes at most 142 cycles from its first
+accepted set to its last ``opd_valid``, because at most 9 of 137 edges are
+dropped and 128 sets remain.
 
-- row ⌊a/2⌋ in any bank, at edge T + 2;
-- a point of the beat, at the edges T + 3 to I + 1.
-
-Sets accepted at T and T + 1 are not held. Every point of beat a lies in row
-⌊a/2⌋ in all three maps, so the first rule is the wider one. The hold is
-needed for unloads, because without it the lanes can keep a point of the
-unload in flight across every dropped cycle, and the unload then waits until
-the transform ends. In revisions a and b, ``opd_req_ready`` is 0 in the cases
-of section 3.6 (less its load reason) and in the dropped cycles and request
-holds of this section.
-
-A request issues from edge T + 3 on, under the conditions of section 4.2. An
-unload issues at an edge that accepts no set, and a load in a cycle in
-which no write-back beat writes the banks. Both wait while a point of their beat
-is in a set awaiting its bank write. A request at or above N/8 (section 4.1)
-has no point, so it waits for no set in flight and holds back no set, but it
-still waits for an edge of its kind, counts and drops cycles as above.
+A request issues at the first edge from T + 3 on at which the conditions of
+section 4.2 hold. An unload issues at an edge that accepts no set, and a load
+in a cycle in which no write-back beat writes the banks. Both wait while a
+point of their beat is in a set awaiting its bank write. A request at or
+above N/8 (section 4.1) has no point, so it waits for no set in flight, but
+it still waits for an edge of its kind, counts and drops cycles as above.
 
 The block keeps a response place for every unload that it takes. An unload
 is outstanding from the edge that takes it until the edge that takes its
@@ -669,10 +684,13 @@ follows section 4.1. A taken unload therefore never waits for
 ``ls_rsp_ready``, and a load-store unit that holds ``ls_rsp_ready`` low stops
 its own requests, loads included, but never the lanes.
 
-Because of the hold, an unload during a transform is ordered like a load. Its
-response carries the contents after the write-back of every set accepted up
-to T + 1, and every set accepted later reads the beat's points after the
-unload has read them.
+A load during a transform is ordered at its issue edge I. A set accepted
+before I that reads one of its points reads the old value and is written
+back before the load writes, and every set accepted from I on reads the
+loaded value. Sets accepted at T and T + 1 therefore read the old value. I
+depends on the lanes' traffic and is not seen at the ports, so the order of
+the sets accepted from T + 2 up to I is free. An unload keeps the outcome of
+section 4.2.
 
 7.3 Longest wait (revisions a and b)
 ------------------------------------
@@ -680,46 +698,48 @@ unload has read them.
 The longest wait of a request, counted from the edge T that takes it, is
 given below. It holds while the lanes return each beat within 8 cycles of
 sampling ``opd_valid`` (section 3.5) and no reset is applied, whatever
-``ls_rsp_ready`` does. Lanes that request less often, sets that wait for a
-hazard or a full tracker, and requests at or above N/8 only shorten the wait.
-The time before T is set by ``ls_req_ready`` (section 7.2) and is not bounded
-by the block.
+``ls_rsp_ready`` does. K is the number of operand sets that read a point of
+the request's beat and are accepted from T + 2 up to the issue edge I. A
+request at or above N/8 has K = 0. The time before T is set by
+``ls_req_ready`` (section 7.2) and is not bounded by the block.
 
-======= ============== ==================================================
-Request Issued by edge At the ports
-======= ============== ==================================================
-unload  T + 17         ``ls_rsp_valid`` from edge T + 21, response taken
-                       at T + 22 when ``ls_rsp_ready`` is 1 from T + 21
-                       and no earlier response waits
-load    T + 136        written at edge T + 137 at the latest
-======= ============== ==================================================
+======= ================= ==================================================
+Request Issued by edge    At the ports
+======= ================= ==================================================
+unload  T + 16(K + 1) + 1 ``ls_rsp_valid`` from edge I + 4, response taken at
+                          I + 5 when ``ls_rsp_ready`` is 1 from I + 4 and no
+                          earlier response waits
+load    T + 136(K + 1)    written at edge I + 1
+======= ================= ==================================================
 
 The figures follow from the rules of sections 3.5, 4.2 and 7.2.
 
-- Sets accepted at T and T + 1 can still read points of the request. The
-  later of them returns its beat by T + 14 and is written at T + 16, so from
-  edge T + 17 no point of the request is in flight.
+- A set accepted at t returns its beat by t + 13 and is written at t + 15 at
+  the latest, so it keeps a request of its points waiting at the edges
+  t + 1 to t + 15 only. Sets accepted at T and T + 1 are written by T + 16.
 - An unload issues at an edge that accepts no set, and its response place is
-  already kept. The cycle after T + 16 is dropped, so edge T + 17 accepts no
-  set and the unload issues there. Its data is in ``ls_rsp_data`` with
-  ``ls_rsp_valid`` from edge T + 21 on.
+  already kept. The dropped edges T + 17, T + 33, ... accept no set and are
+  16 edges apart, so each of the K sets keeps the unload from at most one of
+  them. The unload therefore issues at T + 16(K + 1) + 1 at the latest.
 - A load issues at an edge that follows an edge at which no write-back beat
   was taken. For the edges T + 16 to B to take a beat each, the sets accepted
   at T + 3 to B − 6 must number at least B − T − 15. Those are B − T − 8
   edges, so at most seven of them can accept no set. The dropped cycles leave
   the edges T + 17, T + 33, ... T + 129 without a set, eight of them up to
-  T + 129, so B is at most T + 134. One of the edges T + 16 to T + 135 takes
-  no beat, and the load issues at the edge after it, T + 136 at the latest.
+  T + 129, so one of the edges T + 16 to T + 135 takes no beat. The same
+  count over any 128 edges from T + 3 on finds an edge without a beat in each
+  span of 121 edges from T + 136j − 121 to T + 136j − 1 (j = 2, 3, ...). The
+  edges after the beat-free edges of two spans are more than 15 edges apart,
+  so each of the K sets keeps the load from at most one span, and the load
+  issues by T + 136(K + 1).
 
-With a drop period of P cycles and beats returned within R cycles of
-``opd_valid``, the same steps give T + P·⌈(R + 8) / P⌉ + 1 for an unload and
-T + R·P + 8 for a load.
-
-Both bounds can be reached. The unload waits until T + 17 when a set accepted
-at T + 1 reads one of its points and returns its beat at T + 14. The load
-waits until T + 136 when the lanes return the beat of the set accepted at
-T + 3 at edge T + 16 and one beat at each later edge while they can, and no
-set reads a point of the load.
+Every point is read once in each stage, and a request waiting when a
+transform ends issues before the next transform's first set, so K counts
+sets of one transform. The 8 points of a beat lie in at most 25 sets of a
+transform for 2,048 and 1,536 points and 26 for 1,200 points, which bounds
+the waits at T + 417 and T + 433 for an unload and at T + 3,536 and
+T + 3,672 for a load. With the lanes requesting every cycle, a beat's sets
+lie close together in each stage's walk, and the waits stay far shorter.
 
 7.4 Resets and the port turn (revisions a and b)
 ------------------------------------------------
@@ -754,7 +774,6 @@ hold sets the flag, whatever made ``opd_req_ready`` 0:
 - a point of the next set is in a set awaiting its bank write, also across a
   stage boundary;
 - 18 sets await their bank write;
-- the request hold of a waiting load or unload (section 7.2);
 - a dropped cycle of the port turn (section 7.2).
 
 The flag therefore reports every stall of the lanes, including those caused

@@ -111,7 +111,8 @@ entries of margin, so a round trip of up to 10 cycles still costs no stall.
 
 A 2,048-point radix-4 stage is 128 sets. With no stall its first request is
 accepted at t0, its last at t0+127, and the last ``opd_valid`` is sampled at
-t0+132, so the stage figure is 133 cycles against the limit of 135. The stage
+t0+132, so the stage figure is 133 cycles against the limit of 135, while no
+load of a point that a coming set reads waits (interface section 4.2). The stage
 orders of the interface document leave no stall at any boundary between
 radix-4 stages while the round trip stays within 10 cycles. At L = 7 the
 figure would be 135 with no stall left, so the latency is fixed at 5.
@@ -225,7 +226,9 @@ core reset discards it.
 The command (START, CLEAR) and the configuration (SIZE) cross from
 ``reg_clk`` to ``clk`` by a four-phase request/acknowledge handshake. The
 register side raises its request with the command and SIZE in holding
-flip-flops that do not change while the request is up. The core sees the
+flip-flops that are loaded only as the request rises. No reset clears them,
+because the core can still execute the command on its synchronized copy of a
+request that a register-port reset has just dropped. The core sees the
 request through a two-stage synchronizer and presents the command to the
 control unit from flip-flops for one cycle. It toggles its command sequence
 bit and raises its acknowledge at the edge where the control unit takes the
@@ -242,7 +245,12 @@ executed twice.
 
 A status word goes from ``clk`` to ``reg_clk`` by a second four-phase
 handshake. The core samples the word into a holding register and raises its
-request. The register side captures the word when its synchronized copy of
+request. The holding register is loaded only as the request rises, and never
+while the handshake is in reset. No reset clears it, because the register
+side can still capture the word on its synchronized copy of a request that a
+reset has just dropped. The next word is loaded only after the reset ends,
+at least the minimum reset length (interface section 6.1) after the drop,
+which is longer than the synchronizer's two ``reg_clk`` edges. The register side captures the word when its synchronized copy of
 the request is high, raises its acknowledge and waits for the request to fall.
 One round takes about 6 ``reg_clk`` cycles. The word carries BUSY, DONE,
 WB_ERROR, CMD_ERROR, STARTED, STAGE, the command sequence bit and the
@@ -264,10 +272,10 @@ The crossings are listed below. No other signal crosses between the clocks.
 Signal                   From        To          Scheme
 ======================== =========== =========== =================================
 command request          reg_clk     clk         two-stage synchronizer
-command, SIZE            reg_clk     clk         held while the request is up
+command, SIZE            reg_clk     clk         loaded as the request rises, never reset
 command acknowledge      clk         reg_clk     two-stage synchronizer
 status request           clk         reg_clk     two-stage synchronizer
-status word              clk         reg_clk     held while the request is up
+status word              clk         reg_clk     loaded as the request rises, never reset
 status acknowledge       reg_clk     clk         two-stage synchronizer
 rst_n                    pin         both        three-stage reset synchronizer
 reg_rst_n                pin         both        three-stage reset synchronizer
@@ -504,8 +512,11 @@ of the cells and not the two thirds of the estimate.
 12 RTL freeze
 =============
 
-The RTL is frozen at commit b1c42e4. From then on an RTL change needs a
+The RTL was frozen at commit b1c42e4. From then on an RTL change needs a
 reason from a report, a review or a failing test, and its commit names that
-reason. The frozen RTL passes every run of the testbench (sign-off's bench
-check, 16 of 16 items), with the stage figure at 133 cycles and the read
-latency at 5.
+reason. The one change since is commit f1519d1, in which no reset clears the
+data words of the command and status crossings any more (section 7.3), after
+a simulation showed a STATUS read of a word that the core had never sampled.
+The own check ``make check-handshake-reset`` holds that case. The RTL passes
+every run of the testbench (sign-off's bench check, 16 of 16 items), with the
+stage figure at 133 cycles and the read latency at 5.
