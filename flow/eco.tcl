@@ -497,6 +497,7 @@ proc remove_flop {flop} {
                 $iterm disconnect
                 $iterm connect $scan_net
                 lappend ::eco_touched [$scan_net getName]
+                if {[[$iterm getMTerm] getName] eq "SI"} { lappend ::eco_scan_hops [$inst getName] }
                 puts "eco: removed [$flop getName], [$inst getName] takes its scan input"
             }
         }
@@ -601,6 +602,7 @@ proc take_cones {} {
     set ::eco_touched   {}
     set ::eco_removed   {}
     set ::eco_renamed   {}
+    set ::eco_scan_hops {}
     set ::eco_net_count  0
     set ::eco_cell_count 0
 
@@ -927,6 +929,42 @@ proc repair_eco_paths {setup_margin} {
     unset_dont_use [get_lib_cells $::hold_cells]
     repair_timing -hold -hold_margin -1
     set_dont_use $::dont_use
+}
+
+# A removed flop joins its chain neighbours by a short scan hop, whose hold
+# can end short when the clock reaches the next flop late. Such a hop gets a
+# hold buffer in front of its scan input, beside the flop.
+proc short_scan_hops {margin} {
+    set short {}
+    foreach name [lsort -unique $::eco_scan_hops] {
+        if {[$::eco_block findInst $name] eq "NULL"} continue
+        set slack [get_property [get_pins $name/SI] slack_min]
+        if {$slack < $margin} {
+            lappend short $name
+            puts "eco: scan hop into $name/SI at [format %.1f $slack] ps of hold slack"
+        }
+    }
+    return $short
+}
+
+proc buffer_scan_hops {names} {
+    set master [$::eco_db findMaster HB1xp67_ASAP7_75t_L]
+    foreach name $names {
+        set flop [$::eco_block findInst $name]
+        set scan_pin [$flop findITerm SI]
+        set scan_net [$scan_pin getNet]
+        set buffer [odb::dbInst_create $::eco_block $master [format "%s_scan_hold_%d" $::eco_prefix [incr ::eco_cell_count]]]
+        lappend ::eco_cells $buffer
+        set location [$flop getLocation]
+        $buffer setLocation [lindex $location 0] [lindex $location 1]
+        $buffer setPlacementStatus PLACED
+        set out [new_net]
+        $scan_pin disconnect
+        $scan_pin connect $out
+        [$buffer findITerm A] connect $scan_net
+        [$buffer findITerm Y] connect $out
+        lappend ::eco_touched [$scan_net getName]
+    }
 }
 
 # ------------------------------------------------------------------------------

@@ -84,6 +84,17 @@ route_changes $before $eco_touched $reports/drc.rpt
 # Long new nets can extract slower than their estimate. Paths that still miss
 # on the extracted layout are repaired and routed once more.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set short [short_scan_hops 2]
+if {[llength $short]} {
+    set routed [placement_snapshot]
+    global_route -start_incremental
+    buffer_scan_hops $short
+    set locked [lock_unchanged $routed]
+    detailed_placement
+    unlock_placed $locked
+    route_changes $routed {} $reports/drc.rpt
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+}
 write_figures $reports/routed_figures.rpt
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0 || [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
     set routed [placement_snapshot]
