@@ -160,8 +160,8 @@ module opm_reg_port
   end
 
   // command holding flip-flops
-  // No reset clears the command, because the core can still execute it on its
-  // synchronized copy of a request that a reset has just dropped. It is loaded
+  // No reset clears the command, so it is stable while the core's copy of
+  // a request that a reset has just dropped is still high. It is loaded
   // only with the request, so it is known before the core first samples it.
   always_ff @(posedge reg_clk) begin
     if (command_raise) begin
