@@ -117,9 +117,9 @@ E4   minor     the flag counts every hold, not only row      7.5 states that eve
                hits, and the kept row-hit flop would report  turn's dropped cycle included. The flag takes
                a hold one edge late, against the same-edge   the hold at its own edge, and the row-hit flop
                rule for a clear                              is removed
-E5   minor     SIZE 0, stage 1, a load of beat 0 taken at T: one rule in 7.2: at T + 2 a set that reads row   ECO bench, run ``loadunload``
-               whether set 4 is held at T + 2 is stated      ⌊a/2⌋ in any bank is held, from T + 3 to I + 1 a
-               three ways                                    set that reads a point of the beat
+E5   minor     SIZE 0, stage 1, a load of beat 0 taken at T: one rule in 7.2, since replaced: revisions a and  ECO bench, run ``loadunload``
+               whether set 4 is held at T + 2 is stated      b hold back no set for a request (section 7,
+               three ways                                    P2)
 E6   minor     SIZE 2, unload of beat 200 with the lanes     a request at or above N/8 waits for an edge of   ECO bench, run ``loadunload``
                requesting every cycle: its issue edge and    its kind, holds no set, and counts and drops
                dropped cycles are not stated                 cycles as any request (7.2)
@@ -134,8 +134,8 @@ E9   minor     4.2 still allows an unbounded wait in         7.1 lists every bas
                table row
 ==== ========= ============================================= ================================================ ==========================================
 
-The review found sound the longest waits of T + 17 for an unload and T + 136
-for a load, the unchanged stage figure and read latency, the count of 16 and
+The review found sound the longest waits of that text, which section 7
+replaces, the unchanged stage figure and read latency, the count of 16 and
 its restart, the resets' effect on the port turn and the flag, and the
 700 ps budget of the ready flop's input, which the drop enters only through a
 term built from registers.
@@ -173,3 +173,58 @@ The review found sound the enable path to a far copy of a tracker entry's gate
 setup of an ICGx8DC), hold at the banks, scan shift through the copies, which
 all take ``scan_en``, the ECO rules, port register skew, and the power of the
 220 added gates (0.25 to 0.66 mW of switching at TT by its estimate).
+
+7 Findings of the review of the port turn without hold
+======================================================
+
+The request hold of revisions a and b held the lanes far beyond one cycle in
+sixteen, so it was removed, and a core or register-port reset could clear a
+crossing word that the other side was still capturing, so those words lost
+their reset. The changed interface sections (4.1, 4.2, 6.1 to 6.3 and 7) and
+specification sections (3.3, 6 and 7.2 to 7.4) were then reviewed in the same
+way, against the requirements alone. The findings are listed below. Cases
+count edges from a START at S = 0, with ``reg_clk`` at 100 MHz.
+
+==== ========= ============================================= ================================================ ==========================================
+No.  Severity  Failing case                                  Fix                                              Covered by
+==== ========= ============================================= ================================================ ==========================================
+P1   serious   ``reg_rst_n`` low from 0 to 30 ns with a      specification 7.2 states that after either reset ``make check-handshake-reset`` sweeps each
+               START request up: the core leaves the reset   the core takes no command until it has seen the  reset alone across a command handshake,
+               at 34 ns and the register side drops its      request low, and gives the command flops' reason part of ``make signoff`` and CI
+               request only at 39 ns, so the text let the    as stable data, not a capture after the drop
+               core take START again
+P2   minor     SIZE 0, unload of beat 0 taken at 250 with    specification 3.3 and interface 7.2 give 133     ECO bench, sustained 2,048-point runs with
+               8-cycle beats issues at 299 after two blocked cycles while every request issues within 16      aimed loads and unloads, limit 142
+               drops, and stage 2 takes 136 cycles against   edges and up to 142 while requests keep waiting.
+               the 135 of the base                           The ECO's own rule costs these cycles
+P3   minor     interface 3.6 and 7.6 still let a waiting     a request waiting between transforms issues by S interface 7.1, 7.2 and 7.6
+               request hold the first set of a transform,    + 1, so the first ready always follows S + 4,
+               which no request can do without the hold      and 7.6 drops the exemption
+P4   minor     a load taken at 259 against the set at 261:   sets accepted at T to T + 2 read the old value,  interface 7.2
+               the set always reads the old value, though    and the load is ordered before every set
+               7.2 called its order free                     accepted from I on
+P5   minor     7.2 said the issue edge I is not seen at the  4.1 states that ``ls_req_ready`` is 1 again in   interface 4.1, 4.2 and 7.2
+               ports, but ``ls_req_ready`` rises in the      the cycle after I, and the orders are given
+               cycle after it                                against I, free only while five unloads are
+                                                             outstanding
+P6   minor     1,200 points, an unload of beat 31 taken at   the sentence claiming short waits is dropped,    interface 7.3
+               edge 2 with the lanes requesting every cycle  and 7.3 gives only the bounds
+               issues at 227, though 7.3 said such waits
+               stay far shorter
+P7   minor     specification 6 names a read of the load's    the read is of its row in one of its banks,      specification 6
+               row without its banks, which, read as any     which the in-flight rule already covers
+               bank, makes K 43 and breaks the load bound
+P8   minor     the specification did not say how revision a  specification 13 describes the ECO A and ECO B   specification 13
+               forms its count and its place term, so the    logic
+               ECO's budget could not be checked
+==== ========= ============================================= ================================================ ==========================================
+
+The review found sound the 17 cycles that a base load of a point that a coming
+set reads holds the lanes, the 142 cycles of a stage with requests always
+waiting, both longest-wait formulas and their derivations, the counts of sets
+that hold a beat's points in each stage (25 for 2,048 points, at most 21 for
+1,536 and 26 for 1,200) and the worst cases that follow, the load and unload
+order against sets, and the status crossing under each reset alone at every
+phase of a status round. A cycle model of section 7.2 with the lanes
+requesting every edge found no wait over either bound for any beat and take
+edge of the three sizes.

@@ -335,7 +335,10 @@ Addresses at or above N/8 for the configured size are taken and do nothing
 (a load writes nothing, an unload returns 0). The block takes at most one
 request every four cycles.
 
-Requests are served in acceptance order, one at a time. An unload's response
+Requests are served in acceptance order, one at a time. ``ls_req_ready`` is 0
+from the cycle after the edge T that takes a request up to and including
+the cycle of the edge I that issues it, and it is 1 again in the cycle after
+I. An unload's response
 carries the 8 points in ``ls_rsp_data``, and responses return in request
 order. ``ls_rsp_data`` changes only at an edge after which ``ls_rsp_valid``
 is 1, or during a core reset (section 6.2). Outside valid cycles it keeps the
@@ -384,9 +387,10 @@ unload, no transform running             current contents of the 8 points
 load, no transform running               points written before any later
                                          access sees them
 unload during a transform                contents after the write-back of every
-                                         set accepted before the unload was
-                                         issued. Which sets those are depends on
-                                         the lanes' traffic, so the order is free.
+                                         set accepted before its issue edge I,
+                                         which ``ls_req_ready`` shows (section
+                                         4.1). Which sets those are depends on
+                                         the lanes' traffic.
 load during a transform                  ordered after every set accepted up
                                          to the edge after the load's
                                          acceptance edge: those sets read the
@@ -637,6 +641,8 @@ Section Base text                                         Replaced by
 ======= ================================================= ===================
 3.6     the reason "the next set reads a row of a load    no request hold,
         that has been accepted but not written"           7.2
+3.6     "With no load waiting," before the first ready    first ready, 7.2
+        of a transform
 4.2     "While a transform runs with the lanes            port turn, 7.2,
         requesting every cycle, an unload, or a load of   and longest wait,
         points that no coming set reads, can therefore    7.3
@@ -667,7 +673,10 @@ its load reason and in the dropped cycles of this section, and in no other
 cycle. While requests keep waiting, the lanes lose only the dropped cycles.
 A 2,048-point radix-4 stage then takes at most 142 cycles from its first
 accepted set to its last ``opd_valid``, because at most 9 of 137 edges are
-dropped and 128 sets remain.
+dropped and 128 sets remain. A request that waits no more than 16 edges drops
+no cycle, so the stage figure of 133 cycles holds while every request issues
+within 16 edges. A request waiting between transforms issues by S + 1, so the
+transform's first cycle with ``opd_req_ready`` at 1 always follows edge S + 4.
 
 A request issues at the first edge from T + 3 on at which the conditions of
 section 4.2 hold. An unload issues at an edge that accepts no set, and a load
@@ -685,12 +694,13 @@ follows section 4.1. A taken unload therefore never waits for
 its own requests, loads included, but never the lanes.
 
 A load during a transform is ordered at its issue edge I. A set accepted
-before I that reads one of its points reads the old value and is written
-back before the load writes, and every set accepted from I on reads the
-loaded value. Sets accepted at T and T + 1 therefore read the old value. I
-depends on the lanes' traffic and is not seen at the ports, so the order of
-the sets accepted from T + 2 up to I is free. An unload keeps the outcome of
-section 4.2.
+before I that reads one of its points, T to T + 2 among them, reads the old
+value and is written back before the load writes, and the load is ordered
+before every set accepted from I on. An unload keeps the outcome of section
+4.2. I is the edge after which ``ls_req_ready`` is 1 again (section 4.1),
+unless five unloads are outstanding. While they are, I is not seen at the
+ports, and the order of the sets accepted from T + 3 up to the edge after
+which ``ls_req_ready`` rises is free.
 
 7.3 Longest wait (revisions a and b)
 ------------------------------------
@@ -738,8 +748,7 @@ transform ends issues before the next transform's first set, so K counts
 sets of one transform. The 8 points of a beat lie in at most 25 sets of a
 transform for 2,048 and 1,536 points and 26 for 1,200 points, which bounds
 the waits at T + 417 and T + 433 for an unload and at T + 3,536 and
-T + 3,672 for a load. With the lanes requesting every cycle, a beat's sets
-lie close together in each stage's walk, and the waits stay far shorter.
+T + 3,672 for a load.
 
 7.4 Resets and the port turn (revisions a and b)
 ------------------------------------------------
@@ -818,11 +827,9 @@ no reset is applied between the events that they compare.
   may not be reported, so the order is free.
 - An edge with ``opd_req_valid`` at 1 and ``opd_req_ready`` at 0 is a hold
   when it follows the first cycle of the transform with ``opd_req_ready`` at
-  1 and does not follow the acceptance of the last set. With no load/unload
-  request waiting at S, the first ready of the transform is in the cycle
-  after S + 4, and no earlier edge of the transform is a hold. With a request
-  waiting, the first set can be held at S + 5 or later, and a testbench that
-  does not know S accepts either value for those edges.
+  1 and does not follow the acceptance of the last set. The first ready of
+  the transform is in the cycle after S + 4 (section 7.2), and no earlier
+  edge of the transform is a hold.
 
 Each reset alone acts on the flag as the table gives.
 

@@ -112,7 +112,10 @@ entries of margin, so a round trip of up to 10 cycles still costs no stall.
 A 2,048-point radix-4 stage is 128 sets. With no stall its first request is
 accepted at t0, its last at t0+127, and the last ``opd_valid`` is sampled at
 t0+132, so the stage figure is 133 cycles against the limit of 135, while no
-load of a point that a coming set reads waits (interface section 4.2). The stage
+load of a point that a coming set reads waits (interface section 4.2). In
+revisions a and b it holds while every load/unload request issues within 16
+edges, and a stage takes up to 142 cycles while requests keep waiting,
+because the port turn drops one cycle in sixteen (interface section 7.2). The stage
 orders of the interface document leave no stall at any boundary between
 radix-4 stages while the round trip stays within 10 cycles. At L = 7 the
 figure would be 135 with no stall left, so the latency is fixed at 5.
@@ -201,7 +204,9 @@ enables clock gates. A place is reserved when the unload is issued.
 
 A load is issued at an edge at which the write-back input register holds no
 beat, none of its rows is in flight, and no operand or unload read of its row
-reaches the macro at the next edge. It is then in the write-data registers at
+in one of its banks reaches the macro at the next edge. The in-flight rule
+already covers that read, because a set accepted at the edge before is in
+flight. It is then in the write-data registers at
 that edge and written at the next. While a load is eligible and not yet
 written, the tracker holds back every set that reads one of its rows.
 
@@ -227,8 +232,10 @@ The command (START, CLEAR) and the configuration (SIZE) cross from
 ``reg_clk`` to ``clk`` by a four-phase request/acknowledge handshake. The
 register side raises its request with the command and SIZE in holding
 flip-flops that are loaded only as the request rises. No reset clears them,
-because the core can still execute the command on its synchronized copy of a
-request that a register-port reset has just dropped. The core sees the
+so they are stable whenever the core's synchronized copy of the request is
+high, also in the cycles after a reset has dropped the request. The core
+needs no cleared command, because it samples one only on a request that it
+has seen rise. The core sees the
 request through a two-stage synchronizer and presents the command to the
 control unit from flip-flops for one cycle. It toggles its command sequence
 bit and raises its acknowledge at the edge where the control unit takes the
@@ -236,7 +243,7 @@ command, so a status word never pairs the new sequence bit with the old
 flags. The register side
 sees the acknowledge through a two-stage synchronizer, lowers its request,
 answers the register write, and waits for the acknowledge to fall before the
-next command. After its own reset the core takes no command until it has seen
+next command. After either reset the core takes no command until it has seen
 the request low, so a request that was already up before the reset is never
 executed twice.
 
@@ -520,3 +527,31 @@ a simulation showed a STATUS read of a word that the core had never sampled.
 The own check ``make check-handshake-reset`` holds that case. The RTL passes
 every run of the testbench (sign-off's bench check, 16 of 16 items), with the
 stage figure at 133 cycles and the read latency at 5.
+
+13 ECO revisions
+================
+
+The ECO revisions are patches to the RTL (``eco/eco_a.patch``, then
+``eco/eco_b.patch``), synthesized like the base and applied as layout stages
+on its routed database, each within the budgets of 250 added or resized
+cells and 1% of the cells moved. Interface section 7 gives what they change
+at the ports.
+
+ECO A adds a wait count of four flip-flops beside the ready flop. It counts
+the edges while a load/unload request waits and clears when the request
+issues, so its all-ones state drops ready in the cycle after every edge
+T + 16k. The drop comes from the count's flops and enters the ready flop's
+input with the reset terms, so the late terms still pass only the last
+gate. The base's request hold goes: the load/unload port's hold mask
+register, the tracker's registered request-row compares for the next set
+and the set after it, and their gates. ``ls_req_ready`` also takes a place
+term from the port's existing count of reserved response places and the
+kind of the waiting request, so that a taken unload always has a place.
+
+ECO B carries COMMAND bit 2 (CLEAR_HAZARD) with the command, in one more
+holding flip-flop on each side of the command handshake. The hazard-hold
+flip-flop of section 5 becomes the sticky HAZARD_FLAG. It is set at every
+edge at which the lanes offer a set of a running transform and ready is 0,
+and cleared by an executed CLEAR or CLEAR_HAZARD unless that edge is itself
+a hold. The status word's reserved bit carries it, and the row-hit flip-flop
+that fed it goes.
