@@ -111,7 +111,11 @@ entries of margin, so a round trip of up to 10 cycles still costs no stall.
 
 A 2,048-point radix-4 stage is 128 sets. With no stall its first request is
 accepted at t0, its last at t0+127, and the last ``opd_valid`` is sampled at
-t0+132, so the stage figure is 133 cycles against the limit of 135. The stage
+t0+132, so the stage figure is 133 cycles against the limit of 135, while no
+load of a point that a coming set reads waits (interface section 4.2). In
+revisions a and b it holds while every load/unload request issues within 16
+edges, and a stage takes up to 142 cycles while requests keep waiting,
+because the port turn drops one cycle in sixteen (interface section 7.2). The stage
 orders of the interface document leave no stall at any boundary between
 radix-4 stages while the round trip stays within 10 cycles. At L = 7 the
 figure would be 135 with no stall left, so the latency is fixed at 5.
@@ -200,7 +204,9 @@ enables clock gates. A place is reserved when the unload is issued.
 
 A load is issued at an edge at which the write-back input register holds no
 beat, none of its rows is in flight, and no operand or unload read of its row
-reaches the macro at the next edge. It is then in the write-data registers at
+in one of its banks reaches the macro at the next edge. The in-flight rule
+already covers that read, because a set accepted at the edge before is in
+flight. It is then in the write-data registers at
 that edge and written at the next. While a load is eligible and not yet
 written, the tracker holds back every set that reads one of its rows.
 
@@ -225,7 +231,11 @@ core reset discards it.
 The command (START, CLEAR) and the configuration (SIZE) cross from
 ``reg_clk`` to ``clk`` by a four-phase request/acknowledge handshake. The
 register side raises its request with the command and SIZE in holding
-flip-flops that do not change while the request is up. The core sees the
+flip-flops that are loaded only as the request rises. No reset clears them,
+so they are stable whenever the core's synchronized copy of the request is
+high, also in the cycles after a reset has dropped the request. The core
+needs no cleared command, because it samples one only on a request that it
+has seen rise. The core sees the
 request through a two-stage synchronizer and presents the command to the
 control unit from flip-flops for one cycle. It toggles its command sequence
 bit and raises its acknowledge at the edge where the control unit takes the
@@ -233,7 +243,7 @@ command, so a status word never pairs the new sequence bit with the old
 flags. The register side
 sees the acknowledge through a two-stage synchronizer, lowers its request,
 answers the register write, and waits for the acknowledge to fall before the
-next command. After its own reset the core takes no command until it has seen
+next command. After either reset the core takes no command until it has seen
 the request low, so a request that was already up before the reset is never
 executed twice.
 
@@ -242,7 +252,12 @@ executed twice.
 
 A status word goes from ``clk`` to ``reg_clk`` by a second four-phase
 handshake. The core samples the word into a holding register and raises its
-request. The register side captures the word when its synchronized copy of
+request. The holding register is loaded only as the request rises, and never
+while the handshake is in reset. No reset clears it, because the register
+side can still capture the word on its synchronized copy of a request that a
+reset has just dropped. The next word is loaded only after the reset ends,
+at least the minimum reset length (interface section 6.1) after the drop,
+which is longer than the synchronizer's two ``reg_clk`` edges. The register side captures the word when its synchronized copy of
 the request is high, raises its acknowledge and waits for the request to fall.
 One round takes about 6 ``reg_clk`` cycles. The word carries BUSY, DONE,
 WB_ERROR, CMD_ERROR, STARTED, STAGE, the command sequence bit and the
@@ -264,10 +279,10 @@ The crossings are listed below. No other signal crosses between the clocks.
 Signal                   From        To          Scheme
 ======================== =========== =========== =================================
 command request          reg_clk     clk         two-stage synchronizer
-command, SIZE            reg_clk     clk         held while the request is up
+command, SIZE            reg_clk     clk         loaded as the request rises, never reset
 command acknowledge      clk         reg_clk     two-stage synchronizer
 status request           clk         reg_clk     two-stage synchronizer
-status word              clk         reg_clk     held while the request is up
+status word              clk         reg_clk     loaded as the request rises, never reset
 status acknowledge       reg_clk     clk         two-stage synchronizer
 rst_n                    pin         both        three-stage reset synchronizer
 reg_rst_n                pin         both        three-stage reset synchronizer
@@ -504,8 +519,39 @@ of the cells and not the two thirds of the estimate.
 12 RTL freeze
 =============
 
-The RTL is frozen at commit b1c42e4. From then on an RTL change needs a
+The RTL was frozen at commit b1c42e4. From then on an RTL change needs a
 reason from a report, a review or a failing test, and its commit names that
-reason. The frozen RTL passes every run of the testbench (sign-off's bench
-check, 16 of 16 items), with the stage figure at 133 cycles and the read
-latency at 5.
+reason. The one change since is commit f1519d1, in which no reset clears the
+data words of the command and status crossings any more (section 7.3), after
+a simulation showed a STATUS read of a word that the core had never sampled.
+The own check ``make check-handshake-reset`` holds that case. The RTL passes
+every run of the testbench (sign-off's bench check, 16 of 16 items), with the
+stage figure at 133 cycles and the read latency at 5.
+
+13 ECO revisions
+================
+
+The ECO revisions are patches to the RTL (``eco/eco_a.patch``, then
+``eco/eco_b.patch``), synthesized like the base and applied as layout stages
+on its routed database, each within the budgets of 250 added or resized
+cells and 1% of the cells moved. Interface section 7 gives what they change
+at the ports.
+
+ECO A adds a wait count of four flip-flops beside the ready flop. It counts
+the edges while a load/unload request waits and clears when the request
+issues, so its all-ones state drops ready in the cycle after every edge
+T + 16k. The drop comes from the count's flops and enters the ready flop's
+input with the reset terms, so the late terms still pass only the last
+gate. The base's request hold goes: the load/unload port's hold mask
+register, the tracker's registered request-row compares for the next set
+and the set after it, and their gates. ``ls_req_ready`` also takes a place
+term from the port's existing count of reserved response places and the
+kind of the waiting request, so that a taken unload always has a place.
+
+ECO B carries COMMAND bit 2 (CLEAR_HAZARD) with the command, in one more
+holding flip-flop on each side of the command handshake. The hazard-hold
+flip-flop of section 5 becomes the sticky HAZARD_FLAG. It is set at every
+edge at which the lanes offer a set of a running transform and ready is 0,
+and cleared by an executed CLEAR or CLEAR_HAZARD unless that edge is itself
+a hold. The status word's reserved bit carries it, and the row-hit flip-flop
+that fed it goes.
