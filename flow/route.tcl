@@ -70,6 +70,12 @@ repair_timing -setup -setup_margin 20 -skip_pin_swap
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin 5
 set_dont_use $dont_use
+
+# A hold buffer put in front of a bank pin can drive more than its load
+# limit, so the electrical repair runs again over the hold buffers.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 relieve_west_band $west_band_density
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
