@@ -18,10 +18,15 @@ MODEL_RUMUR   := rumur --threads $(MODEL_THREADS) --pack-state off \
 # one constant of the model. A run named *_fail must stop with the error text
 # given in MODEL_EXPECT_<name>, which shows that the rule it drops is needed.
 
+# ECO A at a drop period and round trip of 4
+model_eco := ROUND_TRIP=4,ECO_PERIOD=4,PORT_DELAYS=true,STARVATION=true,STRAY_BEATS=false,LOAD_BLOCKS_SET=false,UNLOAD_BLOCKS_SET=false,LOAD_AT_ISSUE=true
+
+# The limit run takes one edge off the unload's limit of the ECO A run, which
+# is 25 edges with one read of the request's rows allowed.
 MODEL_RUNS := \
   messages:opm_messages: \
   pipeline:opm_pipeline: \
-  pipeline_eco:opm_pipeline:ROUND_TRIP=4,ECO_PERIOD=4,PORT_DELAYS=true,STARVATION=true,STRAY_BEATS=false \
+  pipeline_eco:opm_pipeline:$(model_eco),READ_BUDGET=true \
   messages_load_fail:opm_messages:LOAD_COMPARE=false \
   messages_beat_fail:opm_messages:BEAT_AFTER_DATA=false \
   messages_held_fail:opm_messages:STRAY_HELD=true \
@@ -29,18 +34,21 @@ MODEL_RUNS := \
   pipeline_beat_fail:opm_pipeline:ROUND_TRIP=2,BEAT_AFTER_DATA=false \
   pipeline_load_fail:opm_pipeline:ROUND_TRIP=2,LOAD_COMPARE=false \
   pipeline_block_fail:opm_pipeline:ROUND_TRIP=2,LOAD_BLOCKS_SET=false \
-  pipeline_unload_fail:opm_pipeline:ROUND_TRIP=4,ECO_PERIOD=4,PORT_DELAYS=true,STARVATION=true,STRAY_BEATS=false,UNLOAD_BLOCKS_SET=false
+  pipeline_reads_fail:opm_pipeline:$(model_eco) \
+  pipeline_unload_limit_fail:opm_pipeline:$(model_eco),READ_BUDGET=true,UNLOAD_LIMIT=24
 
 model_data_error := invariant "data: banks match request order outside rows in flight" failed
 
-MODEL_EXPECT_messages_load_fail   := $(model_data_error)
-MODEL_EXPECT_messages_beat_fail   := stray write-back taken for a set whose data was not sent
-MODEL_EXPECT_messages_held_fail   := stray write-back taken for a set in flight
-MODEL_EXPECT_pipeline_count_fail  := two sets in flight own one row
-MODEL_EXPECT_pipeline_beat_fail   := stray write-back beat taken for a set whose data was not sent
-MODEL_EXPECT_pipeline_load_fail   := $(model_data_error)
-MODEL_EXPECT_pipeline_block_fail  := $(model_data_error)
-MODEL_EXPECT_pipeline_unload_fail := invariant "starvation: an unload issues within UNLOAD_LIMIT edges" failed
+MODEL_EXPECT_messages_load_fail         := $(model_data_error)
+MODEL_EXPECT_messages_beat_fail         := stray write-back taken for a set whose data was not sent
+MODEL_EXPECT_messages_held_fail         := stray write-back taken for a set in flight
+MODEL_EXPECT_pipeline_count_fail        := two sets in flight own one row
+MODEL_EXPECT_pipeline_beat_fail         := stray write-back beat taken for a set whose data was not sent
+MODEL_EXPECT_pipeline_load_fail         := $(model_data_error)
+MODEL_EXPECT_pipeline_block_fail        := $(model_data_error)
+# Without the read budget either kind of request can be the first to starve.
+MODEL_EXPECT_pipeline_reads_fail        := invariant "starvation:
+MODEL_EXPECT_pipeline_unload_limit_fail := invariant "starvation: an unload issues within UNLOAD_LIMIT edges" failed
 
 MODEL_NAMES := $(foreach run,$(MODEL_RUNS),$(word 1,$(subst :, ,$(run))))
 

@@ -23,12 +23,22 @@ const
   PORT_DELAYS  : false;
   -- longest waits of a load or unload checked (ECO A)
   STARVATION   : false;
+  -- lanes accept at most READS_WHILE_WAITING sets that read a row of the
+  -- waiting request, counted from the second edge after its take
+  READ_BUDGET         : false;
+  READS_WHILE_WAITING : 1;
 
-  -- longest waits in edges from take to issue, for a drop period P and a
-  -- round trip R: P * ceil((R + 8) / P) + 1 for an unload, R * P + 8 for a
-  -- load (17 and 136 in the design)
-  UNLOAD_LIMIT : ECO_PERIOD * ((ROUND_TRIP + 7 + ECO_PERIOD) / (ECO_PERIOD = 0 ? 1 : ECO_PERIOD)) + 1;
-  LOAD_LIMIT   : ROUND_TRIP * ECO_PERIOD + 8;
+  -- longest waits in edges from take to issue, for a drop period P, a round
+  -- trip R and K = READS_WHILE_WAITING:
+  -- P * (ceil((R + 8) / P) + K * ceil((R + 7) / P)) + 1 for an unload and
+  -- (K + 1) * (R * P + 8) for a load
+  DIVISOR      : ECO_PERIOD = 0 ? 1 : ECO_PERIOD;
+  FIRST_DROPS  : (ROUND_TRIP + 7 + DIVISOR) / DIVISOR;
+  READ_DROPS   : (ROUND_TRIP + 6 + DIVISOR) / DIVISOR;
+  UNLOAD_LIMIT : ECO_PERIOD * (FIRST_DROPS + READS_WHILE_WAITING * READ_DROPS) + 1;
+  LOAD_LIMIT   : (READS_WHILE_WAITING + 1) * (ROUND_TRIP * ECO_PERIOD + 8);
+  WAIT_MAX     : LOAD_LIMIT > UNLOAD_LIMIT ? LOAD_LIMIT : UNLOAD_LIMIT;
+  COUNT_WAIT   : PORT_DELAYS | STARVATION | READ_BUDGET;
 
   -- rule switches, each set as decided for the design
   COUNT_TAKEN       : true;   -- ready input sees the set and load taken on its edge
@@ -37,6 +47,7 @@ const
   LOAD_BLOCKS_SET   : true;   -- a set waits while a load of one of its rows waits
   UNLOAD_BLOCKS_SET : true;   -- a set waits while an unload of one of its rows waits
   LOAD_READ_DELAY   : true;   -- a load waits for a read of its row on its write edge
+  LOAD_AT_ISSUE     : false;  -- reference orders a load at its issue edge, not its write
 
   -- environment options
   STRAY_BEATS  : true;   -- lanes may send a beat while no sent set waits
@@ -58,7 +69,8 @@ type
   trip_t  : 0..ROUND_TRIP-1;
   slots_t : 0..SLOTS;
   eco_t   : 0..15;
-  wait_t  : 0..63;
+  wait_t  : 0..WAIT_MAX;
+  reads_t : 0..READS_WHILE_WAITING+1;
 
   entry_t: record
     rows  : rowset_t;
@@ -82,6 +94,7 @@ type
   load_write_t: record
     valid: boolean;
     rows : rowset_t;
+    value: data_t;      -- value ordered at issue (LOAD_AT_ISSUE)
   end;
 
 -- ----------------------------------------------------------------------------
@@ -109,6 +122,7 @@ var
   responses : slots_t;
   eco_phase : eco_t;
   waited    : wait_t;
+  reads     : reads_t;
   dropped   : boolean;
 
   -- environment stops new requests until the block is empty
@@ -212,6 +226,11 @@ begin
             if unload[k].rows[b] = r then
               unload[k].expect[b] := !unload[k].expect[b];
             end;
+          end;
+        end;
+        if LOAD_AT_ISSUE & load_write.valid then
+          if load_write.rows[b] = r then
+            load_write.value[b] := !load_write.value[b];
           end;
         end;
       end;
@@ -330,8 +349,12 @@ begin
   if load_write.valid then
     for b: bank_t do
       if load_write.rows[b] != ROWS then
-        reference[b][load_write.rows[b]] := !reference[b][load_write.rows[b]];
-        memory[b][load_write.rows[b]] := reference[b][load_write.rows[b]];
+        if LOAD_AT_ISSUE then
+          memory[b][load_write.rows[b]] := load_write.value[b];
+        else
+          reference[b][load_write.rows[b]] := !reference[b][load_write.rows[b]];
+          memory[b][load_write.rows[b]] := reference[b][load_write.rows[b]];
+        end;
       end;
     end;
     if unload[0].valid & overlap(load_write.rows, unload[0].rows) then
@@ -371,6 +394,7 @@ begin
   end;
   load_write.valid := false;
   undefine load_write.rows;
+  undefine load_write.value;
 
   -- release and advance the tracker
   if release then
@@ -430,6 +454,14 @@ begin
   if issue_load then
     load_write.valid := true;
     load_write.rows := request.rows;
+    if LOAD_AT_ISSUE then
+      for b: bank_t do
+        if request.rows[b] != ROWS then
+          reference[b][request.rows[b]] := !reference[b][request.rows[b]];
+          load_write.value[b] := reference[b][request.rows[b]];
+        end;
+      end;
+    end;
   end;
 
   -- port request register
@@ -438,6 +470,10 @@ begin
     request.valid := false;
     undefine request.load;
     undefine request.rows;
+  end;
+  if READ_BUDGET & request.valid & ls_pick = 0 & accept & waited >= 1
+     & overlap(offered, request.rows) then
+    reads := reads + 1;
   end;
   if ls_pick > 0 then
     if request.valid then
@@ -453,20 +489,24 @@ begin
     if ECO_PERIOD > 0 then
       eco_phase := 0;
     end;
-    if PORT_DELAYS | STARVATION then
+    if COUNT_WAIT then
       waited := 0;
+    end;
+    if READ_BUDGET then
+      reads := 0;
     end;
   elsif request.valid then
     if ECO_PERIOD > 0 then
       eco_phase := (eco_phase + 1) % ECO_PERIOD;
     end;
-    if (PORT_DELAYS | STARVATION) & waited < 63 then
+    if COUNT_WAIT & waited < WAIT_MAX then
       waited := waited + 1;
     end;
   end;
   if !request.valid then
     undefine eco_phase;
     undefine waited;
+    undefine reads;
   end;
   if rsp_ready then
     responses := responses - 1;
@@ -565,10 +605,12 @@ begin
   clear_unload(unload[1]);
   load_write.valid := false;
   undefine load_write.rows;
+  undefine load_write.value;
   reserved := 0;
   responses := 0;
   undefine eco_phase;
   undefine waited;
+  undefine reads;
   dropped := false;
   draining := false;
 end;
@@ -584,7 +626,8 @@ invariant "ownership: no row held by two sets in flight"
 
 invariant "data: banks match request order outside rows in flight"
   forall b: bank_t do forall r: row_t do
-    (!exists i: index_t do i < count & tracker[i].rows[b] = r endexists)
+    (!exists i: index_t do i < count & tracker[i].rows[b] = r endexists
+     & !(LOAD_AT_ISSUE & load_write.valid & load_write.rows[b] = r))
     -> memory[b][r] = reference[b][r]
   endforall endforall;
 
@@ -604,6 +647,15 @@ invariant "starvation: an unload issues within UNLOAD_LIMIT edges"
 
 invariant "starvation: a load issues within LOAD_LIMIT edges"
   (STARVATION & request.valid & request.load) -> waited < LOAD_LIMIT;
+
+-- ----------------------------------------------------------------------------
+-- Environment
+-- ----------------------------------------------------------------------------
+
+-- A state in which the lanes went over their read budget is discarded, which
+-- stands for lanes that did not request that set.
+assume "environment: at most READS_WHILE_WAITING sets read a waiting request's rows"
+  (READ_BUDGET & request.valid) -> reads <= READS_WHILE_WAITING;
 
 -- ----------------------------------------------------------------------------
 -- Drain
