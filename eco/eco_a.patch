@@ -305,16 +305,18 @@
    } unload_t;
  
    unload_t     unloads [int];
-@@ -383,7 +384,7 @@
+@@ -382,8 +383,9 @@
+     note_operand_reads(id);
      await_opd.push_back(id);
      await_beat.push_back(id);
++    count_request_read(id);
      accepted++;
 -    if (accepted == 1 && transform_loads == 0)
 +    if (accepted == 1)
        exact_ready = 1'b1;
    endfunction
  
-@@ -479,6 +480,8 @@
+@@ -479,6 +481,8 @@
      end
      trip = trip_min + $urandom_range(0, trip_max - trip_min);
      beat.due = edge_number + trip;
@@ -323,7 +325,7 @@
      if (beat.due <= last_beat_due)
        beat.due = last_beat_due + 1;
      last_beat_due = beat.due;
-@@ -535,9 +538,6 @@
+@@ -535,9 +539,6 @@
      int id;
      if (verbose)
        $display("[%0t] edge %0d: load of beat %0d, size %0d", $realtime, edge_number, addr, core_size);
@@ -333,7 +335,16 @@
      if (addr >= points_of_core() / 8)
        return;
      id = next_load++;
-@@ -576,6 +576,10 @@
+@@ -552,7 +553,7 @@
+           if (unloads[unload_q[i]].loc[k] == x && unloads[unload_q[i]].freeze_edge[k] > edge_number + 2)
+             unloads[unload_q[i]].freeze_edge[k] = edge_number + 2;
+     end
+-    deferred_loads.push_back(id);
++    ls_request.load = id;
+   endfunction
+ 
+   // a load waits for every set accepted up to the edge after its own
+@@ -576,6 +577,10 @@
      unloads[id].accept_edge = edge_number;
      unloads[id].in_range = addr < points_of_core() / 8;
      unloads[id].unchecked = '0;
@@ -344,7 +355,7 @@
      for (int e = 0; e < 8; e++) begin
        int x = unloads[id].in_range ? location_of(core_size, 8 * addr + e) : -1;
        unloads[id].loc[e] = x;
-@@ -603,6 +607,7 @@
+@@ -603,6 +608,7 @@
      end
      id = unload_q.pop_front();
      unloads_checked++;
@@ -352,7 +363,7 @@
      for (int e = 0; e < 8; e++) begin
        logic [63:0] value = ls_rsp_data[64 * e +: 64];
        int          x = unloads[id].loc[e];
-@@ -618,10 +623,13 @@
+@@ -618,10 +624,13 @@
        foreach (unload_allowed[id * 8 + e][i])
          if (unload_allowed[id * 8 + e][i] === value)
            good = 1'b1;
@@ -368,7 +379,7 @@
        end
        if (!good)
          fail($sformatf("edge %0d: unload accepted at edge %0d, point %0d (bank %0d row %0d) returns %h, model %s",
-@@ -633,6 +641,184 @@
+@@ -633,6 +642,211 @@
      unloads.delete(id);
    endfunction
  
@@ -385,7 +396,9 @@
 +    int          take_edge;
 +    int          issue_edge;
 +    int          loc [8];
++    int          load;
 +    int          unload;
++    int          reads;                   // sets on the beat from T + 2 up to the issue
 +    bit          bounded;
 +  } port_request_t;
 +
@@ -393,18 +406,23 @@
 +  bit          ready_seen = 1'b0;         // the transform has had a cycle with opd_req_ready at 1
 +  bit          request_since_arm = 1'b0;  // a request waited before that cycle
 +  realtime     start_edge_time = 0.0;     // edge S that the first ready places
-+  bit          beat_taken_before = 1'b0;  // a write-back beat was taken at the previous edge
++  bit          beat_taken_before = 1'b0;  // a write-back beat of a set was taken at the previous edge
 +  int          unloads_taken = 0;
 +  int          responses_taken = 0;
 +  int          outstanding_before = 0;    // unloads outstanding after the previous edge
++  int          requests_taken = 0;
++  int          requests_issued = 0;
 +  int          longest_wait [2] = '{-1, -1};
++  int          longest_reads [2] = '{-1, -1};
++  bit          bound_reached [2] = '{1'b0, 1'b0};
 +  int          drops_seen = 0;
-+  int          holds_seen = 0;
 +  bit          packed_beats = 1'b0;       // lanes return beats back to back, each 13 edges after its set at most
 +  int          target_mode = 0;           // choose the next request's beat when it is taken
 +
-+  function automatic int wait_bound(bit write);
-+    return write ? 136 : 17;
++  // Each set that reads a point of the beat while the request waits stays in flight for 15 edges and can
++  // add one period at most to the wait.
++  function automatic int wait_bound(bit write, int reads);
++    return write ? 136 * (reads + 1) : 16 * (reads + 1) + 1;
 +  endfunction
 +
 +  function automatic void take_request(bit write, logic [7:0] addr);
@@ -417,8 +435,11 @@
 +    ls_request.in_range = addr < points_of_core() / 8;
 +    ls_request.take_edge = edge_number;
 +    ls_request.issue_edge = -1;
++    ls_request.load = -1;
 +    ls_request.unload = -1;
++    ls_request.reads = 0;
 +    ls_request.bounded = trip_max <= 8;
++    requests_taken++;
 +    for (int e = 0; e < 8; e++)
 +      ls_request.loc[e] = ls_request.in_range ? location_of(core_size, 8 * addr + e) : -1;
 +  endfunction
@@ -433,55 +454,72 @@
 +    return request_waits(edge_number - 1) && since > 0 && since % 16 == 0;
 +  endfunction
 +
-+  // row of the beat at T + 2, points of the beat from T + 3 to the edge after the issue
-+  function automatic bit request_holds(opd_set_t set);
-+    int since = edge_number - ls_request.take_edge;
-+    if (!ls_request.valid || !ls_request.in_range || since < 2)
-+      return 1'b0;
-+    if (since > 2 && !request_waits(edge_number - 1))
-+      return 1'b0;
-+    for (int l = 0; l < LANES; l++) begin
-+      int x;
-+      if (!set.lanes[l])
-+        continue;
-+      x = location_of(walk_size, set.point[l]);
-+      if (since == 2 && x % ROWS == ls_request.addr / 2)
-+        return 1'b1;
-+      if (since > 2 && x inside {ls_request.loc})
-+        return 1'b1;
++  function automatic void count_request_read(int id);
++    if (!request_waits(edge_number) || !ls_request.in_range || edge_number < ls_request.take_edge + 2)
++      return;
++    for (int l = 0; l < LANES; l++)
++      if (flights[id].loc[l] >= 0 && flights[id].loc[l] inside {ls_request.loc}) begin
++        ls_request.reads++;
++        return;
++      end
++  endfunction
++
++  // A load is ordered at its issue edge. Sets accepted before it have written its points, and sets accepted
++  // at it read the loaded value.
++  function automatic void issue_load(int id);
++    for (int e = 0; e < 8; e++) begin
++      loads[id].wait_count[e] = 0;
++      load_fifo[loads[id].loc[e]].push_back(id);
 +    end
-+    return 1'b0;
++    for (int e = 0; e < 8; e++)
++      drain_loads(loads[id].loc[e]);
 +  endfunction
 +
 +  // The request issues at the first edge of its kind from T + 3 on with no point of its beat awaiting a bank
-+  // write. An unload then reads the banks as every set accepted up to T + 1 left them.
++  // write. An unload then reads the banks as every set accepted before that edge left them.
 +  function automatic void advance_request(bit set_taken);
 +    bit ready_to_issue;
++    int bound;
++    int waited;
 +    if (!ls_request.valid || ls_request.issue_edge >= 0)
 +      return;
 +    if (trip_max > 8)
 +      ls_request.bounded = 1'b0;
++    bound = wait_bound(ls_request.write, ls_request.reads);
++    if (ls_request.bounded && edge_number > ls_request.take_edge + bound) begin
++      fail($sformatf("edge %0d: %s of beat %0d taken at edge %0d not issued by edge T + %0d, with %0d sets on its beat (interface 7.3)",
++                     edge_number, ls_request.write ? "load" : "unload", ls_request.addr, ls_request.take_edge, bound,
++                     ls_request.reads));
++      ls_request.bounded = 1'b0;
++    end
 +    ready_to_issue = edge_number >= ls_request.take_edge + 3 && !(ls_request.write ? beat_taken_before : set_taken);
 +    foreach (ls_request.loc[e])
 +      if (ls_request.loc[e] >= 0 && loc_busy[ls_request.loc[e]] > 0)
 +        ready_to_issue = 1'b0;
-+    if (!ready_to_issue) begin
-+      if (ls_request.bounded && edge_number >= ls_request.take_edge + wait_bound(ls_request.write)) begin
-+        fail($sformatf("edge %0d: %s of beat %0d taken at edge %0d not issued by edge T + %0d (interface 7.3)",
-+                       edge_number, ls_request.write ? "load" : "unload", ls_request.addr, ls_request.take_edge,
-+                       wait_bound(ls_request.write)));
-+        ls_request.bounded = 1'b0;
-+      end
++    if (!ready_to_issue)
 +      return;
-+    end
 +
 +    ls_request.issue_edge = edge_number;
-+    if (ls_request.bounded && edge_number - ls_request.take_edge > longest_wait[ls_request.write])
-+      longest_wait[ls_request.write] = edge_number - ls_request.take_edge;
++    requests_issued++;
++    waited = edge_number - ls_request.take_edge;
++    if (ls_request.bounded) begin
++      if (waited > longest_wait[ls_request.write]) begin
++        longest_wait[ls_request.write] = waited;
++        longest_reads[ls_request.write] = ls_request.reads;
++      end
++      if (waited == bound)
++        bound_reached[ls_request.write] = 1'b1;
++    end
 +    if (verbose)
-+      $display("[%0t] edge %0d: %s of beat %0d taken at edge %0d issues", $realtime, edge_number,
-+               ls_request.write ? "load" : "unload", ls_request.addr, ls_request.take_edge);
-+    if (ls_request.write || !unloads.exists(ls_request.unload))
++      $display("[%0t] edge %0d: %s of beat %0d taken at edge %0d issues after %0d sets on its beat", $realtime,
++               edge_number, ls_request.write ? "load" : "unload", ls_request.addr, ls_request.take_edge,
++               ls_request.reads);
++    if (ls_request.write) begin
++      if (loads.exists(ls_request.load))
++        issue_load(ls_request.load);
++      return;
++    end
++    if (!unloads.exists(ls_request.unload))
 +      return;
 +    unloads[ls_request.unload].issue_edge = edge_number;
 +    unloads[ls_request.unload].alone = unload_q.size() == 1;
@@ -553,7 +591,7 @@
    // ==========================================================================
    // Core reset
    // ==========================================================================
-@@ -716,6 +902,10 @@
+@@ -716,6 +930,10 @@
      unload_q = {};
      ls_q = {};
      ls_presenting = 1'b0;
@@ -564,7 +602,7 @@
      beat_q = {};
      armed = 1'b0;
      exact_ready = 1'b0;
-@@ -883,6 +1073,13 @@
+@@ -883,6 +1101,13 @@
      if (unloads[id].presented)
        return;
      unloads[id].presented = 1'b1;
@@ -578,7 +616,7 @@
      foreach (sources[i])
        if (sources[i].id == unloads[id].source) begin
          sources[i].last_issue = edge_number - 5;
-@@ -1165,6 +1362,13 @@
+@@ -1165,6 +1390,13 @@
      // request ready against the walk
      if (rst_n && !in_reset_window())
        check_ready();
@@ -592,7 +630,7 @@
  
      // load/unload request
      if (rst_n) begin
-@@ -1177,13 +1381,26 @@
+@@ -1177,13 +1409,26 @@
          ls_req_write = item.write;
          ls_req_addr = item.addr;
          ls_req_data = item.data;
@@ -619,7 +657,7 @@
        if (edge_number < last_ls_accept + 4)
          fail($sformatf("edge %0d: load/unload request taken %0d edges after the last one (interface 4.1)", edge_number,
                         edge_number - last_ls_accept));
-@@ -1218,6 +1435,8 @@
+@@ -1218,6 +1463,8 @@
        end
        opd_req_valid = opd_request;
      end
@@ -628,15 +666,26 @@
      if (opd_req_valid && opd_req_ready) begin
        opd_request = 1'b0;
        if (in_reset_window())
-@@ -1245,6 +1464,7 @@
+@@ -1245,7 +1492,10 @@
          wb_data = {32{$urandom}};
        end
      end
-+    beat_taken_before = wb_valid && wb_ready;
++    beat_taken_before = 1'b0;
      if (wb_valid && wb_ready) begin
++      int writes_before;
++      writes_before = await_write.size();
        if (edge_number >= reset_assert_edge + 3 && edge_number <= reset_release_edge + 2)
          fail($sformatf("edge %0d: write-back beat taken while the core is in reset", edge_number));
-@@ -1269,8 +1489,11 @@
+       if (keeper_holding) begin
+@@ -1255,6 +1505,7 @@
+         void'(beat_q.pop_front());
+         take_beat();
+       end
++      beat_taken_before = await_write.size() > writes_before;
+     end
+ 
+     // unload responses
+@@ -1269,8 +1520,11 @@
        fail($sformatf("edge %0d: ls_rsp_valid dropped before its transfer (interface 2.2)", edge_number));
      if (rst_n)
        ls_rsp_ready = ($urandom_range(1, 100) <= rsp_ready_percent);
@@ -649,23 +698,20 @@
      rsp_was_waiting = ls_rsp_valid && !ls_rsp_ready;
      rsp_was_data = ls_rsp_data;
      addr_at_edge[edge_number % 16] = ls_req_addr;
-@@ -1280,6 +1503,8 @@
+@@ -1280,6 +1534,7 @@
      opd_set_t set;
      bit       hazard = 1'b0;
      bit       full;
 +    bit       drop;
-+    bit       held;
      if (!armed || accepted >= walks[walk_size].size()) begin
        if (opd_req_ready && !armed && !command_window)
          fail($sformatf("edge %0d: opd_req_ready high with no transform running (interface 3.6)", edge_number));
-@@ -1292,11 +1517,21 @@
+@@ -1292,11 +1547,16 @@
        if (set.lanes[l] && loc_busy[location_of(walk_size, set.point[l])] > 0)
          hazard = 1'b1;
      full = in_flight >= DEPTH;
 +    drop = request_drop();
-+    held = request_holds(set);
 +    drops_seen += drop;
-+    holds_seen += held;
      if (opd_req_ready && (hazard || full) && accepted > 0)
        fail($sformatf("edge %0d: opd_req_ready high for set %0d with %s (interface 3.6)", edge_number, accepted,
                       hazard ? "a point awaiting its bank write" : "18 sets awaiting their bank write"));
@@ -674,15 +720,12 @@
 +    if (opd_req_ready && drop)
 +      fail($sformatf("edge %0d: opd_req_ready high in the cycle after edge %0d, %0d edges after the request taken at edge %0d, which still waits (interface 7.2)",
 +                     edge_number, edge_number - 1, edge_number - 1 - ls_request.take_edge, ls_request.take_edge));
-+    if (opd_req_ready && held)
-+      fail($sformatf("edge %0d: opd_req_ready high for set %0d, which reads beat %0d of the request taken at edge %0d (interface 7.2)",
-+                     edge_number, accepted, ls_request.addr, ls_request.take_edge));
-+    if (exact_ready && !opd_req_ready && !hazard && !full && !drop && !held) begin
-+      fail($sformatf("edge %0d: opd_req_ready low for set %0d of stage %0d with no hazard, hold or dropped cycle and %0d sets in flight (interface 3.6, 7.2)",
++    if (exact_ready && !opd_req_ready && !hazard && !full && !drop) begin
++      fail($sformatf("edge %0d: opd_req_ready low for set %0d of stage %0d with no hazard or dropped cycle and %0d sets in flight (interface 3.6, 7.2)",
                       edge_number, accepted, set.stage, in_flight));
        if (verbose)
          foreach (flights[id])
-@@ -1310,6 +1545,8 @@
+@@ -1310,6 +1570,8 @@
    // ==========================================================================
  
    bit reg_busy = 1'b0;
@@ -691,7 +734,7 @@
    bit command_window = 1'b0;
  
    realtime reg_reset_assert_time = 0.0;      // reg_rst_n is low from time 0
-@@ -1351,6 +1588,7 @@
+@@ -1351,6 +1613,7 @@
        limit = 8;
      reg_busy = 1'b1;
      reg_req = 1'b1;
@@ -699,7 +742,7 @@
      reg_write = write;
      reg_addr = addr;
      reg_wdata = write ? wdata : $urandom;
-@@ -1364,6 +1602,7 @@
+@@ -1364,6 +1627,7 @@
          return;
        end
        if (reg_ack) begin
@@ -707,7 +750,7 @@
          rdata = reg_rdata;
          ok = 1'b1;
          if (write && rdata !== '0)
-@@ -1405,10 +1644,13 @@
+@@ -1405,10 +1669,13 @@
        cfg_size = value[1:0];
    endtask
  
@@ -723,7 +766,7 @@
  
      // The beat map follows the core's copy of SIZE, so no load or unload may be on its way when it changes.
      resize = (start || clear) && !armed && cfg_size != 3 && cfg_size != core_size;
-@@ -1429,6 +1671,7 @@
+@@ -1429,6 +1696,7 @@
        if (!start)
          set_flag(ST_STARTED, 1'b0);
      end
@@ -731,7 +774,7 @@
      if (start) begin
        if (armed || cfg_size == 3) begin
          set_flag(ST_CMD_ERROR, 1'b1);
-@@ -1439,25 +1682,42 @@
+@@ -1439,25 +1707,42 @@
      if (clear && !armed && cfg_size != 3)
        core_size = cfg_size;
      last_command_time = $realtime;
@@ -778,7 +821,7 @@
      exact_ready = 1'b0;
      for (int s = 0; s < 6; s++) begin
        stage_first_accept[s] = -1;
-@@ -1634,6 +1894,26 @@
+@@ -1634,6 +1919,26 @@
      $display("FIGURE radix4_stage_cycles %0d", max_radix4_cycles);
      if (max_radix4_cycles > 135 || max_radix4_cycles < 0)
        fail($sformatf("radix-4 stage took %0d cycles, limit 135", max_radix4_cycles));
@@ -805,7 +848,7 @@
    endtask
  
    task automatic run_size(int size);
-@@ -1832,6 +2112,77 @@
+@@ -1832,6 +2137,80 @@
        fail($sformatf("STATUS %h after CLEAR with START: WB_ERROR 0, STARTED 1 and DONE 1 expected", value));
      if (value[15:12] != 4)
        fail($sformatf("STATUS %h: STAGE %0d after a 1,200-point transform, expected 4", value, value[15:12]));
@@ -841,7 +884,9 @@
 +    int          taken;
 +
 +    // Longest waits, with each beat returned as late as the lanes may while they keep one beat on every edge.
-+    // The unload's beat is read by the set at T + 1, and no set reads the load's beat from T - 20 on.
++    // The unload's beat is read by the set at T + 1, and no set reads the load's beat from T - 20 on. The
++    // requests on the row of the set at T + 2 hold back no set.
++    bound_reached = '{1'b0, 1'b0};
 +    lanes_percent = 100;
 +    trip_min = 8;
 +    trip_max = 8;
@@ -860,8 +905,9 @@
 +    finish_transform();
 +    packed_beats = 1'b0;
 +    wait_ls_idle();
-+    $display("longest waits: unload %0d edges, load %0d edges", longest_wait[0], longest_wait[1]);
-+    if (longest_wait[0] != 17 || longest_wait[1] != 136)
++    $display("longest waits: unload %0d edges after %0d sets on its beat, load %0d edges after %0d", longest_wait[0],
++             longest_reads[0], longest_wait[1], longest_reads[1]);
++    if (!bound_reached[0] || !bound_reached[1])
 +      fail("test: the longest waits of interface 7.3 were not reached");
 +
 +    // Five unloads outstanding stop the load-store unit, and the lanes run a transform at full rate past its
@@ -883,7 +929,7 @@
    endtask
  
    // --------------------------------------------------------------------------
-@@ -1866,6 +2217,8 @@
+@@ -1866,6 +2245,8 @@
      wait_ls_idle();
      rsp_ready_percent = 60;
  
@@ -892,7 +938,7 @@
      // requests at every offset across the stage boundaries of 1,200 points
      for (int offset = -10; offset <= 10; offset++) begin
        lanes_percent = 60;
-@@ -1892,13 +2245,16 @@
+@@ -1892,13 +2273,16 @@
        wait_ls_idle();
      end
  
@@ -911,7 +957,7 @@
      unload_beats(150);
      wait_ls_idle();
    endtask
-@@ -2041,11 +2397,11 @@
+@@ -2041,11 +2425,11 @@
  
      // a command cut by the core reset before the core takes it
      keeper = 1'b0;
@@ -925,12 +971,12 @@
          begin
            @(negedge reg_clk);
            core_reset();
-@@ -2330,6 +2686,8 @@
+@@ -2330,6 +2714,8 @@
        $display("FIGURE read_latency %0d", max_read_latency);
      $display("opm_tb: %0d sets checked, %0d unloads checked, %0d operand lanes checked in core resets, %0d errors",
               sets_seen, unloads_checked, reset_lanes_checked, errors);
-+    $display("opm_tb: %0d dropped cycles and %0d request holds checked, longest waits unload %0d load %0d edges",
-+             drops_seen, holds_seen, longest_wait[0], longest_wait[1]);
++    $display("opm_tb: %0d dropped cycles checked, %0d requests taken, %0d issued", drops_seen, requests_taken,
++             requests_issued);
      if (errors == 0)
        $display("BENCH PASS");
      else

@@ -336,7 +336,7 @@
    localparam logic [5:0] REG_CONFIG  = 6'h01;
 --- a/tb/opm_tb.sv
 +++ b/tb/opm_tb.sv
-@@ -820,6 +820,85 @@
+@@ -848,6 +848,85 @@
    endfunction
  
    // ==========================================================================
@@ -354,8 +354,8 @@
 +  bit      clear_unsure = 1'b0;            // a clear was cut by the register reset
 +  realtime command_request = -1.0;         // reg_req of the last acknowledged command
 +  bit      reg_reset_fresh = 1'b0;         // no status word or command seen since the register reset
-+  bit [3:0] ready_reasons = '0;            // hold, drop, full, hazard at this edge
-+  bit [3:0] hold_kinds = '0;               // reasons met at holds since the test cleared them
++  bit [2:0] ready_reasons = '0;            // drop, full, hazard at this edge
++  bit [2:0] hold_kinds = '0;               // reasons met at holds since the test cleared them
 +  int      holds_counted = 0;
 +  int      flag_reads_checked = 0;
 +  int      flag_reads_decided = 0;
@@ -422,7 +422,7 @@
    // Core reset
    // ==========================================================================
  
-@@ -1300,6 +1379,7 @@
+@@ -1328,6 +1407,7 @@
        opd_req_valid = 1'b0;
        ls_req_valid = 1'b0;
        ls_rsp_ready = 1'b0;
@@ -430,7 +430,7 @@
        plan_reset_outputs();
        model_core_reset();
        if (keeper) begin
-@@ -1321,6 +1401,7 @@
+@@ -1349,6 +1429,7 @@
          core_resetting = 1'b0;
          reset_release_edge = edge_number;
          release_reset_outputs();
@@ -438,7 +438,7 @@
          if (verbose)
            $display("[%0t] edge %0d: core reset released", $realtime, edge_number);
          if (after_reset_access) begin
-@@ -1387,6 +1468,7 @@
+@@ -1415,6 +1496,7 @@
            1:       ls_req_addr = 8'(beat_of_set(1));
            2:       ls_req_addr = 8'(row_beat_of_set(2));
            3:       ls_req_addr = 8'(quiet_beat(140));
@@ -446,7 +446,7 @@
            default: ;
          endcase
          target_mode = 0;
-@@ -1435,8 +1517,10 @@
+@@ -1463,8 +1545,10 @@
        end
        opd_req_valid = opd_request;
      end
@@ -458,15 +458,15 @@
      if (opd_req_valid && opd_req_ready) begin
        opd_request = 1'b0;
        if (in_reset_window())
-@@ -1521,6 +1605,7 @@
-     held = request_holds(set);
+@@ -1549,6 +1633,7 @@
+     full = in_flight >= DEPTH;
+     drop = request_drop();
      drops_seen += drop;
-     holds_seen += held;
-+    ready_reasons = {held, drop, full, hazard};
++    ready_reasons = {drop, full, hazard};
      if (opd_req_ready && (hazard || full) && accepted > 0)
        fail($sformatf("edge %0d: opd_req_ready high for set %0d with %s (interface 3.6)", edge_number, accepted,
                       hazard ? "a point awaiting its bank write" : "18 sets awaiting their bank write"));
-@@ -1632,8 +1717,10 @@
+@@ -1657,8 +1742,10 @@
    task automatic reg_read(input logic [5:0] addr, output logic [31:0] value, input bit chain = 1'b0);
      bit ok;
      reg_access(1'b0, addr, '0, value, ok, chain);
@@ -478,7 +478,7 @@
    endtask
  
    task automatic reg_write_word(input logic [5:0] addr, input logic [31:0] value, input bit chain = 1'b0);
-@@ -1644,7 +1731,7 @@
+@@ -1669,7 +1756,7 @@
        cfg_size = value[1:0];
    endtask
  
@@ -487,7 +487,7 @@
    task automatic command(input bit start, input bit clear, output bit ok, input bit chain = 1'b0,
                           input bit bit2 = 1'b0);
      logic [31:0] unused;
-@@ -1682,7 +1769,13 @@
+@@ -1707,7 +1794,13 @@
      if (clear && !armed && cfg_size != 3)
        core_size = cfg_size;
      last_command_time = $realtime;
@@ -501,7 +501,7 @@
      if (verbose)
        $display("[%0t] edge %0d: command %0d acknowledged %b, %0d sets accepted", $realtime, edge_number,
                 {bit2, clear, start}, ok, accepted);
-@@ -1774,6 +1867,7 @@
+@@ -1799,6 +1892,7 @@
        $display("[%0t] register reset for %0d cycles", $realtime, cycles);
      reg_reset_assert_time = $realtime;
      last_reset_time = $realtime;
@@ -509,7 +509,7 @@
      cfg_size = 0;
      set_flag(ST_CMD_DROPPED, 1'b0);
      repeat (cycles) @(posedge reg_clk);
-@@ -1894,6 +1988,7 @@
+@@ -1919,6 +2013,7 @@
      $display("FIGURE radix4_stage_cycles %0d", max_radix4_cycles);
      if (max_radix4_cycles > 135 || max_radix4_cycles < 0)
        fail($sformatf("radix-4 stage took %0d cycles, limit 135", max_radix4_cycles));
@@ -517,7 +517,7 @@
  
      // the same transform with loads and unloads waiting all through it
      max_radix4_cycles = -1;
-@@ -1909,6 +2004,7 @@
+@@ -1934,6 +2029,7 @@
      $display("FIGURE radix4_stage_cycles_traffic %0d", max_radix4_cycles);
      if (max_radix4_cycles < 0)
        fail("radix-4 stage with load/unload traffic not measured");
@@ -525,7 +525,7 @@
      unloads_checked = 0;
      unload_beats(256);
      wait_ls_idle();
-@@ -2115,6 +2211,7 @@
+@@ -2140,6 +2236,7 @@
  
      // COMMAND bit 2 alone is a command that changes no flag
      command_bit2();
@@ -533,17 +533,17 @@
    endtask
  
    task automatic command_bit2();
-@@ -2186,6 +2283,171 @@
+@@ -2214,6 +2311,173 @@
    endtask
  
    // --------------------------------------------------------------------------
 +  // Hazard flag cases
 +  // --------------------------------------------------------------------------
 +
-+  localparam bit [3:0] BY_HAZARD = 4'b0001;
-+  localparam bit [3:0] BY_FULL   = 4'b0010;
-+  localparam bit [3:0] BY_DROP   = 4'b0100;
-+  localparam bit [3:0] BY_HOLD   = 4'b1000;
++  localparam bit [2:0] BY_NONE   = 3'b000;
++  localparam bit [2:0] BY_HAZARD = 3'b001;
++  localparam bit [2:0] BY_FULL   = 3'b010;
++  localparam bit [2:0] BY_DROP   = 3'b100;
 +
 +  int case_holds = 0;
 +
@@ -564,11 +564,11 @@
 +  endtask
 +
 +  // the reasons met at the holds since the last clear_hazard
-+  task automatic expect_kinds(string name, bit [3:0] kinds);
++  task automatic expect_kinds(string name, bit [2:0] kinds);
 +    $display("hold case %s: %0d holds, reasons %b", name, holds_counted - case_holds, hold_kinds);
 +    if (hold_kinds != kinds)
 +      fail($sformatf("test: the holds of case %s met reasons %b, not %b alone", name, hold_kinds, kinds));
-+    expect_flag({"after holds of case ", name}, 1'b1);
++    expect_flag({"after case ", name}, kinds != BY_NONE);
 +  endtask
 +
 +  // Each kind of hold alone sets the flag. A point of the next set awaiting its bank write cannot be made
@@ -587,25 +587,27 @@
 +    finish_transform();
 +    expect_kinds("dropped cycle", BY_DROP);
 +
-+    // request hold: the set at T + 3 reads the unload's beat, and the unload issues at once
++    // The set at T + 3 reads the unload's beat and is not held. The unload waits for its write and then
++    // for a dropped cycle.
 +    clear_hazard();
 +    start_transform(0);
 +    wait (accepted >= 40);
 +    chosen_request(4, 1'b0);
 +    finish_transform();
-+    expect_kinds("request hold", BY_HOLD);
++    expect_kinds("set on the unload's beat", BY_DROP);
 +
-+    // request hold at T + 2 on the row alone: the lanes pause after T + 3, and the unload issues then
++    // The set at T + 2 shares the unload's row and is not held. The lanes pause after T + 3, and the unload
++    // issues then, before any dropped cycle.
 +    clear_hazard();
 +    start_transform(0);
-+    wait (accepted >= 300);
++    wait (accepted >= 420);
 +    chosen_request(2, 1'b0);
 +    wait (edge_number >= ls_request.take_edge + 3);
 +    lanes_percent = 0;
 +    wait_edges(6);
 +    lanes_percent = 100;
 +    finish_transform();
-+    expect_kinds("row hold", BY_HOLD);
++    expect_kinds("set on the unload's row", BY_NONE);
 +
 +    // full tracker
 +    clear_hazard();
@@ -705,7 +707,7 @@
    // Load/unload run
    // --------------------------------------------------------------------------
  
-@@ -2218,6 +2480,7 @@
+@@ -2246,6 +2510,7 @@
      rsp_ready_percent = 60;
  
      port_turn_cases();
@@ -713,7 +715,7 @@
  
      // requests at every offset across the stage boundaries of 1,200 points
      for (int offset = -10; offset <= 10; offset++) begin
-@@ -2459,11 +2722,20 @@
+@@ -2487,11 +2752,20 @@
      load_beats(256);
      wait_ls_idle();
  
@@ -734,7 +736,7 @@
      for (int k = 0; k < 12; k++) begin
        fork
          reg_read(REG_STATUS, value);
-@@ -2628,10 +2900,12 @@
+@@ -2656,10 +2930,12 @@
          end
          begin
            while (armed) begin
@@ -748,10 +750,10 @@
                default: reg_read(REG_STATUS, value);
              endcase
              repeat ($urandom_range(0, 8)) @(negedge reg_clk);
-@@ -2688,6 +2962,8 @@
+@@ -2716,6 +2992,8 @@
               sets_seen, unloads_checked, reset_lanes_checked, errors);
-     $display("opm_tb: %0d dropped cycles and %0d request holds checked, longest waits unload %0d load %0d edges",
-              drops_seen, holds_seen, longest_wait[0], longest_wait[1]);
+     $display("opm_tb: %0d dropped cycles checked, %0d requests taken, %0d issued", drops_seen, requests_taken,
+              requests_issued);
 +    $display("opm_tb: %0d holds of the lanes, %0d HAZARD_FLAG reads checked, %0d of them with one value allowed",
 +             holds_counted, flag_reads_checked, flag_reads_decided);
      if (errors == 0)
