@@ -379,7 +379,7 @@
        end
        if (!good)
          fail($sformatf("edge %0d: unload accepted at edge %0d, point %0d (bank %0d row %0d) returns %h, model %s",
-@@ -633,6 +642,211 @@
+@@ -633,6 +642,219 @@
      unloads.delete(id);
    endfunction
  
@@ -415,9 +415,11 @@
 +  int          longest_wait [2] = '{-1, -1};
 +  int          longest_reads [2] = '{-1, -1};
 +  bit          bound_reached [2] = '{1'b0, 1'b0};
++  int          least_margin [2] = '{-1, -1};  // edges between a wait and its bound
 +  int          drops_seen = 0;
 +  bit          packed_beats = 1'b0;       // lanes return beats back to back, each 13 edges after its set at most
 +  int          target_mode = 0;           // choose the next request's beat when it is taken
++  int          stream_kind = -1;          // 0 or 1: unloads or loads sent back to back at the next sets
 +
 +  // Each set that reads a point of the beat while the request waits stays in flight for 15 edges and can
 +  // add one period at most to the wait.
@@ -509,6 +511,8 @@
 +      end
 +      if (waited == bound)
 +        bound_reached[ls_request.write] = 1'b1;
++      if (least_margin[ls_request.write] < 0 || bound - waited < least_margin[ls_request.write])
++        least_margin[ls_request.write] = bound - waited;
 +    end
 +    if (verbose)
 +      $display("[%0t] edge %0d: %s of beat %0d taken at edge %0d issues after %0d sets on its beat", $realtime,
@@ -577,9 +581,8 @@
 +    return walks[walk_size][index].point[0] / 8;
 +  endfunction
 +
-+  // the beat of a point of the set that the lanes offer the given number of edges after this one
-+  function automatic int beat_of_set(int offset);
-+    int index = accepted + ((opd_req_ready && (opd_request || lanes_percent == 100)) ? 1 : 0) + offset - 1;
++  // the beat of a point of a set of the walk, or any beat past its end
++  function automatic int beat_in_set(int index);
 +    int lane = $urandom_range(0, LANES - 1);
 +    if (!armed || index >= walks[walk_size].size())
 +      return $urandom_range(0, points_of_core() / 8 - 1);
@@ -588,10 +591,15 @@
 +    return walks[walk_size][index].point[lane] / 8;
 +  endfunction
 +
++  // the beat of a point of the set that the lanes offer the given number of edges after this one
++  function automatic int beat_of_set(int offset);
++    return beat_in_set(accepted + ((opd_req_ready && (opd_request || lanes_percent == 100)) ? 1 : 0) + offset - 1);
++  endfunction
++
    // ==========================================================================
    // Core reset
    // ==========================================================================
-@@ -716,6 +930,10 @@
+@@ -716,6 +938,10 @@
      unload_q = {};
      ls_q = {};
      ls_presenting = 1'b0;
@@ -602,7 +610,7 @@
      beat_q = {};
      armed = 1'b0;
      exact_ready = 1'b0;
-@@ -883,6 +1101,13 @@
+@@ -883,6 +1109,13 @@
      if (unloads[id].presented)
        return;
      unloads[id].presented = 1'b1;
@@ -616,7 +624,7 @@
      foreach (sources[i])
        if (sources[i].id == unloads[id].source) begin
          sources[i].last_issue = edge_number - 5;
-@@ -1165,6 +1390,13 @@
+@@ -1165,9 +1398,18 @@
      // request ready against the walk
      if (rst_n && !in_reset_window())
        check_ready();
@@ -630,7 +638,12 @@
  
      // load/unload request
      if (rst_n) begin
-@@ -1177,13 +1409,26 @@
++      if (stream_kind >= 0 && !ls_presenting && ls_q.size() == 0)
++        ls_q.push_back('{write: 1'(stream_kind), addr: 8'd0, data: {16{$urandom}}});
+       if (!ls_presenting && ls_q.size() > 0 && !size_changing &&
+           $urandom_range(1, 100) <= ls_percent) begin
+         ls_item_t item;
+@@ -1177,13 +1419,28 @@
          ls_req_write = item.write;
          ls_req_addr = item.addr;
          ls_req_data = item.data;
@@ -643,6 +656,8 @@
 +          default: ;
 +        endcase
 +        target_mode = 0;
++        if (stream_kind >= 0)
++          ls_req_addr = 8'(beat_in_set(accepted + $urandom_range(0, 2)));
        end else if (!ls_presenting) begin
          ls_req_valid = 1'b0;
          ls_req_write = $urandom;
@@ -657,7 +672,7 @@
        if (edge_number < last_ls_accept + 4)
          fail($sformatf("edge %0d: load/unload request taken %0d edges after the last one (interface 4.1)", edge_number,
                         edge_number - last_ls_accept));
-@@ -1218,6 +1463,8 @@
+@@ -1218,6 +1475,8 @@
        end
        opd_req_valid = opd_request;
      end
@@ -666,7 +681,7 @@
      if (opd_req_valid && opd_req_ready) begin
        opd_request = 1'b0;
        if (in_reset_window())
-@@ -1245,7 +1492,10 @@
+@@ -1245,7 +1504,10 @@
          wb_data = {32{$urandom}};
        end
      end
@@ -677,7 +692,7 @@
        if (edge_number >= reset_assert_edge + 3 && edge_number <= reset_release_edge + 2)
          fail($sformatf("edge %0d: write-back beat taken while the core is in reset", edge_number));
        if (keeper_holding) begin
-@@ -1255,6 +1505,7 @@
+@@ -1255,6 +1517,7 @@
          void'(beat_q.pop_front());
          take_beat();
        end
@@ -685,7 +700,7 @@
      end
  
      // unload responses
-@@ -1269,8 +1520,11 @@
+@@ -1269,8 +1532,11 @@
        fail($sformatf("edge %0d: ls_rsp_valid dropped before its transfer (interface 2.2)", edge_number));
      if (rst_n)
        ls_rsp_ready = ($urandom_range(1, 100) <= rsp_ready_percent);
@@ -698,7 +713,7 @@
      rsp_was_waiting = ls_rsp_valid && !ls_rsp_ready;
      rsp_was_data = ls_rsp_data;
      addr_at_edge[edge_number % 16] = ls_req_addr;
-@@ -1280,6 +1534,7 @@
+@@ -1280,6 +1546,7 @@
      opd_set_t set;
      bit       hazard = 1'b0;
      bit       full;
@@ -706,7 +721,7 @@
      if (!armed || accepted >= walks[walk_size].size()) begin
        if (opd_req_ready && !armed && !command_window)
          fail($sformatf("edge %0d: opd_req_ready high with no transform running (interface 3.6)", edge_number));
-@@ -1292,11 +1547,16 @@
+@@ -1292,11 +1559,16 @@
        if (set.lanes[l] && loc_busy[location_of(walk_size, set.point[l])] > 0)
          hazard = 1'b1;
      full = in_flight >= DEPTH;
@@ -725,7 +740,7 @@
                       edge_number, accepted, set.stage, in_flight));
        if (verbose)
          foreach (flights[id])
-@@ -1310,6 +1570,8 @@
+@@ -1310,6 +1582,8 @@
    // ==========================================================================
  
    bit reg_busy = 1'b0;
@@ -734,7 +749,7 @@
    bit command_window = 1'b0;
  
    realtime reg_reset_assert_time = 0.0;      // reg_rst_n is low from time 0
-@@ -1351,6 +1613,7 @@
+@@ -1351,6 +1625,7 @@
        limit = 8;
      reg_busy = 1'b1;
      reg_req = 1'b1;
@@ -742,7 +757,7 @@
      reg_write = write;
      reg_addr = addr;
      reg_wdata = write ? wdata : $urandom;
-@@ -1364,6 +1627,7 @@
+@@ -1364,6 +1639,7 @@
          return;
        end
        if (reg_ack) begin
@@ -750,7 +765,7 @@
          rdata = reg_rdata;
          ok = 1'b1;
          if (write && rdata !== '0)
-@@ -1405,10 +1669,13 @@
+@@ -1405,10 +1681,13 @@
        cfg_size = value[1:0];
    endtask
  
@@ -766,7 +781,7 @@
  
      // The beat map follows the core's copy of SIZE, so no load or unload may be on its way when it changes.
      resize = (start || clear) && !armed && cfg_size != 3 && cfg_size != core_size;
-@@ -1429,6 +1696,7 @@
+@@ -1429,6 +1708,7 @@
        if (!start)
          set_flag(ST_STARTED, 1'b0);
      end
@@ -774,7 +789,7 @@
      if (start) begin
        if (armed || cfg_size == 3) begin
          set_flag(ST_CMD_ERROR, 1'b1);
-@@ -1439,25 +1707,42 @@
+@@ -1439,25 +1719,42 @@
      if (clear && !armed && cfg_size != 3)
        core_size = cfg_size;
      last_command_time = $realtime;
@@ -821,7 +836,7 @@
      exact_ready = 1'b0;
      for (int s = 0; s < 6; s++) begin
        stage_first_accept[s] = -1;
-@@ -1634,6 +1919,26 @@
+@@ -1634,6 +1931,26 @@
      $display("FIGURE radix4_stage_cycles %0d", max_radix4_cycles);
      if (max_radix4_cycles > 135 || max_radix4_cycles < 0)
        fail($sformatf("radix-4 stage took %0d cycles, limit 135", max_radix4_cycles));
@@ -848,7 +863,7 @@
    endtask
  
    task automatic run_size(int size);
-@@ -1832,6 +2137,80 @@
+@@ -1832,6 +2149,138 @@
        fail($sformatf("STATUS %h after CLEAR with START: WB_ERROR 0, STARTED 1 and DONE 1 expected", value));
      if (value[15:12] != 4)
        fail($sformatf("STATUS %h: STAGE %0d after a 1,200-point transform, expected 4", value, value[15:12]));
@@ -926,10 +941,79 @@
 +    rsp_ready_percent = 100;
 +    wait_ls_idle();
 +    rsp_ready_percent = 60;
++  endtask
++
++  // --------------------------------------------------------------------------
++  // Request stream
++  // --------------------------------------------------------------------------
++
++  // The lanes run at full rate while the load-store unit keeps a request waiting at every edge, each on the
++  // beat of a point of one of the next three sets. The drops alone may slow a radix-4 stage, to 142 cycles.
++  task automatic request_stream(bit write);
++    string kind = write ? "load" : "unload";
++    int    taken;
++    int    issued;
++    int    checked;
++
++    load_beats(256);
++    wait_ls_idle();
++    longest_wait = '{-1, -1};
++    longest_reads = '{-1, -1};
++    least_margin = '{-1, -1};
++    max_radix4_cycles = -1;
++    ls_percent = 100;
++    rsp_ready_percent = 100;
++    lanes_percent = 100;
++    trip_min = 1;
++    trip_max = 8;
++    taken = requests_taken;
++    issued = requests_issued;
++    checked = unloads_checked;
++    start_transform(0);
++    stream_kind = write;
++    wait (accepted >= walks[0].size() || !armed);
++    stream_kind = -1;
++    finish_transform();
++    wait_ls_idle();
++
++    $display("request stream of %0ss: %0d taken, %0d issued, longest wait %0d edges after %0d sets on its beat, closest to its bound by %0d edges",
++             kind, requests_taken - taken, requests_issued - issued, longest_wait[write], longest_reads[write],
++             least_margin[write]);
++    $display("FIGURE radix4_stage_cycles_%0ss %0d", kind, max_radix4_cycles);
++    $display("FIGURE %0s_wait_cycles %0d", kind, longest_wait[write]);
++    if (max_radix4_cycles < 0 || max_radix4_cycles > 142)
++      fail($sformatf("radix-4 stage took %0d cycles against a stream of %0ss, limit 142", max_radix4_cycles, kind));
++    if (requests_taken - taken < 10 || longest_wait[write] < 0)
++      fail($sformatf("test: %0d requests of the %0s stream taken", requests_taken - taken, kind));
++    if (request_waits(edge_number) || requests_issued - issued != requests_taken - taken)
++      fail($sformatf("%0d of %0d %0ss of the stream issued (interface 7.3)", requests_issued - issued,
++                     requests_taken - taken, kind));
++    if (!write && unloads_checked - checked != requests_taken - taken)
++      fail($sformatf("%0d responses to %0d unloads of the stream", unloads_checked - checked, requests_taken - taken));
++
++    // the memory that the loads leave
++    if (write) begin
++      checked = unloads_checked;
++      unload_beats(256);
++      wait_ls_idle();
++      if (unloads_checked - checked != 256)
++        fail($sformatf("%0d unload responses after the stream of loads, 256 requested", unloads_checked - checked));
++    end
    endtask
  
    // --------------------------------------------------------------------------
-@@ -1866,6 +2245,8 @@
+@@ -1847,6 +2296,10 @@
+     load_beats(256);
+     wait_ls_idle();
+ 
++    // sustained transforms against unloads, then loads
++    request_stream(1'b0);
++    request_stream(1'b1);
++
+     // pairs on one beat with no transform running
+     rsp_ready_percent = 40;
+     for (int i = 0; i < 16; i++) begin
+@@ -1866,6 +2319,8 @@
      wait_ls_idle();
      rsp_ready_percent = 60;
  
@@ -938,7 +1022,7 @@
      // requests at every offset across the stage boundaries of 1,200 points
      for (int offset = -10; offset <= 10; offset++) begin
        lanes_percent = 60;
-@@ -1892,13 +2273,16 @@
+@@ -1892,13 +2347,16 @@
        wait_ls_idle();
      end
  
@@ -957,7 +1041,7 @@
      unload_beats(150);
      wait_ls_idle();
    endtask
-@@ -2041,11 +2425,11 @@
+@@ -2041,11 +2499,11 @@
  
      // a command cut by the core reset before the core takes it
      keeper = 1'b0;
@@ -971,7 +1055,7 @@
          begin
            @(negedge reg_clk);
            core_reset();
-@@ -2330,6 +2714,8 @@
+@@ -2330,6 +2788,8 @@
        $display("FIGURE read_latency %0d", max_read_latency);
      $display("opm_tb: %0d sets checked, %0d unloads checked, %0d operand lanes checked in core resets, %0d errors",
               sets_seen, unloads_checked, reset_lanes_checked, errors);

@@ -336,7 +336,7 @@
    localparam logic [5:0] REG_CONFIG  = 6'h01;
 --- a/tb/opm_tb.sv
 +++ b/tb/opm_tb.sv
-@@ -848,6 +848,85 @@
+@@ -856,6 +856,85 @@
    endfunction
  
    // ==========================================================================
@@ -422,7 +422,7 @@
    // Core reset
    // ==========================================================================
  
-@@ -1328,6 +1407,7 @@
+@@ -1336,6 +1415,7 @@
        opd_req_valid = 1'b0;
        ls_req_valid = 1'b0;
        ls_rsp_ready = 1'b0;
@@ -430,7 +430,7 @@
        plan_reset_outputs();
        model_core_reset();
        if (keeper) begin
-@@ -1349,6 +1429,7 @@
+@@ -1357,6 +1437,7 @@
          core_resetting = 1'b0;
          reset_release_edge = edge_number;
          release_reset_outputs();
@@ -438,7 +438,7 @@
          if (verbose)
            $display("[%0t] edge %0d: core reset released", $realtime, edge_number);
          if (after_reset_access) begin
-@@ -1415,6 +1496,7 @@
+@@ -1425,6 +1506,7 @@
            1:       ls_req_addr = 8'(beat_of_set(1));
            2:       ls_req_addr = 8'(row_beat_of_set(2));
            3:       ls_req_addr = 8'(quiet_beat(140));
@@ -446,7 +446,7 @@
            default: ;
          endcase
          target_mode = 0;
-@@ -1463,8 +1545,10 @@
+@@ -1475,8 +1557,10 @@
        end
        opd_req_valid = opd_request;
      end
@@ -458,7 +458,7 @@
      if (opd_req_valid && opd_req_ready) begin
        opd_request = 1'b0;
        if (in_reset_window())
-@@ -1549,6 +1633,7 @@
+@@ -1561,6 +1645,7 @@
      full = in_flight >= DEPTH;
      drop = request_drop();
      drops_seen += drop;
@@ -466,7 +466,7 @@
      if (opd_req_ready && (hazard || full) && accepted > 0)
        fail($sformatf("edge %0d: opd_req_ready high for set %0d with %s (interface 3.6)", edge_number, accepted,
                       hazard ? "a point awaiting its bank write" : "18 sets awaiting their bank write"));
-@@ -1657,8 +1742,10 @@
+@@ -1669,8 +1754,10 @@
    task automatic reg_read(input logic [5:0] addr, output logic [31:0] value, input bit chain = 1'b0);
      bit ok;
      reg_access(1'b0, addr, '0, value, ok, chain);
@@ -478,7 +478,7 @@
    endtask
  
    task automatic reg_write_word(input logic [5:0] addr, input logic [31:0] value, input bit chain = 1'b0);
-@@ -1669,7 +1756,7 @@
+@@ -1681,7 +1768,7 @@
        cfg_size = value[1:0];
    endtask
  
@@ -487,7 +487,7 @@
    task automatic command(input bit start, input bit clear, output bit ok, input bit chain = 1'b0,
                           input bit bit2 = 1'b0);
      logic [31:0] unused;
-@@ -1707,7 +1794,13 @@
+@@ -1719,7 +1806,13 @@
      if (clear && !armed && cfg_size != 3)
        core_size = cfg_size;
      last_command_time = $realtime;
@@ -501,7 +501,7 @@
      if (verbose)
        $display("[%0t] edge %0d: command %0d acknowledged %b, %0d sets accepted", $realtime, edge_number,
                 {bit2, clear, start}, ok, accepted);
-@@ -1799,6 +1892,7 @@
+@@ -1811,6 +1904,7 @@
        $display("[%0t] register reset for %0d cycles", $realtime, cycles);
      reg_reset_assert_time = $realtime;
      last_reset_time = $realtime;
@@ -509,7 +509,7 @@
      cfg_size = 0;
      set_flag(ST_CMD_DROPPED, 1'b0);
      repeat (cycles) @(posedge reg_clk);
-@@ -1919,6 +2013,7 @@
+@@ -1931,6 +2025,7 @@
      $display("FIGURE radix4_stage_cycles %0d", max_radix4_cycles);
      if (max_radix4_cycles > 135 || max_radix4_cycles < 0)
        fail($sformatf("radix-4 stage took %0d cycles, limit 135", max_radix4_cycles));
@@ -517,7 +517,7 @@
  
      // the same transform with loads and unloads waiting all through it
      max_radix4_cycles = -1;
-@@ -1934,6 +2029,7 @@
+@@ -1946,6 +2041,7 @@
      $display("FIGURE radix4_stage_cycles_traffic %0d", max_radix4_cycles);
      if (max_radix4_cycles < 0)
        fail("radix-4 stage with load/unload traffic not measured");
@@ -525,7 +525,7 @@
      unloads_checked = 0;
      unload_beats(256);
      wait_ls_idle();
-@@ -2140,6 +2236,7 @@
+@@ -2152,6 +2248,7 @@
  
      // COMMAND bit 2 alone is a command that changes no flag
      command_bit2();
@@ -533,7 +533,7 @@
    endtask
  
    task automatic command_bit2();
-@@ -2214,6 +2311,173 @@
+@@ -2284,6 +2381,173 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -707,7 +707,7 @@
    // Load/unload run
    // --------------------------------------------------------------------------
  
-@@ -2246,6 +2510,7 @@
+@@ -2320,6 +2584,7 @@
      rsp_ready_percent = 60;
  
      port_turn_cases();
@@ -715,7 +715,7 @@
  
      // requests at every offset across the stage boundaries of 1,200 points
      for (int offset = -10; offset <= 10; offset++) begin
-@@ -2487,11 +2752,20 @@
+@@ -2561,11 +2826,20 @@
      load_beats(256);
      wait_ls_idle();
  
@@ -736,7 +736,7 @@
      for (int k = 0; k < 12; k++) begin
        fork
          reg_read(REG_STATUS, value);
-@@ -2656,10 +2930,12 @@
+@@ -2730,10 +3004,12 @@
          end
          begin
            while (armed) begin
@@ -750,7 +750,7 @@
                default: reg_read(REG_STATUS, value);
              endcase
              repeat ($urandom_range(0, 8)) @(negedge reg_clk);
-@@ -2716,6 +2992,8 @@
+@@ -2790,6 +3066,8 @@
               sets_seen, unloads_checked, reset_lanes_checked, errors);
      $display("opm_tb: %0d dropped cycles checked, %0d requests taken, %0d issued", drops_seen, requests_taken,
               requests_issued);
