@@ -298,10 +298,18 @@
    logic                   capture;
    logic                   is_command;
    logic                   respond;
-@@ -165,9 +166,10 @@
-   // only with the request, so it is known before the core first samples it.
+@@ -162,13 +163,15 @@
+   // command holding flip-flops
    always_ff @(posedge reg_clk) begin
-     if (command_raise) begin
+     if (!reset_n) begin
+-      held_start <= 1'b0;
+-      held_clear <= 1'b0;
+-      held_size  <= '0;
++      held_start        <= 1'b0;
++      held_clear        <= 1'b0;
++      held_clear_hazard <= 1'b0;
++      held_size         <= '0;
+     end else if (command_raise) begin
 -      held_start <= data_q[0];
 -      held_clear <= data_q[1];
 -      held_size  <= config_size_q;
@@ -312,7 +320,7 @@
      end
    end
  
-@@ -176,7 +178,7 @@
+@@ -177,7 +180,7 @@
      if (!reset_n) begin
        config_size_q <= '0;
      end else if (respond & write_q & (address_q == ADDRESS_CONFIG)) begin

@@ -160,11 +160,12 @@ module opm_reg_port
   end
 
   // command holding flip-flops
-  // No reset clears the command, so it is stable while the core's copy of
-  // a request that a reset has just dropped is still high. It is loaded
-  // only with the request, so it is known before the core first samples it.
   always_ff @(posedge reg_clk) begin
-    if (command_raise) begin
+    if (!reset_n) begin
+      held_start <= 1'b0;
+      held_clear <= 1'b0;
+      held_size  <= '0;
+    end else if (command_raise) begin
       held_start <= data_q[0];
       held_clear <= data_q[1];
       held_size  <= config_size_q;
