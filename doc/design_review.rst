@@ -178,9 +178,9 @@ all take ``scan_en``, the ECO rules, port register skew, and the power of the
 ======================================================
 
 The request hold of revisions a and b held the lanes far beyond one cycle in
-sixteen, so it was removed, and a core or register-port reset could clear a
-crossing word that the other side was still capturing, so those words lost
-their reset. The changed interface sections (4.1, 4.2, 6.1 to 6.3 and 7) and
+sixteen, so it was removed, and a core or register-port reset could clear the
+status word while the register side was still capturing it, so that word lost
+its reset. The changed interface sections (4.1, 4.2, 6.1 to 6.3 and 7) and
 specification sections (3.3, 6 and 7.2 to 7.4) were then reviewed in the same
 way, against the requirements alone. The findings are listed below. Cases
 count edges from a START at S = 0, with ``reg_clk`` at 100 MHz.
@@ -190,8 +190,8 @@ No.  Severity  Failing case                                  Fix                
 ==== ========= ============================================= ================================================ ==========================================
 P1   serious   ``reg_rst_n`` low from 0 to 30 ns with a      specification 7.2 states that after either reset ``make check-handshake-reset`` sweeps each
                START request up: the core leaves the reset   the core takes no command until it has seen the  reset alone across a command handshake,
-               at 34 ns and the register side drops its      request low, and gives the command flops' reason part of ``make signoff`` and CI
-               request only at 39 ns, so the text let the    as stable data, not a capture after the drop
+               at 34 ns and the register side drops its      request low, so it never samples a command that  part of ``make signoff`` and CI
+               request only at 39 ns, so the text let the    the register-port reset is clearing
                core take START again
 P2   minor     SIZE 0, unload of beat 0 taken at 250 with    specification 3.3 and interface 7.2 give 133     ECO bench, sustained 2,048-point runs with
                8-cycle beats issues at 299 after two blocked cycles while every request issues within 16      aimed loads and unloads, limit 142

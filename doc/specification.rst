@@ -231,11 +231,7 @@ core reset discards it.
 The command (START, CLEAR) and the configuration (SIZE) cross from
 ``reg_clk`` to ``clk`` by a four-phase request/acknowledge handshake. The
 register side raises its request with the command and SIZE in holding
-flip-flops that are loaded only as the request rises. No reset clears them,
-so they are stable whenever the core's synchronized copy of the request is
-high, also in the cycles after a reset has dropped the request. The core
-needs no cleared command, because it samples one only on a request that it
-has seen rise. The core sees the
+flip-flops that do not change while the request is up. The core sees the
 request through a two-stage synchronizer and presents the command to the
 control unit from flip-flops for one cycle. It toggles its command sequence
 bit and raises its acknowledge at the edge where the control unit takes the
@@ -245,7 +241,10 @@ sees the acknowledge through a two-stage synchronizer, lowers its request,
 answers the register write, and waits for the acknowledge to fall before the
 next command. After either reset the core takes no command until it has seen
 the request low, so a request that was already up before the reset is never
-executed twice.
+executed twice. The core's end of the handshake takes the register-port reset
+through three ``clk`` stages, long before the register side's three
+``reg_clk`` stages clear the holding flip-flops, so the core never samples a
+command that the reset is clearing.
 
 7.3 Status synchronizer
 -----------------------
@@ -279,7 +278,7 @@ The crossings are listed below. No other signal crosses between the clocks.
 Signal                   From        To          Scheme
 ======================== =========== =========== =================================
 command request          reg_clk     clk         two-stage synchronizer
-command, SIZE            reg_clk     clk         loaded as the request rises, never reset
+command, SIZE            reg_clk     clk         held while the request is up
 command acknowledge      clk         reg_clk     two-stage synchronizer
 status request           clk         reg_clk     two-stage synchronizer
 status word              clk         reg_clk     loaded as the request rises, never reset
@@ -521,9 +520,9 @@ of the cells and not the two thirds of the estimate.
 
 The RTL was frozen at commit b1c42e4. From then on an RTL change needs a
 reason from a report, a review or a failing test, and its commit names that
-reason. The one change since is commit f1519d1, in which no reset clears the
-data words of the command and status crossings any more (section 7.3), after
-a simulation showed a STATUS read of a word that the core had never sampled.
+reason. The one change since is that no reset clears the status holding
+register any more (commits f1519d1 and c4a3d0a, section 7.3), after a
+simulation showed a STATUS read of a word that the core had never sampled.
 The own check ``make check-handshake-reset`` holds that case. The RTL passes
 every run of the testbench (sign-off's bench check, 16 of 16 items), with the
 stage figure at 133 cycles and the read latency at 5.
