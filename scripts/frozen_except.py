@@ -32,6 +32,34 @@ def components(path):
     return cells
 
 
+# clock tree cells that drive no sink, directly or through other such cells
+def orphan_clock_cells(path):
+    with open(path) as file:
+        text = file.read()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if section is None:
+        sys.exit(f"frozen_except: no NETS section in {path}")
+    drivers = {}
+    for entry in section.group(1).split(";"):
+        if "+ USE CLOCK" not in entry:
+            continue
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
+        outputs = [inst for inst, pin in pins if pin in ("Y", "GCLK")]
+        if len(outputs) != 1:
+            continue
+        driver = outputs[0].replace("\\", "")
+        drivers[driver] = [inst.replace("\\", "") for inst, pin in pins if pin not in ("Y", "GCLK")]
+    orphans = set()
+    changed = True
+    while changed:
+        changed = False
+        for driver, sinks in drivers.items():
+            if driver not in orphans and all(sink in orphans for sink in sinks):
+                orphans.add(driver)
+                changed = True
+    return orphans
+
+
 start = components(start_def)
 final = components(final_def)
 
@@ -47,13 +75,18 @@ for name, (master, place) in start.items():
     elif final[name][1] != place:
         moved.append(name)
 
+# A clock tree cell whose sinks were all removed flops stays in place, but the
+# tree no longer reaches it, so it goes by instance name too.
+orphans = sorted(orphan_clock_cells(final_def) - orphan_clock_cells(start_def))
+
 # Registers that the ECO removed or added change the clock tree's sinks and go
 # by register name. Removed gates go by instance name.
 added = [name for name in final if name not in start and "$_" in name]
 registers = sorted({re.sub(r"\$_.*$", "*", name) for name in removed + added if "$_" in name})
 gates = sorted(name for name in removed if "$_" not in name)
 print(f"frozen_except: {len(removed)} removed, {len(added)} registers added, {len(registers)} register "
-      f"patterns, {len(gates)} gates, {len(resized)} resized, {len(moved)} moved")
+      f"patterns, {len(gates)} gates, {len(resized)} resized, {len(moved)} moved, "
+      f"{len(orphans)} clock tree cells without sinks")
 
 
 def lines(names, width=78):
@@ -72,7 +105,7 @@ def lines(names, width=78):
 block = ["except = ["]
 # A resized cell keeps its place, so only the counts above name it.
 for title, names in (("removed and added registers", registers), ("removed gates and buffers", gates),
-                     ("moved", sorted(moved))):
+                     ("moved", sorted(moved)), ("clock tree cells left without sinks", orphans)):
     if names:
         block.append(f"  # {title}")
         block.extend(lines(names))
