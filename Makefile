@@ -359,7 +359,9 @@ prove-idle-mutants:
 # The test command of the README. Function checks by sign-off, the flow through
 # global placement with its constraint, macro and supply checks and the
 # equivalence of the stitched netlist, then detailed placement with the early
-# sign-off and the floorplan and scan target check with its failing case.
+# sign-off and the floorplan and scan target check with its failing case, the
+# ready path, the bank proof and the handshake reset check with their failing
+# cases.
 CI_STEPS = ci-function ci-flow ci-early check-floorplan check-floorplan-bad check-ready prove-idle-mutants \
            check-handshake-reset check-handshake-reset-bad
 
@@ -495,11 +497,16 @@ handoff-check-bad:
 # Ready flop input path
 # ------------------------------------------------------------------------------
 # The ready flop's input is budgeted at 700 ps at SS, so that ECO A's gate
-# fits. The failing case times the same layout against 300 ps.
-READY_DB ?= $(BUILD)/detail_place/opm.odb
+# fits. The ECO revisions hold back no set for a load/unload request, so their
+# check also requires that no path from the port reaches the ready flop. The
+# failing cases time the same layout against 300 ps, and require of the base,
+# which has that path, that it has none.
+READY_DB      ?= $(BUILD)/detail_place/opm.odb
+READY_NO_PATH ?=
 
 check-ready: $(BUILD)/detail_place/opm.odb
-	OPM_READY_DB=$(READY_DB) OPM_READY_BUDGET=700 $(LAYOUT) scripts/check_ready_path.tcl > $(BUILD)/check_ready.log 2>&1 \
+	OPM_READY_DB=$(READY_DB) OPM_READY_BUDGET=700 OPM_READY_NO_PATH="$(READY_NO_PATH)" $(LAYOUT) scripts/check_ready_path.tcl \
+	  > $(BUILD)/check_ready.log 2>&1 \
 	  || (grep -E 'ready path|FAIL|Error' $(BUILD)/check_ready.log; exit 1)
 	grep -E 'ready path|check_ready_path' $(BUILD)/check_ready.log
 
@@ -507,7 +514,11 @@ check-ready-bad: $(BUILD)/detail_place/opm.odb
 	@if OPM_READY_BUDGET=300 $(LAYOUT) scripts/check_ready_path.tcl > $(BUILD)/check_ready_bad.log 2>&1; then \
 	  echo "check_ready_path passed a 300 ps budget"; exit 1; fi
 	@grep 'OVER' $(BUILD)/check_ready_bad.log
-	@echo "check_ready_path failed on a 300 ps budget, as it must"
+	@if OPM_READY_BUDGET=700 OPM_READY_NO_PATH=load_unload $(LAYOUT) scripts/check_ready_path.tcl \
+	    > $(BUILD)/check_ready_bad_path.log 2>&1; then \
+	  echo "check_ready_path passed the base's load/unload path"; exit 1; fi
+	@grep 'a path from load_unload reaches' $(BUILD)/check_ready_bad_path.log
+	@echo "check_ready_path failed on a 300 ps budget and on the base's load/unload path, as it must"
 
 # ------------------------------------------------------------------------------
 # ECO revisions

@@ -117,7 +117,7 @@ eco-signoff: $(ECO_SRC)/design_a.json $(ECO_SRC)/design_b.json $(BUILD)/eco_a/op
 	signoff run signoff/opm_eco_a.toml -D build=$(BUILD) --only frozen,equiv || status=1; \
 	( own=0; for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check $(ECO_FINAL_CHECKS) || own=1; done; \
 	  for revision in a b; do \
-	    $(MAKE) --no-print-directory check-ready READY_DB=$(BUILD)/eco_$$revision/opm.odb || own=1; done; \
+	    $(MAKE) --no-print-directory check-ready READY_DB=$(BUILD)/eco_$$revision/opm.odb READY_NO_PATH=load_unload || own=1; done; \
 	  exit $$own ) > $(BUILD)/eco_b/checks/own.log 2>&1 & checks=$$!; \
 	signoff run signoff/opm_eco.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$checks || status=1; cat $(BUILD)/eco_b/checks/own.log; \

@@ -3,6 +3,7 @@
 # ==============================================================================
 # Run in the layout tool with OPM_BUILD, OPM_THREADS and OPM_READY_BUDGET (ps).
 # Reads the placed checkpoint and times it at SS with the functional SDC.
+# OPM_READY_NO_PATH names sources that must not reach the ready flop at all.
 
 source flow/settings.tcl
 set_thread_count $threads
@@ -35,8 +36,18 @@ set sources [list \
     set_registers  [get_cells -hierarchical {u_addr_gen.*}] \
     load_unload    [get_cells -hierarchical {u_ls_port.*}] \
     control        [get_cells -hierarchical {u_ctrl.*}]]
+set no_path [expr {[info exists ::env(OPM_READY_NO_PATH)] ? $::env(OPM_READY_NO_PATH) : ""}]
 foreach {label from} $sources {
     set path [lindex [find_timing_paths -from $from -to $data_pin -path_delay max] 0]
+    if {$label in $no_path} {
+        if {$path ne ""} {
+            puts "check_ready_path: FAIL, a path from $label reaches the ready flop from [get_full_name [get_property $path startpoint]]"
+            set failed 1
+        } else {
+            puts [format "ready path: %-14s none, as this revision requires" $label]
+        }
+        continue
+    }
     if {$path eq ""} {
         puts "check_ready_path: FAIL, no path from $label"
         set failed 1
