@@ -104,8 +104,9 @@ No.  Severity  Failing case                                  Fix                
 ==== ========= ============================================= ================================================ ==========================================
 E1   serious   SIZE 0, ``ls_rsp_ready`` held at 0 with five  ``ls_req_ready`` stays 0 while five unloads are  ECO bench, run ``loadunload``
                responses held, an unload of beat 254 taken:  outstanding, so a taken unload always has a
-               the lanes stop at set 126 of stage 0 for as   place and issues by T + 17, and the lanes never
-               long as the load-store unit stalls            wait for ``ls_rsp_ready`` (interface 4.1, 7.2)
+               the lanes stop at set 126 of stage 0 for as   place and issues within the bound of 7.3, and
+               long as the load-store unit stalls            the lanes never wait for ``ls_rsp_ready``
+                                                             (interface 4.1, 7.2)
 E2   serious   clearing HAZARD_FLAG needs CLEAR, which also  COMMAND bit 2 CLEAR_HAZARD clears the flag alone ECO bench, run ``registers``
                clears DONE and the error flags and copies    through the command handshake. CLEAR still
                SIZE before the results are unloaded          clears it with the other flags (7.5)

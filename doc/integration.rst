@@ -135,9 +135,11 @@ KLayout, and the database in the flow's router. The check fails where a view
 does not read or does not match the netlist's ports. It also fails where the
 least or the largest clock-to-output delay of the three models does not rise
 from FF to TT to SS, as it would not in a fast model written with the slow
-corner loaded. The base's models of release 1.1, built in the clean clone of
-its release runs, give 60.09 to 323.21 ps at FF, 77.52 to 403.74 ps at TT and
-107.35 to 548.31 ps at SS (``runs/release_1cba450.rst``).
+corner loaded. The base's models of the layouts of commit c4a3d0a give 61.63
+to 377.66 ps at FF, 79.75 to 487.60 ps at TT and 110.82 to 686.12 ps at SS,
+the largest at ``wb_ready``, and those of the ECO revision 61.68 to 376.17,
+79.81 to 485.54 and 110.90 to 683.12 ps (``make handoff handoff-check
+handoff-eco handoff-eco-check`` at commit aa8b7e4).
 
 The constraints of each mode are timed twice on the handed-over database with
 its parasitics at SS, once from the project file with the SDC procedures and once from
@@ -160,10 +162,9 @@ It passes only when each check fails for its own reason.
 other. In scan shift both clocks run at 100 MHz. Both clock pins and both
 reset pins are on the east edge below the notch.
 
-The block's own tree brings ``clk`` to its port registers 304.7 ps after the
-pin at SS on average, 229.3 ps at TT and 186.6 ps at FF in the base of release
-1.1 (sign-off run ``signoff_5899f17``), against 284.8, 211.1 and 169.9 ps in
-release 1.0. The handed-over constraints and the timing models carry that
+The block's own tree brings ``clk`` to its port registers 293.1 ps after the
+pin at SS on average, 217.9 ps at TT and 175.0 ps at FF in the base (the own
+clock check beside sign-off run ``signoff_b4e79c5``). The handed-over constraints and the timing models carry that
 latency in the port timing. Inside the block every pin of the tree stays
 within 60 ps at TT and within the constraint files' clock-path limit of 63 ps
 at every corner. The constraints drive ``clk`` and ``reg_clk`` with a
@@ -207,23 +208,22 @@ The power figure is the sign-off command's average over the testbench's
 sustained workload (run ``test=workload``), at the TT corner (0.70 V, 25 C), on
 the final layout with its extracted parasitics. Its activity comes from a
 simulation without cell delays, so glitch power is left out. The table below
-splits the figure of each revision as the sign-off runs of release 1.1 gave it
-(runs ``signoff_5899f17`` and ``signoff_eco_5899f17``).
+splits the figure of each revision as the sign-off runs of the current layouts
+gave it (runs ``signoff_b4e79c5`` and ``signoff_eco_aa8b7e4``).
 
 =========================================== ========== ========== =========
 Part                                        Base (mW)  ECO (mW)   Basis
 =========================================== ========== ========== =========
-Logic cells, clock tree included             21.0       21.4      Liberty
-Bank macros, from their Liberty              89.5       89.6      estimate
+Logic cells, clock tree included             20.7       21.0      Liberty
+Bank macros, from their Liberty              89.5       89.7      estimate
 Bank macros, 3 mW per macro added            48.0       48.0      estimate
-Total                                        158.6      159.0     estimate
+Total                                        158.2      158.6     estimate
 =========================================== ========== ========== =========
 
 The logic's share is the standard cells' internal, switching and leakage power
-from the kit's TT Liberty. It holds 6.4 mW of clock tree (6.4 mW in the ECO
-revision), 6.9 mW (7.0 mW) of registers and 7.8 mW (8.0 mW) of combinational
-cells. The clock tree's share was 4.5 mW in release 1.0, before the regional
-copies of the clock gates. The banks' share has two parts. The first is the
+from the kit's TT Liberty. It holds 6.0 mW of clock tree (6.0 mW in the ECO
+revision), 6.8 mW (6.9 mW) of registers and 7.8 mW (8.0 mW) of combinational
+cells. The banks' share has two parts. The first is the
 power that the macro's own Liberty gives for the workload's activity, and that
 Liberty is a typical-only view, so the same figure stands at every corner. The
 second is the 3 mW at full activity that the specification assumes for each
@@ -231,11 +231,10 @@ macro, which the sign-off configuration adds to each of the 16 instances
 whatever its activity. Both parts are estimates, and so is the total. No power
 figure was taken at SS or FF.
 
-The static IR drop of the base is 1.71% on VDD and 1.69% on VSS, and that of
-the ECO revision 1.71% and 1.69%, against 3% per rail, from the same instance
-powers with ideal supplies at the M9 pins. The worst drop sits at the clock
-buffer of bank 4 (``clkbuf_bank_10``) in the base. It rests on the same
-estimates.
+The static IR drop of the base is 1.59% on VDD and 1.58% on VSS, and that of
+the ECO revision 1.59% and 1.58%, against 3% per rail, from the same instance
+powers with ideal supplies at the M9 pins. The worst drop sits at bank 4 in
+the base. It rests on the same estimates.
 
 7 Test
 ======
@@ -249,13 +248,14 @@ is transparent while ``scan_en`` is 1.
 8 Known limits
 ==============
 
-Neither revision is signed off. Release 1.1 hands over the best routed
-database of each, and its release note gives the open item with its figures.
-It also stands in ``signoff/pending``.
+Neither revision is signed off. The open item and its figures stand in
+``signoff/pending``. Release 1.1 is the last release, and the RTL and both
+layouts have changed since (README). The figures of this document are those
+of the current layouts.
 
-The views of release 1.1 were built from both revisions in a clean clone of
-commit 5899f17 and read back by ``make handoff-check`` and ``make
+The views of the current layouts were built from both revisions at commit
+aa8b7e4 and read back by ``make handoff-check`` and ``make
 handoff-eco-check``, which passed. The constraints of each mode gave the same
 arrival and required times as the project constraints at all 6,628 compared
 entries, within 0.001 ps. ``make handoff-check-bad`` broke the base views and
-constraints of that clone, and every broken input failed its check.
+constraints, and every broken input failed its check.

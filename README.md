@@ -20,87 +20,84 @@ The picture shows the final layout's cells and banks without wires.
 
 ## Status
 
-The block is **not signed off**, in either revision. Release 1.1 is commit
-1cba450 (tag `v1.1`), whose layout and flow are those of commit 5899f17, and
-it hands both revisions to chip integration from their routed databases, with
-a clock tree whose every pin is now within 60 ps at TT
-(`doc/release_notes.rst`). The RTL is frozen at commit b1c42e4 and is
-unchanged since release 1.0 (commit 3fec59a, tag `v1.0`).
+The block is **not signed off**, in either revision. Mutants, the one check
+that fails, stands at 25 of 30 caught against a bar of 26. Its pending row
+starts with `tool:`, because the sign-off command's analysis that sets aside
+survivors changing only a RAM's pins while idle, or showing only when a clock
+gate's test pin rises, prints that the design is too large. Survivors 11 and
+17 are of those classes, and the project's own proof `make
+prove-idle-mutants` stands in for that analysis. It proves on the bank that
+each gives the macro the same writes and reads as the bank as written. The
+other three survivors reach no port (`signoff/pending`).
 
-Commit 1cba450 was cloned into an empty folder with the locked limits beside
-it, and `make signoff SIGNOFF_FLAGS=--release` was run there (10 threads). It
-built both revisions from synthesis, and their final DEF, netlists, SPEF and
-GDS came out byte for byte equal to those of the whole sign-off of commit
-5899f17 (`runs/signoff_5899f17.rst`), whose runs wrote `runs/signoff.csv`. It
-then made the two release runs, with the project's own checks beside each
-(`runs/release_1cba450.rst`). The base ended SIGNOFF FAIL with 28 checks
-passed (run `release_1cba450`), and the ECO revision ended SIGNOFF FAIL with
-29 checks passed (run `release_eco_1cba450`). In both the lock check and the
-record check passed, and mutants was the only check that failed. ECO A alone
-passed its frozen and equivalence checks. Every own check passed on both
-revisions, the clock tree pin slew among them. The whole sign-off of 5899f17
-with `--record` had ended SIGNOFF OPEN in both revisions (runs
-`signoff_5899f17` and `signoff_eco_5899f17`), with only mutants open under
-its pending row.
+The RTL and both layouts have changed since release 1.1 (commit 1cba450, tag
+`v1.1`, `doc/release_notes.rst`), and no release has been made of them. No
+reset clears the status holding register any more (commits f1519d1 and
+c4a3d0a), because a reset of either domain could clear the word while the
+register side was still capturing it. Revisions a and b hold back no operand
+set for a waiting load or unload (commit 85ca75d), because that hold starved
+the lanes, and the port turn's dropped cycle alone now bounds every wait
+(interface section 7.3). Both revisions were laid out again from synthesis,
+and `runs/port_turn_crossings.rst` records the defects, their tests and the
+runs.
 
-Neither revision is signed off, because mutants stands at 25 of 30 caught
-against a bar of 26. Its pending row starts with `tool:`, because the sign-off
-command's analysis that sets aside survivors changing only a RAM's pins while
-idle, or showing only when a clock gate's test pin rises, prints that the
-design is too large, as it did again in both release runs and in a run of
-mutants alone (`mutants_1cba450`). Survivors 11 and 17 are of those classes,
-and the project's own proof `make prove-idle-mutants` stands in for that
-analysis. It proves on the bank that each gives the macro the same writes and
-reads as the bank as written. The other three survivors reach no port
-(`signoff/pending`). A release allows no open item, so the release runs fail
-on that row, as those of release 1.0 did.
+The whole sign-off of commit b4e79c5 (`make signoff`, 10 threads) ended
+SIGNOFF OPEN on the base with 27 checks passed, mutants open under its pending
+row and every own check passing (run `signoff_b4e79c5`). The ECO revision's
+sign-off stopped there on ECO A's frozen check, whose exceptions did not yet
+name four clock buffers that the removed flops leave without a sink. It was
+run again at commit aa8b7e4 (`make eco-signoff`) and ended SIGNOFF OPEN with
+28 checks passed and only mutants open under its pending row (run
+`signoff_eco_aa8b7e4`). ECO A alone passed its frozen and equivalence checks.
+Every own check passed on the base. On the ECO revision every own check
+passed but the floorplan check of its final layout, which fails its chain
+balance: ECO A removes 48 flops, 16 of them from one chain, so the core
+chains hold 945 to 961 flops against the spread of 8 that the check allows
+an ECO revision. The longest chain, which sets the shift time, holds 961
+flops as in the base. The ready path check first failed on both ECO
+databases because no path from the load/unload port reaches the ready flop
+any more, which revisions a and b require. It now checks for exactly that
+(commit b718411), and it passed on both databases when run by hand.
 
 The ECO revision (ECO A then ECO B) stays within its budgets, its frozen
 checks and equivalence proofs pass, and ECO A's ready flop input meets its
 700 ps budget. ECO A is for the next stepping and ECO B awaits its customer's
-approval. The views of both revisions were built in the same clone with `make
-handoff` and `make handoff-eco` and read back by their checks, which passed.
-
-The commits after 1cba450 change the equivalence jobs, the hand-off model
-check, the failing cases of both, the sharing of three procedures among the
-layout scripts and of the Liberty list among synthesis, layout and
-equivalence, and the documents and records. The script changes were shown to
-give the same netlists and layout byte for byte (`runs/release_1cba450.rst`,
-section 8).
+approval. The views of both revisions were built at commit aa8b7e4 with `make
+handoff` and `make handoff-eco` and read back by their checks, which passed,
+and `make handoff-check-bad` failed on each broken input, as it must.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure measured
-in the release runs of release 1.1 and by the project's own checks beside them
-(`runs/release_1cba450.rst`). Every figure equals that of the whole sign-off
-of 5899f17 (`runs/signoff_5899f17.rst`). Runs are recorded in `runs/`. Figures on paths
-that touch the banks rest on the banks' typical-only timing views and are
-estimates, and so are power and IR drop.
+in the whole sign-off of each revision and by the project's own checks beside
+it (runs `signoff_b4e79c5` and `signoff_eco_aa8b7e4`). Runs are recorded in
+`runs/`. Figures on paths that touch the banks rest on the banks'
+typical-only timing views and are estimates, and so are power and IR drop.
 
-| Target | Limit | Base (release_1cba450) | ECO revision (release_eco_1cba450) |
+| Target | Limit | Base (signoff_b4e79c5) | ECO revision (signoff_eco_aa8b7e4) |
 |---|---|---|---|
-| Core clock at SS, setup | 1.0 GHz, slack >= 0 | +44.7 ps | +36.5 ps |
-| Hold at FF and SS | slack >= 0 | +6.7 ps (FF), +23.4 ps (SS) | +6.7 ps (FF), +23.4 ps (SS) |
-| Scan shift at 100 MHz | slack >= 0 | +817.7 ps setup, +6.7 ps hold | +817.4 ps setup, +6.7 ps hold |
+| Core clock at SS, setup | 1.0 GHz, slack >= 0 | +41.7 ps | +41.1 ps |
+| Hold at FF and SS | slack >= 0 | +6.0 ps (FF), +15.2 ps (SS) | +6.0 ps (FF), +15.7 ps (SS) |
+| Scan shift at 100 MHz | slack >= 0 | +815.1 ps setup, +6.0 ps hold | +814.8 ps setup, +6.0 ps hold |
 | Register clock 100 MHz, asynchronous | crossings listed | 6 of 6 crossing items pass | 6 of 6 crossing items pass |
 | Read latency | at most 7 cycles | 5 | 5 |
-| 2,048-point radix-4 stage | at most 135 cycles | 133 | 133, 189 with load/unload traffic |
+| 2,048-point radix-4 stage | at most 135 cycles | 133 | 133, 139 with load/unload traffic, 141 and 140 with unloads and loads aimed at the walk (limit 142 there) |
 | Die area | at most 39,490 um2 | 39,490 um2 (198.72 um box) | outline frozen |
-| Cells | at most 104,000 | 56,877 at synthesis, 73,532 placed | 56,794 at synthesis, 73,567 placed; A 59 added, 10 resized, 38 removed; B 34 added, 0 resized, 20 removed |
-| Starting utilization of the L | 46% | 45.55% | not applicable |
-| SLVT share of cells (own check) | at most 35% | 7.1% (5,256 of 73,532) | 7.1% (5,248 of 73,567) |
-| West band density, final layout (own check) | at most 60% | 56.0% | 56.0% |
-| Static IR drop | at most 3% per rail | 1.71% | 1.71% |
-| Clock slew at register pins (sign-off) | at most 60 ps at TT | 37.3 ps | 37.3 ps |
-| Clock-pin slew, every tree pin (own check) | 60 ps at TT, 63 ps at every corner | 42.2 ps TT, 53.9 ps SS, 40.1 ps FF | 42.7 ps TT, 53.9 ps SS, 40.1 ps FF |
-| Port register skew | 5% or 30 ps | 9.1 ps | 9.1 ps |
-| Ready flop input | 700 ps budget | 600.6 ps at placement | 634.4 ps (A), 615.0 ps (B) |
-| ECO cells added or resized | at most 250 each | not applicable | A 59 + 10, B 34 + 0 |
-| ECO cells moved | at most 1% (735) | not applicable | A 5, B 0 |
+| Cells | at most 104,000 | 56,710 at synthesis, 72,835 placed | 56,368 at synthesis, 72,137 placed; A 33 added, 0 resized, 733 removed; B 30 added, 0 resized, 28 removed |
+| Starting utilization of the L | 46% | 45.58% | not applicable |
+| SLVT share of cells (own check) | at most 35% | 5.7% (4,177 cells) | 5.5% (3,944 cells) |
+| West band density, final layout (own check) | at most 60% | 57.8% | 57.8% |
+| Static IR drop | at most 3% per rail | 1.59% | 1.59% |
+| Clock slew at register pins (sign-off) | at most 60 ps at TT | 32.5 ps | 32.5 ps |
+| Clock-pin slew, every tree pin (own check) | 60 ps at TT, 63 ps at every corner | 40.3 ps TT, 52.5 ps SS, 38.1 ps FF | 40.2 ps TT, 52.5 ps SS, 38.1 ps FF |
+| Port register skew | 5% or 30 ps | 13.5 ps | 13.8 ps |
+| Ready flop input | 700 ps budget | 544.9 ps at placement | 614.0 ps (A), 607.8 ps (B) |
+| ECO cells added or resized | at most 250 each | not applicable | A 33 + 0, B 30 + 0 |
+| ECO cells moved | at most 1% (728) | not applicable | A 3, B 0 |
 | DRC, LVS | no new class, clean | pass | pass |
 | Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | 99.6% lines, 99.3% branches |
-| Mutants | 26 of 30, 14 of 20 | 25 of 30 (fails, tool row), 17 of 20 | 25 of 30 (fails, tool row), 18 of 20 |
-| Power (workload, TT) | estimate | 158.6 mW, logic 21.0 mW, clock tree 6.4 mW | 159.0 mW, logic 21.4 mW, clock tree 6.4 mW |
+| Mutants | 26 of 30, 14 of 20 | 25 of 30 (fails, tool row), 18 of 20 | 25 of 30 (fails, tool row), 18 of 20 |
+| Power (workload, TT) | estimate | 158.2 mW, logic 20.7 mW, clock tree 6.0 mW | 158.6 mW, logic 21.0 mW, clock tree 6.0 mW |
 
 ## Building and testing
 
@@ -111,10 +108,12 @@ macro and supply checks, the equivalence of the synthesized netlist with the
 RTL and of the stitched netlist with the synthesized one, the proof against
 the RTL failing on a netlist whose ready flop holds its own output, detailed placement
 with the early sign-off, the floorplan and scan target check with its failing
-case, the ready path check and the bank proof of two mutant survivors with its
-failing case. From a clean clone of commit 268361a with an empty HOME it
-passed 7 steps, 0 failed, in 16 minutes (2026-12-26). The commit after it
-changes only this line and the CI row of `runs/runs.csv`.
+case, the ready path check, the bank proof of two mutant survivors with its
+failing case, and the handshake reset check with its two failing cases. From
+a clean clone of commit b4e79c5 with an empty HOME and `THREADS=4` it passed
+9 steps, 0 failed, in 13 minutes (2026-12-26, run `ci_b4e79c5`). The commits
+after it change the ECO frozen exceptions and their generator, the documents
+and the records.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS, the base
 and then the ECO revision on it (`make eco-gds`). It then runs the sign-off
