@@ -90,3 +90,9 @@ rebuild_9f20120,2026-12-26,b1c42e4,rebuild of both revisions from synthesis,,,,,
 ci_77f6c9c,2026-12-26,b1c42e4,CI (make ci from a clean clone with an empty HOME),,,,,,,,"7 passed, 0 failed in 16 minutes; the stitched netlist's two equivalence steps passed and the proof against the RTL failed on its held ready flop, as it must"
 rebuild_357dcce,2026-12-26,b1c42e4,rebuild of both revisions from synthesis,,,,,,,,"make gds eco-gds at 10 threads in the working build after the Liberty list moved to flow/libraries.tcl: synthesized netlists of base, ECO A and ECO B, every stage's DEF and netlist and the final DEF, netlist, SPEF and GDS byte-equal to release_1cba450's clone; equivalence, equivalence-bad, eco-equivalence and eco-equivalence-bad as expected"
 ci_268361a,2026-12-26,b1c42e4,CI (make ci from a clean clone with an empty HOME),,,,,,,,"7 passed, 0 failed in 16 minutes, after the Liberty list moved to flow/libraries.tcl; the proof against the RTL failed on its held ready flop, as it must"
+model_83a4e2b,2026-12-26,85ca75d,ordering models (make model at 3 threads),,,,,,,,"ECO A run without request hold, loads ordered at their issue edge, one reread of a waiting request's rows: 6,446,790 states, no error in 369 s; without the read budget and with the unload limit one edge short it fails, as it must; whole target 20 min 43 s"
+signoff_70a0262,2026-12-26,f3dd43c,whole sign-off (base; ECO revision stopped),32.5,0.0,6.5,0,0,,,"base SIGNOFF PASS with 28 passed and mutants 26 of 30 on the RTL whose command holding flops had no reset; own check check-xprop failed on the final netlist (opd_req_ready unknown in 390 of 432 cycles after the minimum power-up resets), so the flops took their reset again in c4a3d0a and the ECO half was stopped"
+signoff_b4e79c5,2026-12-26,c4a3d0a,whole sign-off (base),41.7,0.0,6.0,0,0,11851.6,72835,"SIGNOFF OPEN, 27 passed, only mutants open under its tool row (25 of 30, control 18 of 20); every own check passed; port skew 13.5 ps, IR 1.59%, power 158.2 mW; ECO A's frozen check then failed on four clock buffers left without sinks, so the ECO half was stopped"
+ci_b4e79c5,2026-12-26,c4a3d0a,CI (make ci from a clean clone with an empty HOME and THREADS=4),,,,,,,,"9 passed, 0 failed in 13 minutes, the handshake reset check and its two failing cases among them"
+signoff_eco_aa8b7e4,2026-12-26,c4a3d0a,whole sign-off (ECO revision),41.1,0.0,6.0,0,0,11769.0,72137,"SIGNOFF OPEN, 28 passed, only mutants open under its tool row (25 of 30, control 18 of 20); ECO A frozen 11 of 11 (33 added, 0 resized, 3 moved, 733 removed) and equivalence 6 of 6; ECO B 30 added, 0 resized, 0 moved, 28 removed; stage 133, 139 with traffic, 141 and 140 with aimed unloads and loads; own checks: floorplan chain balance failed (945 to 961 flops), ready path failed on the missing load/unload path and passed after b718411"
+handoff_aa8b7e4,2026-12-26,c4a3d0a,hand-off views of both revisions,,,,,,,,"make handoff handoff-check handoff-eco handoff-eco-check passed; models 61.63 to 686.12 ps (base, SS largest at wb_ready) and 61.68 to 683.12 ps (ECO); constraints equal to the project's at 6,628 entries; handoff-check-bad failed on every broken input"
