@@ -195,9 +195,9 @@ P1   serious   ``reg_rst_n`` low from 0 to 30 ns with a      specification 7.2 s
                request only at 39 ns, so the text let the    the register-port reset is clearing
                core take START again
 P2   minor     SIZE 0, unload of beat 0 taken at 250 with    specification 3.3 and interface 7.2 give 133     ECO bench, sustained 2,048-point runs with
-               8-cycle beats issues at 299 after two blocked cycles while every request issues within 16      aimed loads and unloads, limit 142
-               drops, and stage 2 takes 136 cycles against   edges and up to 142 while requests keep waiting.
-               the 135 of the base                           The ECO's own rule costs these cycles
+               8-cycle beats issues at 299 after two blocked cycles while every request issues by T + 15 and  aimed loads and unloads, limit 142
+               drops, and stage 2 takes 136 cycles against   up to 142 while requests keep waiting. The ECO's
+               the 135 of the base                           own rule costs these cycles
 P3   minor     interface 3.6 and 7.6 still let a waiting     a request waiting between transforms issues by S interface 7.1, 7.2 and 7.6
                request hold the first set of a transform,    + 1, so the first ready always follows S + 4,
                which no request can do without the hold      and 7.6 drops the exemption

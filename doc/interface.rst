@@ -673,9 +673,9 @@ its load reason and in the dropped cycles of this section, and in no other
 cycle. While requests keep waiting, the lanes lose only the dropped cycles.
 A 2,048-point radix-4 stage then takes at most 142 cycles from its first
 accepted set to its last ``opd_valid``, because at most 9 of 137 edges are
-dropped and 128 sets remain. A request that waits no more than 16 edges drops
-no cycle, so the stage figure of 133 cycles holds while every request issues
-within 16 edges. A request waiting between transforms issues by S + 1, so the
+dropped and 128 sets remain. A request that issues by T + 15 drops no cycle,
+so the stage figure of 133 cycles holds while every request issues by the
+fifteenth edge after the edge that takes it. A request waiting between transforms issues by S + 1, so the
 transform's first cycle with ``opd_req_ready`` at 1 always follows edge S + 4.
 
 A request issues at the first edge from T + 3 on at which the conditions of

@@ -113,8 +113,9 @@ A 2,048-point radix-4 stage is 128 sets. With no stall its first request is
 accepted at t0, its last at t0+127, and the last ``opd_valid`` is sampled at
 t0+132, so the stage figure is 133 cycles against the limit of 135, while no
 load of a point that a coming set reads waits (interface section 4.2). In
-revisions a and b it holds while every load/unload request issues within 16
-edges, and a stage takes up to 142 cycles while requests keep waiting,
+revisions a and b it holds while every load/unload request issues by the
+fifteenth edge after its take, and a stage takes up to 142 cycles while
+requests keep waiting,
 because the port turn drops one cycle in sixteen (interface section 7.2). The stage
 orders of the interface document leave no stall at any boundary between
 radix-4 stages while the round trip stays within 10 cycles. At L = 7 the

@@ -49,15 +49,16 @@ name four clock buffers that the removed flops leave without a sink. It was
 run again at commit aa8b7e4 (`make eco-signoff`) and ended SIGNOFF OPEN with
 28 checks passed and only mutants open under its pending row (run
 `signoff_eco_aa8b7e4`). ECO A alone passed its frozen and equivalence checks.
-Every own check passed on the base. On the ECO revision every own check
-passed but the floorplan check of its final layout, which fails its chain
-balance: ECO A removes 48 flops, 16 of them from one chain, so the core
-chains hold 945 to 961 flops against the spread of 8 that the check allows
-an ECO revision. The longest chain, which sets the shift time, holds 961
-flops as in the base. The ready path check first failed on both ECO
-databases because no path from the load/unload port reaches the ready flop
-any more, which revisions a and b require. It now checks for exactly that
-(commit b718411), and it passed on both databases when run by hand.
+Every own check passed on the base. On the ECO revision two own checks
+failed beside the sign-off. The floorplan check of its final layout fails
+its chain balance, and that miss stands: ECO A removes 48 flops, 16 of them
+from one chain, so the core chains hold 945 to 961 flops against the spread
+of 8 that the check allows an ECO revision. The longest chain, which sets
+the shift time, holds 961 flops as in the base. The ready path check failed
+on both ECO databases because no path from the load/unload port reaches the
+ready flop any more, which revisions a and b require. It now checks for
+exactly that (commit b718411), and it passed on both databases when run by
+hand. The other own checks passed.
 
 The ECO revision (ECO A then ECO B) stays within its budgets, its frozen
 checks and equivalence proofs pass, and ECO A's ready flop input meets its
