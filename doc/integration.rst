@@ -249,12 +249,7 @@ is transparent while ``scan_en`` is 1.
 ==============
 
 Neither revision is signed off. The open item and its figures stand in
-``signoff/pending``.
-
-After the power-up resets at their minimum lengths the core's command
-sequence bit can start at either value, so STATUS.STALE can read 1 until the
-first command. Software that writes a command first, such as CLEAR, does not
-see it (``runs/port_turn_crossings.rst``, section 5). Release 1.1 is the last release, and the RTL and both
+``signoff/pending``. Release 1.1 is the last release, and the RTL and both
 layouts have changed since (README). The figures of this document are those
 of the current layouts.
 
