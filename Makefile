@@ -220,16 +220,16 @@ check-handshake-reset:
 	@mkdir -p $(CHECKS)
 	OPM_SIMULATE_4STATE="$(SIMULATE_4STATE)" tclsh scripts/check_handshake_reset.tcl $(CHECKS)/handshake_reset $(RTL_FILES)
 
-# Each case is applied to its own copy of rtl/. In the first the status word is
-# cleared by the resets again, in the second the core is armed by them, and the
-# check must fail on each for that reason.
-HANDSHAKE_BAD   = $(CHECKS)/handshake_bad
-HANDSHAKE_PATCH = patch -p1 -N --batch --fuzz=0 --no-backup-if-mismatch --reject-file=-
+# Each case is applied to its own copy of rtl/ by the exact patch command of
+# the ECO sources. In the first the status word is cleared by the resets again,
+# in the second the core is armed by them, and the check must fail on each for
+# that reason.
+HANDSHAKE_BAD = $(CHECKS)/handshake_bad
 
 define handshake_bad_case
 	@rm -rf $(HANDSHAKE_BAD)/$(1); mkdir -p $(HANDSHAKE_BAD)/$(1)
 	cp -r rtl $(HANDSHAKE_BAD)/$(1)/
-	$(HANDSHAKE_PATCH) -d $(HANDSHAKE_BAD)/$(1) < tests/cases/$(1).patch
+	$(ECO_PATCH) -d $(HANDSHAKE_BAD)/$(1) < tests/cases/$(1).patch
 	@if OPM_SIMULATE_4STATE="$(SIMULATE_4STATE)" tclsh scripts/check_handshake_reset.tcl $(HANDSHAKE_BAD)/$(1)/work \
 	    $(HANDSHAKE_BAD)/$(1)/rtl/*.sv > $(HANDSHAKE_BAD)/$(1).log 2>&1; then \
 	  echo "check_handshake_reset passed $(1)"; exit 1; fi

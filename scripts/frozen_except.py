@@ -13,10 +13,8 @@ start_def, final_def, config = sys.argv[1:]
 SKIPPED = re.compile(r"^(FILLER|TAP|filler|tap|PHY_|decap)")
 
 
-def components(path):
+def components(text, path):
     cells = {}
-    with open(path) as file:
-        text = file.read()
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
     if section is None:
         sys.exit(f"frozen_except: no COMPONENTS section in {path}")
@@ -33,9 +31,7 @@ def components(path):
 
 
 # clock tree cells that drive no sink, directly or through other such cells
-def orphan_clock_cells(path):
-    with open(path) as file:
-        text = file.read()
+def orphan_clock_cells(text, path):
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     if section is None:
         sys.exit(f"frozen_except: no NETS section in {path}")
@@ -60,8 +56,13 @@ def orphan_clock_cells(path):
     return orphans
 
 
-start = components(start_def)
-final = components(final_def)
+# Each DEF is read once, for its cells and for its clock nets.
+texts = {}
+for path in (start_def, final_def):
+    with open(path) as file:
+        texts[path] = file.read()
+start = components(texts[start_def], start_def)
+final = components(texts[final_def], final_def)
 
 # start cells that the ECO removed, resized or moved
 removed, resized, moved = [], [], []
@@ -77,7 +78,7 @@ for name, (master, place) in start.items():
 
 # A clock tree cell whose sinks were all removed flops stays in place, but the
 # tree no longer reaches it, so it goes by instance name too.
-orphans = sorted(orphan_clock_cells(final_def) - orphan_clock_cells(start_def))
+orphans = sorted(orphan_clock_cells(texts[final_def], final_def) - orphan_clock_cells(texts[start_def], start_def))
 
 # Registers that the ECO removed or added change the clock tree's sinks and go
 # by register name. Removed gates go by instance name.
