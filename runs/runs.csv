@@ -97,3 +97,4 @@ ci_b4e79c5,2026-12-26,c4a3d0a,CI (make ci from a clean clone with an empty HOME 
 signoff_eco_aa8b7e4,2026-12-26,c4a3d0a,whole sign-off (ECO revision),41.1,0.0,6.0,0,0,11769.0,72137,"SIGNOFF OPEN, 28 passed, only mutants open under its tool row (25 of 30, control 18 of 20); ECO A frozen 11 of 11 (33 added, 0 resized, 3 moved, 733 removed) and equivalence 6 of 6; ECO B 30 added, 0 resized, 0 moved, 28 removed; stage 133, 139 with traffic, 141 and 140 with aimed unloads and loads; own checks: floorplan chain balance failed (945 to 961 flops), ready path failed on the missing load/unload path and passed after b718411"
 handoff_aa8b7e4,2026-12-26,c4a3d0a,hand-off views of both revisions,,,,,,,,"make handoff handoff-check handoff-eco handoff-eco-check passed; models 61.63 to 686.12 ps (base, SS largest at wb_ready) and 61.68 to 683.12 ps (ECO); constraints equal to the project's at 6,628 entries; handoff-check-bad failed on every broken input"
 ci_313619c,2026-12-26,c4a3d0a,CI (make ci from a clean clone with an empty HOME),,,,,,,,"9 passed, 0 failed in 8 minutes at the default thread count, the handshake reset check and its two failing cases among them"
+ci_d9e31bf,2026-12-26,c4a3d0a,CI (make ci from a clean clone with an empty HOME),,,,,,,,"9 passed, 0 failed in 9 minutes, after the handshake failing cases took the ECO patch command and frozen_except.py read each DEF once"
