@@ -305,7 +305,8 @@ while:
 - any point of the next set is in a set whose write-back has not yet been
   written to the bank;
 - 18 sets are awaiting their bank write;
-- the next set reads a row of a load that has been accepted but not written.
+- the next set is held back by a load that has been accepted but not written
+  (section 4.2).
 
 A read of a row therefore always returns the row as written by every earlier
 accepted set. The first ready after a set's write edge comes one cycle later,
@@ -366,17 +367,20 @@ transform runs with the lanes requesting every cycle, an unload, or a load of
 points that no coming set reads, can therefore wait until the transform ends.
 
 A load also holds back every operand set that reads one of its points, from
-the second cycle after its acceptance until it is written, so a load of a
-point that a coming set reads holds the lanes. Let H be the first edge at
+the second cycle after its acceptance until it is written. In the second cycle
+it also holds back a set that reads row ⌊a/2⌋ in any bank, because the load's
+banks are not yet known. A load of a point that a coming set reads therefore
+holds the lanes. Let H be the first edge at
 which such a set is held. No set is accepted from H on, so with beats returned as
 section 3.5 gives, the sets accepted before H return their beats by H + 12
 and are written by H + 14. The load
 then issues at H + 15 at the latest and is written at the next edge, and the
 held set can be accepted from H + 17. Each such load therefore holds the
-lanes for at most 17 cycles. Loads can be taken every four cycles, so a
-load-store unit that keeps loading points that the walk is about to read can
-hold the lanes for most of a transform, and the stage figures of the
-specification hold while no such load waits.
+lanes for at most 17 cycles from H, and any load can hold them for the one
+cycle at T + 2. Loads can be taken every four cycles, so a load-store unit
+that keeps loading points that the walk is about to read can hold the lanes
+for most of a transform, and the stage figures of the specification hold
+while no load holds back a set.
 
 The outcomes are:
 
@@ -639,8 +643,9 @@ In revisions a and b this section replaces the base text listed below.
 ======= ================================================= ===================
 Section Base text                                         Replaced by
 ======= ================================================= ===================
-3.6     the reason "the next set reads a row of a load    no request hold,
-        that has been accepted but not written"           7.2
+3.6     the reason "the next set is held back by a load   no request hold,
+        that has been accepted but not written (section   7.2
+        4.2)"
 3.6     "With no load waiting," before the first ready    first ready, 7.2
         of a transform
 4.2     "While a transform runs with the lanes            port turn, 7.2,

@@ -112,7 +112,7 @@ entries of margin, so a round trip of up to 10 cycles still costs no stall.
 A 2,048-point radix-4 stage is 128 sets. With no stall its first request is
 accepted at t0, its last at t0+127, and the last ``opd_valid`` is sampled at
 t0+132, so the stage figure is 133 cycles against the limit of 135, while no
-load of a point that a coming set reads waits (interface section 4.2). In
+load holds back a set (interface section 4.2). In
 revisions a and b it holds while every load/unload request issues by the
 fifteenth edge after its take, and a stage takes up to 142 cycles while
 requests keep waiting,

@@ -82,7 +82,7 @@ typical-only timing views and are estimates, and so are power and IR drop.
 | Scan shift at 100 MHz | slack >= 0 | +815.1 ps setup, +6.0 ps hold | +814.8 ps setup, +6.0 ps hold |
 | Register clock 100 MHz, asynchronous | crossings listed | 6 of 6 crossing items pass | 6 of 6 crossing items pass |
 | Read latency | at most 7 cycles | 5 | 5 |
-| 2,048-point radix-4 stage | at most 135 cycles | 133 | 133, 139 with load/unload traffic, 141 and 140 with unloads and loads aimed at the walk (limit 142 there) |
+| 2,048-point radix-4 stage | at most 135 cycles | 133 while no load holds back a set (interface 4.2) | 133, 139 with load/unload traffic, 141 and 140 with unloads and loads aimed at the walk (limit 142 there) |
 | Die area | at most 39,490 um2 | 39,490 um2 (198.72 um box) | outline frozen |
 | Cells | at most 104,000 | 56,710 at synthesis, 72,835 placed | 56,368 at synthesis, 72,137 placed; A 33 added, 0 resized, 733 removed; B 30 added, 0 resized, 28 removed |
 | Starting utilization of the L | 46% | 45.58% | not applicable |
