@@ -968,6 +968,157 @@ proc buffer_scan_hops {names} {
 }
 
 # ------------------------------------------------------------------------------
+# Scan chain balance
+# ------------------------------------------------------------------------------
+# The flop that takes a scan net's value at its SI pin, or the scan-out port
+# that the net reaches through buffers and inverters, which repair puts on
+# scan ports and hops
+proc scan_next {net} {
+    set found {}
+    set queue [list $net]
+    for {set index 0} {$index < [llength $queue]} {incr index} {
+        set copy [lindex $queue $index]
+        foreach bterm [$copy getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+        }
+        foreach iterm [$copy getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[regexp {^(BUF|HB|INV|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} { lappend queue $out }
+            }
+        }
+    }
+    if {[llength $found] != 1} { error "eco: scan net [$net getName] reaches [llength $found] scan inputs" }
+    return [lindex $found 0]
+}
+
+# The flops of core chains 0 to count-1, in shift order
+proc scan_chains {count} {
+    set chains {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set port [$::eco_block findBTerm "scan_in\[$chain\]"]
+        if {$port eq "NULL"} { error "eco: no port scan_in\[$chain\]" }
+        set net [$port getNet]
+        set flops {}
+        while {1} {
+            lassign [scan_next $net] kind object
+            if {$kind eq "port"} break
+            lappend flops $object
+            set net [[$object findITerm QN] getNet]
+            if {[llength $flops] > 100000} { error "eco: chain $chain does not end" }
+        }
+        if {$object ne "scan_out\[$chain\]"} { error "eco: chain $chain ends at $object" }
+        lappend chains $flops
+    }
+    return $chains
+}
+
+proc flop_gap {a b} {
+    lassign $::flop_place($a) ax ay
+    lassign $::flop_place($b) bx by
+    expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+# A flop can leave its chain, and a flop can be entered after another, where
+# the scan hop out of it is a direct net with no buffer on it.
+proc direct_hop {from to} {
+    expr {[[$from findITerm QN] getNet] eq [[$to findITerm SI] getNet]}
+}
+
+# The ECO's removed and added flops leave the core chains uneven. While the
+# longest and the shortest differ by more than the given spread, the shortest
+# chain takes one flop of a longer chain, the one whose move adds the least
+# scan wire, entered between two neighbours on the die. The flops stay in
+# place, and only their SI pins change nets, so only scan hops are routed
+# again. Three nets change for each move.
+proc balance_chains {count spread} {
+    set chains [scan_chains $count]
+    array unset ::flop_place
+    foreach flops $chains {
+        foreach flop $flops { set ::flop_place($flop) [$flop getLocation] }
+    }
+    set grid [ord::microns_to_dbu 5.0]
+    set moves 0
+    while {1} {
+        set lengths [lmap flops $chains { llength $flops }]
+        set shortest [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
+        set short [lindex $lengths $shortest]
+        if {[tcl::mathfunc::max {*}$lengths] - $short <= $spread} break
+
+        # Hops of the shortest chain by the grid square of their first flop
+        set receiver [lindex $chains $shortest]
+        set hops [dict create]
+        for {set index 0} {$index < [llength $receiver] - 1} {incr index} {
+            set q [lindex $receiver $index]
+            set r [lindex $receiver [expr {$index + 1}]]
+            if {![direct_hop $q $r]} continue
+            lassign $::flop_place($q) x y
+            dict lappend hops "[expr {$x / $grid}],[expr {$y / $grid}]" $index
+        }
+
+        set best {}
+        for {set chain 0} {$chain < $count} {incr chain} {
+            if {[lindex $lengths $chain] < $short + 2} continue
+            set donor [lindex $chains $chain]
+            for {set index 1} {$index < [llength $donor] - 1} {incr index} {
+                set p [lindex $donor [expr {$index - 1}]]
+                set f [lindex $donor $index]
+                set s [lindex $donor [expr {$index + 1}]]
+                if {![direct_hop $f $s]} continue
+                set saved [expr {[flop_gap $p $f] + [flop_gap $f $s] - [flop_gap $p $s]}]
+                lassign $::flop_place($f) x y
+                set gx [expr {$x / $grid}]
+                set gy [expr {$y / $grid}]
+                foreach dx {-1 0 1} {
+                    foreach dy {-1 0 1} {
+                        set key "[expr {$gx + $dx}],[expr {$gy + $dy}]"
+                        if {![dict exists $hops $key]} continue
+                        foreach at [dict get $hops $key] {
+                            set q [lindex $receiver $at]
+                            set r [lindex $receiver [expr {$at + 1}]]
+                            set cost [expr {[flop_gap $q $f] + [flop_gap $f $r] - [flop_gap $q $r] - $saved}]
+                            if {![llength $best] || $cost < [lindex $best 0]} {
+                                set best [list $cost $chain $index $at]
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        if {![llength $best]} { error "eco: no flop near chain $shortest can join it" }
+
+        lassign $best cost chain index at
+        set donor [lindex $chains $chain]
+        set f [lindex $donor $index]
+        set s [lindex $donor [expr {$index + 1}]]
+        set q [lindex $receiver $at]
+        set r [lindex $receiver [expr {$at + 1}]]
+        set into   [[$f findITerm SI] getNet]
+        set out    [[$f findITerm QN] getNet]
+        set before [[$q findITerm QN] getNet]
+        [$s findITerm SI] disconnect
+        [$s findITerm SI] connect $into
+        [$f findITerm SI] disconnect
+        [$f findITerm SI] connect $before
+        [$r findITerm SI] disconnect
+        [$r findITerm SI] connect $out
+        lappend ::eco_touched [$into getName] [$out getName] [$before getName]
+        lappend ::eco_scan_hops [$s getName] [$f getName] [$r getName]
+        lset chains $chain [lreplace $donor $index $index]
+        lset chains $shortest [linsert $receiver [expr {$at + 1}] $f]
+        incr moves
+        puts "eco: [$f getName] moves from chain $chain to chain $shortest after [$q getName],\
+ [format %.1f [ord::dbu_to_microns $cost]] um more scan wire"
+    }
+    puts "eco: $moves flops moved between chains, which now hold [lmap flops $chains { llength $flops }] flops"
+    return $moves
+}
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 # The nets of cells that are new, resized or moved since the snapshot, and

@@ -31,6 +31,7 @@ read_synth_netlist $build/$stage/synth/opm.v
 set eco_prefix $stage
 lassign [take_cones] changed added removed
 buffer_inputs $eco_prefix
+balance_chains 15 8
 
 # ------------------------------------------------------------------------------
 # Placement and repair
