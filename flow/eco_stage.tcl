@@ -85,7 +85,7 @@ route_changes $before $eco_touched $reports/drc.rpt
 # Long new nets can extract slower than their estimate. Paths that still miss
 # on the extracted layout are repaired and routed once more.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-set short [short_scan_hops 2]
+set short [short_scan_hops 7]
 if {[llength $short]} {
     set routed [placement_snapshot]
     global_route -start_incremental
