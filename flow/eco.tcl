@@ -931,9 +931,10 @@ proc repair_eco_paths {setup_margin} {
     set_dont_use $::dont_use
 }
 
-# A removed flop joins its chain neighbours by a short scan hop, whose hold
-# can end short when the clock reaches the next flop late. Such a hop gets a
-# hold buffer in front of its scan input, beside the flop.
+# A removed or moved flop leaves a scan hop between two flops that were not
+# chain neighbours, and a moved flop enters its new chain by two such hops.
+# Their hold can end short when the clock reaches the next flop late. Such a
+# hop gets a hold buffer in front of its scan input, beside the flop.
 proc short_scan_hops {margin} {
     set short {}
     foreach name [lsort -unique $::eco_scan_hops] {
