@@ -537,6 +537,17 @@ on its routed database, each within the budgets of 250 added or resized
 cells and 1% of the cells moved. Interface section 7 gives what they change
 at the ports.
 
+A removed flip-flop leaves its chain, whose neighbours join by a direct scan
+hop, and a new flip-flop enters the chain of its anchor just ahead of it. While
+the core chains then differ by more than 8 flip-flops, the stage moves one
+flip-flop from a longer chain to the shortest, the one whose move adds the
+least scan wire, between two neighbours on the die. The flip-flops stay in
+place and only their SI pins change nets. A new scan hop with less than 7 ps
+of hold slack on the extracted layout gets a hold buffer at its SI pin, so
+that the ECO revision keeps the base's hold slack of about 6 ps at FF. ECO A
+moves 19 flip-flops and ECO B one, and the core chains hold 953 to 961
+flip-flops (run ``signoff_eco_c483440``).
+
 ECO A adds a wait count of four flip-flops beside the ready flop. It counts
 the edges while a load/unload request waits and clears when the request
 issues, so its all-ones state drops ready in the cycle after every edge
