@@ -135,11 +135,11 @@ KLayout, and the database in the flow's router. The check fails where a view
 does not read or does not match the netlist's ports. It also fails where the
 least or the largest clock-to-output delay of the three models does not rise
 from FF to TT to SS, as it would not in a fast model written with the slow
-corner loaded. The base's models of the layouts of commit c4a3d0a give 61.63
-to 377.66 ps at FF, 79.75 to 487.60 ps at TT and 110.82 to 686.12 ps at SS,
-the largest at ``wb_ready``, and those of the ECO revision 61.68 to 376.17,
-79.81 to 485.54 and 110.90 to 683.12 ps (``make handoff handoff-check
-handoff-eco handoff-eco-check`` at commit aa8b7e4).
+corner loaded. The base's models of release 1.2 give 61.63 to 377.66 ps at
+FF, 79.75 to 487.60 ps at TT and 110.82 to 686.12 ps at SS, the largest at
+``wb_ready``, and those of the ECO revision 61.68 to 376.12, 79.81 to 485.50
+and 110.90 to 683.13 ps (``make handoff handoff-check handoff-eco
+handoff-eco-check`` on the layouts of commit c483440).
 
 The constraints of each mode are timed twice on the handed-over database with
 its parasitics at SS, once from the project file with the SDC procedures and once from
@@ -208,8 +208,8 @@ The power figure is the sign-off command's average over the testbench's
 sustained workload (run ``test=workload``), at the TT corner (0.70 V, 25 C), on
 the final layout with its extracted parasitics. Its activity comes from a
 simulation without cell delays, so glitch power is left out. The table below
-splits the figure of each revision as the sign-off runs of the current layouts
-gave it (runs ``signoff_b4e79c5`` and ``signoff_eco_aa8b7e4``).
+splits the figure of each revision as the sign-off runs of the layouts of
+release 1.2 gave it (runs ``signoff_b4e79c5`` and ``signoff_eco_c483440``).
 
 =========================================== ========== ========== =========
 Part                                        Base (mW)  ECO (mW)   Basis
@@ -249,12 +249,11 @@ is transparent while ``scan_en`` is 1.
 ==============
 
 Neither revision is signed off. The open item and its figures stand in
-``signoff/pending``. Release 1.1 is the last release, and the RTL and both
-layouts have changed since (README). The figures of this document are those
-of the current layouts.
+``signoff/pending``. Release 1.2 is the current release, and the figures of
+this document are those of its layouts (``doc/release_notes.rst``).
 
-The views of the current layouts were built from both revisions at commit
-aa8b7e4 and read back by ``make handoff-check`` and ``make
+The views of release 1.2 were built from both revisions on the layouts of
+commit c483440 and read back by ``make handoff-check`` and ``make
 handoff-eco-check``, which passed. The constraints of each mode gave the same
 arrival and required times as the project constraints at all 6,628 compared
 entries, within 0.001 ps. ``make handoff-check-bad`` broke the base views and

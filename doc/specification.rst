@@ -351,8 +351,10 @@ driver of each tree net that runs over 55 um to a load, or that feeds a bank's
 clock buffer, takes the strongest cell of its kind (BUFx16f, ICGx8DC). Buffers
 on the long wires after the tree were tried and set aside, since they delayed
 the branches that they cut past the port skew limit (run ``clock_slew``). In
-release 1.1 the worst tree pin is 53.9 ps at SS and 42.2 ps at TT (run
-``clock_gate_split``).
+release 1.1 the worst tree pin was 53.9 ps at SS and 42.2 ps at TT (run
+``clock_gate_split``). In release 1.2 it is 52.5 ps at SS and 40.3 ps at TT
+in the base, and 52.5 ps and 40.2 ps in the ECO revision (the own slew check
+beside runs ``signoff_b4e79c5`` and ``signoff_eco_c483440``).
 
 8.2 Clock gating
 ----------------

@@ -30,70 +30,64 @@ prove-idle-mutants` stands in for that analysis. It proves on the bank that
 each gives the macro the same writes and reads as the bank as written. The
 other three survivors reach no port (`signoff/pending`).
 
-The RTL and both layouts have changed since release 1.1 (commit 1cba450, tag
-`v1.1`, `doc/release_notes.rst`), and no release has been made of them. No
-reset clears the status holding register any more (commits f1519d1 and
-c4a3d0a), because a reset of either domain could clear the word while the
-register side was still capturing it. Revisions a and b hold back no operand
-set for a waiting load or unload (commit 85ca75d), because that hold starved
-the lanes, and the port turn's dropped cycle alone now bounds every wait
-(interface section 7.3). Both revisions were laid out again from synthesis,
-and `runs/port_turn_crossings.rst` records the defects, their tests and the
-runs.
+Release 1.2 hands both revisions over again (`doc/release_notes.rst`). Since
+release 1.1 (commit 1cba450, tag `v1.1`) no reset clears the status holding
+register (commits f1519d1 and c4a3d0a), because a reset of either domain
+could clear the word while the register side was still capturing it.
+Revisions a and b hold back no operand set for a waiting load or unload
+(commit 85ca75d), because that hold starved the lanes, and the port turn's
+dropped cycle alone now bounds every wait (interface section 7.3). Both
+revisions were laid out again from synthesis, and
+`runs/port_turn_crossings.rst` records the defects, their tests and the runs.
+The ECO stage now also balances the core scan chains after ECO A's removals
+(commits ba2ae02 and c483440, `runs/eco_chain_balance.rst`).
 
 The whole sign-off of commit b4e79c5 (`make signoff`, 10 threads) ended
 SIGNOFF OPEN on the base with 27 checks passed, mutants open under its pending
-row and every own check passing (run `signoff_b4e79c5`). The ECO revision's
-sign-off stopped there on ECO A's frozen check, whose exceptions did not yet
-name four clock buffers that the removed flops leave without a sink. It was
-run again at commit aa8b7e4 (`make eco-signoff`) and ended SIGNOFF OPEN with
-28 checks passed and only mutants open under its pending row (run
-`signoff_eco_aa8b7e4`). ECO A alone passed its frozen and equivalence checks.
-Every own check passed on the base. On the ECO revision two own checks
-failed beside the sign-off. The floorplan check of its final layout fails
-its chain balance, and that miss stands: ECO A removes 48 flops, 16 of them
-from one chain, so the core chains hold 945 to 961 flops against the spread
-of 8 that the check allows an ECO revision. The longest chain, which sets
-the shift time, holds 961 flops as in the base. The ready path check failed
-on both ECO databases because no path from the load/unload port reaches the
-ready flop any more, which revisions a and b require. It now checks for
-exactly that (commit b718411), and it passed on both databases when run by
-hand. The other own checks passed.
+row and every own check passing (run `signoff_b4e79c5`). The base's layout
+has not changed since. The ECO revision's sign-off at commit c483440 (`make
+eco-signoff`) ended SIGNOFF OPEN with 28 checks passed and only mutants open
+under its pending row (run `signoff_eco_c483440`). ECO A alone passed its
+frozen and equivalence checks, and every own check passed beside the run,
+the floorplan and scan check with the core chains at 953 to 961 flops among
+them.
 
 The ECO revision (ECO A then ECO B) stays within its budgets, its frozen
 checks and equivalence proofs pass, and ECO A's ready flop input meets its
 700 ps budget. ECO A is for the next stepping and ECO B awaits its customer's
-approval. The views of both revisions were built at commit aa8b7e4 with `make
-handoff` and `make handoff-eco` and read back by their checks, which passed,
-and `make handoff-check-bad` failed on each broken input, as it must.
+approval. The views of both revisions were built on the layouts of commit
+c483440 with `make handoff` and `make handoff-eco` and read back by their
+checks, which passed, and `make handoff-check-bad` failed on each broken
+input, as it must. The release runs of release 1.2 have not been made at
+this commit.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure measured
 in the whole sign-off of each revision and by the project's own checks beside
-it (runs `signoff_b4e79c5` and `signoff_eco_aa8b7e4`). Runs are recorded in
+it (runs `signoff_b4e79c5` and `signoff_eco_c483440`). Runs are recorded in
 `runs/`. Figures on paths that touch the banks rest on the banks'
 typical-only timing views and are estimates, and so are power and IR drop.
 
-| Target | Limit | Base (signoff_b4e79c5) | ECO revision (signoff_eco_aa8b7e4) |
+| Target | Limit | Base (signoff_b4e79c5) | ECO revision (signoff_eco_c483440) |
 |---|---|---|---|
 | Core clock at SS, setup | 1.0 GHz, slack >= 0 | +41.7 ps | +41.1 ps |
-| Hold at FF and SS | slack >= 0 | +6.0 ps (FF), +15.2 ps (SS) | +6.0 ps (FF), +15.7 ps (SS) |
-| Scan shift at 100 MHz | slack >= 0 | +815.1 ps setup, +6.0 ps hold | +814.8 ps setup, +6.0 ps hold |
+| Hold at FF and SS | slack >= 0 | +6.0 ps (FF), +15.2 ps (SS) | +5.3 ps (FF), +15.0 ps (SS) |
+| Scan shift at 100 MHz | slack >= 0 | +815.1 ps setup, +6.0 ps hold | +815.0 ps setup, +5.3 ps hold |
 | Register clock 100 MHz, asynchronous | crossings listed | 6 of 6 crossing items pass | 6 of 6 crossing items pass |
 | Read latency | at most 7 cycles | 5 | 5 |
 | 2,048-point radix-4 stage | at most 135 cycles | 133 while no load holds back a set (interface 4.2) | 133, 139 with load/unload traffic, 141 and 140 with unloads and loads aimed at the walk (limit 142 there) |
 | Die area | at most 39,490 um2 | 39,490 um2 (198.72 um box) | outline frozen |
-| Cells | at most 104,000 | 56,710 at synthesis, 72,835 placed | 56,368 at synthesis, 72,137 placed; A 33 added, 0 resized, 733 removed; B 30 added, 0 resized, 28 removed |
+| Cells | at most 104,000 | 56,710 at synthesis, 72,835 placed | 56,368 at synthesis, 72,146 placed; A 42 added, 0 resized, 733 removed; B 30 added, 0 resized, 28 removed |
 | Starting utilization of the L | 46% | 45.58% | not applicable |
 | SLVT share of cells (own check) | at most 35% | 5.7% (4,177 cells) | 5.5% (3,944 cells) |
 | West band density, final layout (own check) | at most 60% | 57.8% | 57.8% |
 | Static IR drop | at most 3% per rail | 1.59% | 1.59% |
 | Clock slew at register pins (sign-off) | at most 60 ps at TT | 32.5 ps | 32.5 ps |
 | Clock-pin slew, every tree pin (own check) | 60 ps at TT, 63 ps at every corner | 40.3 ps TT, 52.5 ps SS, 38.1 ps FF | 40.2 ps TT, 52.5 ps SS, 38.1 ps FF |
-| Port register skew | 5% or 30 ps | 13.5 ps | 13.8 ps |
+| Port register skew | 5% or 30 ps | 13.5 ps | 13.6 ps |
 | Ready flop input | 700 ps budget | 544.9 ps at placement | 614.0 ps (A), 607.8 ps (B) |
-| ECO cells added or resized | at most 250 each | not applicable | A 33 + 0, B 30 + 0 |
+| ECO cells added or resized | at most 250 each | not applicable | A 42 + 0, B 30 + 0 |
 | ECO cells moved | at most 1% (728) | not applicable | A 3, B 0 |
 | DRC, LVS | no new class, clean | pass | pass |
 | Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | 99.6% lines, 99.3% branches |
@@ -142,6 +136,6 @@ read from the installed flow scripts (`FLOW_HOME`, default `/opt/orfs/flow`).
 - `doc/interface.rst`: ports, registers, bank map, stage walk and every outcome.
 - `doc/design_review.rst`: review findings with their fixes and tests.
 - `doc/integration.rst`: views, clocks, resets, port timing and power for chip integration.
-- `doc/release_notes.rst`: releases 1.1 and 1.0, their runs, views and open items.
+- `doc/release_notes.rst`: release 1.2 with its runs, views and open items, and releases 1.1 and 1.0.
 - `model/README.rst`: the ordering models and what they found.
 - `tools/README.rst`: the tools, their versions and which step each runs.
