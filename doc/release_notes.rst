@@ -7,12 +7,14 @@ Arusha-OPM operand memory: release notes
 
 Release 1.2 hands both revisions of the hard block ``opm`` to chip
 integration again, with two RTL changes and a new layout of each revision.
-The base's layout and flow are those of commit b4e79c5, on which it was
-built and signed off, and the ECO revision's are those of commit c483440. The
-later commit d8dd53a changes only a comment of the ECO stage. Neither
-revision is signed off, since the mutants check stays open under its 'tool:'
-row (section 7). Every other check of the sign-off command and every own
-check of the project passed on both revisions.
+It is commit aa15d04 (tag ``v1.2``). The base's layout and flow are those of commit
+b4e79c5, on which it was built and signed off, and the ECO revision's are
+those of commit c483440. The later commit d8dd53a changes only a comment of
+the ECO stage, and the layouts built from aa15d04 are byte for byte those of
+the sign-off runs. Neither revision is signed off, since the mutants check
+stays open under its 'tool:' row (section 7), and the release runs of 1.2 fail
+on it alone. Every other check of the sign-off command and every own check
+of the project passed on both revisions.
 
 2 Revisions
 ===========
@@ -89,10 +91,31 @@ Command                                             Run                         
 =================================================== ============================ ==================================
 
 The lock check passed in both whole runs, so the limits and the testbench are
-those of the locked copy. The release runs of release 1.2, ``signoff run``
-with ``--release`` on each revision in a clean clone of the release commit,
-have not been made at this commit. A release run compares its figures with
-the record, so it must follow a run with ``--record``.
+those of the locked copy.
+
+A release run compares its figures with the record, so it must follow a run
+with ``--record`` and cannot be combined with one. Commit aa15d04 was then
+cloned into an empty folder with the locked limits beside it, and ``make gds
+eco-gds`` and ``make signoff SIGNOFF_FLAGS=--release`` were run there at 10
+threads. Both revisions were built again from synthesis, byte for byte equal
+to those of the runs above, and the table below gives the verdicts of the
+release runs.
+
+=================================================== ============================ ==================================
+Command                                             Run                          Verdict
+=================================================== ============================ ==================================
+``signoff run signoff/opm.toml --release``          ``release_aa15d04``          SIGNOFF FAIL, 28 passed, only
+                                                                                 mutants failed
+``signoff run signoff/opm_eco_a.toml --only``       ``release_eco_a_aa15d04``    frozen and equiv passed
+``frozen,equiv``
+``signoff run signoff/opm_eco.toml --release``      ``release_eco_aa15d04``      SIGNOFF FAIL, 29 passed, only
+                                                                                 mutants failed
+=================================================== ============================ ==================================
+
+In both release runs the lock check passed, the record check held every
+figure to ``runs/signoff.csv`` and passed, and every figure equals that of the
+run with ``--record``. Every own check passed beside them.
+``runs/release_aa15d04.rst`` records the release runs.
 
 5 Views
 =======
@@ -185,8 +208,8 @@ bar of 26. The sign-off command sets aside a survivor that changes only a
 RAM's pins while idle, or that shows only when a clock gate's test pin rises,
 but on this design its analysis prints that the design is too large, so
 survivors 11 and 17, one of each class, count against the bar. The runs of
-release 1.2 printed the same, a run of mutants alone (``mutants_c94cec5``)
-among them. ``make prove-idle-mutants`` stands in for that analysis. It
+release 1.2 printed the same, the release runs and a run of mutants alone
+(``mutants_c94cec5``) among them. ``make prove-idle-mutants`` stands in for that analysis. It
 proves on ``opm_bank`` that each of the two gives the macro the same writes
 and reads as the bank as written, and it fails on a case that loses a write.
 The other three survivors reach no port in functional mode.
@@ -223,5 +246,7 @@ with ``make handoff`` and ``make handoff-eco``.
 ==================
 
 Neither revision is signed off, and release 1.2 is handed over as the best
-routed database of each. A release that brings the mutants row to a pass
-will be signed off by a release run that ends SIGNOFF PASS.
+routed database of each. Its release runs ``release_aa15d04`` and
+``release_eco_aa15d04`` ended SIGNOFF FAIL with only the mutants check
+failed. A release that brings the mutants row to a pass will be signed off by
+a release run that ends SIGNOFF PASS.

@@ -102,3 +102,6 @@ mutants_c94cec5,2026-12-26,c4a3d0a,mutants alone (sign-off command 1.6d),,,,,,,,
 signoff_eco_ba2ae02,2026-12-26,c4a3d0a,ECO revision sign-off (make eco-signoff) with the chain balance,40.3,0,2.1,0,0,11769,,"SIGNOFF OPEN, 28 passed, only mutants open; the core chains hold 953 to 961 flops and every own check passed, but hold at FF fell to +2.1 ps on the donor chain's closing scan hop u_hazard.g_entry[5].row_q[79] to g_entry[3].row_q[82], which the stage had left unbuffered above 2 ps"
 signoff_eco_c483440,2026-12-26,c4a3d0a,ECO revision sign-off (make eco-signoff) with the chain balance and scan hops buffered below 7 ps,41.1,0,5.3,0,0,11770,72146,"SIGNOFF OPEN, 28 passed, only mutants open; ECO A alone frozen 11/11 and equiv 6/6; A 42 added, 0 resized, 3 moved, 733 removed; B 30 added, 0 resized, 0 moved, 28 removed; chains 953 to 961 flops, every own check passed (ready path 614.0 ps A, 607.8 ps B); hold at FF +5.3 ps on ls_req_addr[7]; wrote the opm_eco rows of runs/signoff.csv"
 handoff_2780a36,2026-12-26,c4a3d0a,hand-off views of both revisions,,,,,,,,"make handoff handoff-check handoff-eco handoff-eco-check handoff-check-bad (4 threads) on the layouts of c483440 passed; models 61.63 to 686.12 ps (base, unchanged) and 61.68 to 683.13 ps (ECO); constraints equal to the project's at 6,628 entries; handoff-check-bad failed on every broken input"
+release_aa15d04,2026-12-26,c4a3d0a,release run of the base (release 1.2),41.7,0,6.0,0,0,11852,72835,"clean clone of aa15d04 with the locked limits beside it, layouts byte-equal to the record runs; SIGNOFF FAIL, 28 passed, only mutants failed ('the design is too large' again); lock 3 of 3, record 17 of 17; every own check passed"
+release_eco_a_aa15d04,2026-12-26,c4a3d0a,ECO A alone (frozen and equiv) in the release clone,,,,,,,,"frozen 11 of 11 and equiv 6 of 6 passed; 42 added, 0 resized, 3 moved, 733 removed"
+release_eco_aa15d04,2026-12-26,c4a3d0a,release run of the ECO revision (release 1.2),41.1,0,5.3,0,0,11770,72146,"SIGNOFF FAIL, 29 passed, only mutants failed; lock 2 of 2, record 22 of 22; ECO B 30 added, 0 resized, 0 moved, 28 removed; every own check passed (chains 953 to 961)"

@@ -58,8 +58,10 @@ checks and equivalence proofs pass, and ECO A's ready flop input meets its
 approval. The views of both revisions were built on the layouts of commit
 c483440 with `make handoff` and `make handoff-eco` and read back by their
 checks, which passed, and `make handoff-check-bad` failed on each broken
-input, as it must. The release runs of release 1.2 have not been made at
-this commit.
+input, as it must. Release 1.2 is commit aa15d04 (tag `v1.2`). Its release runs, made in a
+clean clone of it with the locked limits beside it, ended SIGNOFF FAIL on
+mutants alone, with every other check and every own check passing (runs
+`release_aa15d04` and `release_eco_aa15d04`, `runs/release_aa15d04.rst`).
 
 ## Targets and results
 
