@@ -107,9 +107,9 @@ the RTL failing on a netlist whose ready flop holds its own output, detailed pla
 with the early sign-off, the floorplan and scan target check with its failing
 case, the ready path check, the bank proof of two mutant survivors with its
 failing case, and the handshake reset check with its two failing cases. From
-a clean clone of commit d9e31bf with an empty HOME it passed 9 steps, 0
-failed, in 9 minutes (2026-12-26, run `ci_d9e31bf`). The commits after it
-change only the pending list, this line and the CI row of `runs/runs.csv`.
+a clean clone of commit f436a76 with an empty HOME it passed 9 steps, 0
+failed, in 9 minutes (2026-12-26, run `ci_f436a76`). The commits after it
+change only this line and the CI row of `runs/runs.csv`.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS, the base
 and then the ECO revision on it (`make eco-gds`). It then runs the sign-off
