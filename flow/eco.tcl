@@ -971,58 +971,8 @@ proc buffer_scan_hops {names} {
 # ------------------------------------------------------------------------------
 # Scan chain balance
 # ------------------------------------------------------------------------------
-# The flop that takes a scan net's value at its SI pin, or the scan-out port
-# that the net reaches through buffers and inverters, which repair puts on
-# scan ports and hops
-proc scan_next {net} {
-    set found {}
-    set queue [list $net]
-    for {set index 0} {$index < [llength $queue]} {incr index} {
-        set copy [lindex $queue $index]
-        foreach bterm [$copy getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
-        }
-        foreach iterm [$copy getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                lappend found [list flop $inst]
-            } elseif {[regexp {^(BUF|HB|INV|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
-                set out [[$inst findITerm Y] getNet]
-                if {$out ne "NULL"} { lappend queue $out }
-            }
-        }
-    }
-    if {[llength $found] != 1} { error "eco: scan net [$net getName] reaches [llength $found] scan inputs" }
-    return [lindex $found 0]
-}
-
-# The flops of core chains 0 to count-1, in shift order
-proc scan_chains {count} {
-    set chains {}
-    for {set chain 0} {$chain < $count} {incr chain} {
-        set port [$::eco_block findBTerm "scan_in\[$chain\]"]
-        if {$port eq "NULL"} { error "eco: no port scan_in\[$chain\]" }
-        set net [$port getNet]
-        set flops {}
-        while {1} {
-            lassign [scan_next $net] kind object
-            if {$kind eq "port"} break
-            lappend flops $object
-            set net [[$object findITerm QN] getNet]
-            if {[llength $flops] > 100000} { error "eco: chain $chain does not end" }
-        }
-        if {$object ne "scan_out\[$chain\]"} { error "eco: chain $chain ends at $object" }
-        lappend chains $flops
-    }
-    return $chains
-}
-
-proc flop_gap {a b} {
-    lassign $::flop_place($a) ax ay
-    lassign $::flop_place($b) bx by
-    expr {abs($ax - $bx) + abs($ay - $by)}
-}
+# Distance of two flops' origins, which balance_chains holds for each flop
+proc flop_gap {a b} { distance $::flop_place($a) $::flop_place($b) }
 
 # A flop can leave its chain, and a flop can be entered after another, where
 # the scan hop out of it is a direct net with no buffer on it.
@@ -1037,7 +987,10 @@ proc direct_hop {from to} {
 # place, and only their SI pins change nets, so only scan hops are routed
 # again. Three nets change for each move.
 proc balance_chains {count spread} {
-    set chains [scan_chains $count]
+    set chains {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        lappend chains [scan_chain_flops $::eco_block $chain]
+    }
     array unset ::flop_place
     foreach flops $chains {
         foreach flop $flops { set ::flop_place($flop) [$flop getLocation] }

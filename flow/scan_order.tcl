@@ -13,37 +13,9 @@ set order_block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Present chains
 # ------------------------------------------------------------------------------
-# Each chain is walked from its scan_in port along SI pins, so that the
-# chains keep their clock domain and their count.
-# Repair may have put buffers or inverter pairs on the scan wires, which the
-# walk passes.
-proc scan_next {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
-        set next [scan_next [[$inst findITerm Y] getNet]]
-        if {$next ne "NULL"} { return $next }
-    }
-    return NULL
-}
-
-proc scan_chain_flops {block chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set flops {}
-    while {[set inst [scan_next $net]] ne "NULL"} {
-        lappend flops $inst
-        set net [[$inst findITerm QN] getNet]
-        if {$net eq "NULL"} break
-    }
-    return $flops
-}
-
+# Each chain is walked from its scan_in port along SI pins (scan_chain_flops
+# of the stage procedures), so that the chains keep their clock domain and
+# their count.
 set order_chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set flops [scan_chain_flops $order_block $chain]

@@ -114,6 +114,53 @@ proc scan_output_net {inst block} {
 }
 
 # ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+# Each chain is walked from its scan_in port along SI pins. Repair may have put
+# buffers or inverter pairs on the scan wires, which the walk passes. A scan
+# net reaches exactly one SI pin or scan-out port.
+proc scan_next {net} {
+    set found {}
+    set queue [list $net]
+    for {set index 0} {$index < [llength $queue]} {incr index} {
+        set copy [lindex $queue $index]
+        foreach bterm [$copy getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+        }
+        foreach iterm [$copy getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[regexp {^(BUF|HB|INV|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} { lappend queue $out }
+            }
+        }
+    }
+    if {[llength $found] != 1} { error "scan net [$net getName] reaches [llength $found] scan inputs" }
+    return [lindex $found 0]
+}
+
+# The flops of one chain in shift order
+proc scan_chain_flops {block chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL"} { error "no port scan_in\[$chain\]" }
+    set net [$port getNet]
+    set flops {}
+    while {1} {
+        lassign [scan_next $net] kind object
+        if {$kind eq "port"} break
+        lappend flops $object
+        set net [[$object findITerm QN] getNet]
+        if {$net eq "NULL"} { error "scan chain $chain stops at [$object getName]" }
+        if {[llength $flops] > 100000} { error "scan chain $chain does not end" }
+    }
+    if {$object ne "scan_out\[$chain\]"} { error "scan chain $chain ends at $object" }
+    return $flops
+}
+
+# ------------------------------------------------------------------------------
 # Fill and supplies
 # ------------------------------------------------------------------------------
 # Every gap in every row gets filler of the Vt beside it, and the taps stay.
