@@ -546,7 +546,8 @@ flip-flop from a longer chain to the shortest, the one whose move adds the
 least scan wire, between two neighbours on the die. The flip-flops stay in
 place and only their SI pins change nets. A new scan hop with less than 7 ps
 of hold slack on the extracted layout gets a hold buffer at its SI pin, so
-that the ECO revision keeps the base's hold slack of about 6 ps at FF. ECO A
+that no such hop sets the revision's hold slack. The ECO revision's worst hold
+path at FF is an input path at +5.3 ps, against +6.0 ps in the base. ECO A
 moves 19 flip-flops and ECO B one, and the core chains hold 953 to 961
 flip-flops (run ``signoff_eco_c483440``).
 
