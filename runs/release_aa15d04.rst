@@ -155,3 +155,16 @@ clone with ``signoff run signoff/opm_eco_a.toml --only frozen,equiv`` (run
 frozen with 11 of 11 items and equiv with 6 of 6. The command counted 42
 cells added, 0 resized, 3 moved and 733 removed, and for ECO B in the ECO
 revision's run 30 added, 0 resized, 0 moved and 28 removed.
+
+8. Commits after the release
+----------------------------
+
+Commit ea69943 puts the scan chain walk, which the tree stage's scan reorder
+and the ECO stage each held, once into the stage procedures, and the ECO's
+chain balance takes the stage's distance. Both revisions were rebuilt from
+the floorplan with it at 10 threads in the working build (2026-12-26, 18:10
+to 18:14 UTC). The final DEF, netlist and SPEF of the base, and the DEF and
+netlist of ECO A and ECO B with ECO B's SPEF, came out byte for byte equal to
+those of the clone of section 1. The floorplan check and the scan shift
+simulation passed on both revisions, and the cut-chain case failed. Commit
+34b37e6 changes only a sentence of specification section 13.

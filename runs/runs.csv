@@ -106,3 +106,4 @@ release_aa15d04,2026-12-26,c4a3d0a,release run of the base (release 1.2),41.7,0,
 release_eco_a_aa15d04,2026-12-26,c4a3d0a,ECO A alone (frozen and equiv) in the release clone,,,,,,,,"frozen 11 of 11 and equiv 6 of 6 passed; 42 added, 0 resized, 3 moved, 733 removed"
 release_eco_aa15d04,2026-12-26,c4a3d0a,release run of the ECO revision (release 1.2),41.1,0,5.3,0,0,11770,72146,"SIGNOFF FAIL, 29 passed, only mutants failed; lock 2 of 2, record 22 of 22; ECO B 30 added, 0 resized, 0 moved, 28 removed; every own check passed (chains 953 to 961)"
 ci_f436a76,2026-12-26,c4a3d0a,CI (make ci from a clean clone with an empty HOME),,,,,,,,"9 passed, 0 failed in 9 minutes at the default thread count, on the commit that records the release runs of release 1.2"
+ci_34b37e6,2026-12-26,c4a3d0a,CI (make ci from a clean clone with an empty HOME),,,,,,,,"9 passed, 0 failed in 8 minutes at the default thread count, after the scan chain walk moved into the stage procedures"

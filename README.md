@@ -107,9 +107,10 @@ the RTL failing on a netlist whose ready flop holds its own output, detailed pla
 with the early sign-off, the floorplan and scan target check with its failing
 case, the ready path check, the bank proof of two mutant survivors with its
 failing case, and the handshake reset check with its two failing cases. From
-a clean clone of commit f436a76 with an empty HOME it passed 9 steps, 0
-failed, in 9 minutes (2026-12-26, run `ci_f436a76`). The commits after it
-change only this line and the CI row of `runs/runs.csv`.
+a clean clone of commit 34b37e6 with an empty HOME it passed 9 steps, 0
+failed, in 8 minutes (2026-12-26, run `ci_34b37e6`). The commits after it
+change only this line, the CI row of `runs/runs.csv` and the release record's
+list of later commits.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS, the base
 and then the ECO revision on it (`make eco-gds`). It then runs the sign-off
