@@ -177,10 +177,11 @@ DRC and LVS                       no new class       pass              pass     
 The figures of release 1.1 come from runs ``signoff_5899f17`` and
 ``signoff_eco_5899f17``, those of release 1.2 from runs ``signoff_b4e79c5``
 and ``signoff_eco_c483440``, and the tree pin slew, the scan chains and the
-SLVT share from the own checks beside them. The ECO revision's stage figure
-holds without load/unload traffic. With traffic it takes 139 cycles, and 141
-and 140 with unloads and loads aimed at the walk, against its limit of 142
-there (interface section 7.2).
+SLVT share from the own checks beside them. The base's stage figure holds
+while no load holds back a set (interface section 4.2). The ECO revision's
+stage figure holds without load/unload traffic. With traffic it takes 139
+cycles, and 141 and 140 with unloads and loads aimed at the walk, against its
+limit of 142 there (interface section 7.2).
 
 The table below gives each ECO's cells as the sign-off command's frozen check
 counts them, against the limits of the specification.
