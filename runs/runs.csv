@@ -107,3 +107,5 @@ release_eco_a_aa15d04,2026-12-26,c4a3d0a,ECO A alone (frozen and equiv) in the r
 release_eco_aa15d04,2026-12-26,c4a3d0a,release run of the ECO revision (release 1.2),41.1,0,5.3,0,0,11770,72146,"SIGNOFF FAIL, 29 passed, only mutants failed; lock 2 of 2, record 22 of 22; ECO B 30 added, 0 resized, 0 moved, 28 removed; every own check passed (chains 953 to 961)"
 ci_f436a76,2026-12-26,c4a3d0a,CI (make ci from a clean clone with an empty HOME),,,,,,,,"9 passed, 0 failed in 9 minutes at the default thread count, on the commit that records the release runs of release 1.2"
 ci_34b37e6,2026-12-26,c4a3d0a,CI (make ci from a clean clone with an empty HOME),,,,,,,,"9 passed, 0 failed in 8 minutes at the default thread count, after the scan chain walk moved into the stage procedures"
+mutants_d6dcb0b,2026-12-26,c4a3d0a,mutants alone (sign-off command 1.6d installed anew),,,,,,,,"signoff run signoff/opm.toml --only mutants -j 4 on a clean checkout of d6dcb0b, own output folder, 397 s: 25 of 30 caught (bar 26), the same five survivors 11, 17, 19, 21 and 29, control survivors 91 and 97, and again 'survivors were not tried for differences that no output uses: the design is too large'; the tool row stays"
+mutants_eco_d6dcb0b,2026-12-26,c4a3d0a,mutants alone on the patched RTL (sign-off command 1.6d installed anew),,,,,,,,"signoff run signoff/opm_eco.toml --only mutants -j 4 on a clean checkout of d6dcb0b, own output folder, 416 s: 25 of 30 caught (bar 26), the same five survivors with the base's 29 numbered 28, and again 'survivors were not tried for differences that no output uses: the design is too large'; the tool row stays"
