@@ -206,6 +206,7 @@ check-xprop: $(CHECKS)/cells.v
 	OPM_SIMULATE_4STATE="$(SIMULATE_4STATE)" tclsh scripts/check_xprop.tcl $(CHECKS)/xprop_netlist $(XPROP_NETLIST)
 
 # The flop behind opd_req_ready holds its own state and never sees the reset.
+# Then a simulator that hangs is stopped at the check's limit.
 check-xprop-bad: $(CHECKS)/cells.v
 	@mkdir -p $(CHECKS)/xprop_bad
 	tclsh scripts/break_netlist.tcl $(XPROP_NETLIST) tests/cases/xprop_ready_held.txt $(CHECKS)/xprop_bad/opm.v
@@ -213,6 +214,10 @@ check-xprop-bad: $(CHECKS)/cells.v
 	    > $(CHECKS)/xprop_bad.log 2>&1; then echo "check_xprop passed a flop without reset"; exit 1; fi
 	@grep 'opd_req_ready is unknown' $(CHECKS)/xprop_bad.log
 	@echo "check_xprop failed on the flop without reset, as it must"
+	@if OPM_SIMULATE_4STATE="sh -c {sleep 30}" OPM_XPROP_LIMIT=2 tclsh scripts/check_xprop.tcl $(CHECKS)/xprop_hung \
+	    $(XPROP_NETLIST) > $(CHECKS)/xprop_hung.log 2>&1; then echo "check_xprop passed a hung simulation"; exit 1; fi
+	@grep 'did not end within 2 s' $(CHECKS)/xprop_hung.log
+	@echo "check_xprop failed on the hung simulation, as it must"
 
 # The command and status crossings are swept with each reset. The modules come
 # from RTL_FILES, so the ECO sign-off runs the check on its patched tree.
@@ -360,10 +365,11 @@ prove-idle-mutants:
 # global placement with its constraint, macro and supply checks and the
 # equivalence of the stitched netlist, then detailed placement with the early
 # sign-off and the floorplan and scan target check with its failing case, the
-# ready path, the bank proof and the handshake reset check with their failing
+# ready path, the bank proof, the four-state reset simulation of the RTL and
+# the synthesized netlist and the handshake reset check with their failing
 # cases.
 CI_STEPS = ci-function ci-flow ci-early check-floorplan check-floorplan-bad check-ready prove-idle-mutants \
-           check-handshake-reset check-handshake-reset-bad
+           check-xprop check-xprop-bad check-handshake-reset check-handshake-reset-bad
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

@@ -32,12 +32,24 @@ set list [open $work/files.f w]
 foreach file [list {*}$files rtl/macros/fakeregfile_128x64.sv scripts/xprop_tb.sv] { puts $list [file normalize $file] }
 close $list
 
-set status [catch {exec {*}$::env(OPM_SIMULATE_4STATE) -f $work/files.f --top xprop_tb > $work/simulation.log 2>@1}]
+# The run takes a few seconds, so a limit of 300 s only stops a hung one.
+# OPM_XPROP_LIMIT sets another, for the failing case of a hung simulator.
+set limit 300
+if {[info exists ::env(OPM_XPROP_LIMIT)]} { set limit $::env(OPM_XPROP_LIMIT) }
+set status [catch {exec timeout $limit {*}$::env(OPM_SIMULATE_4STATE) -f $work/files.f --top xprop_tb \
+                       > $work/simulation.log 2>@1} result options]
+set code 0
+if {$status} {
+    set code 1
+    if {[lindex [dict get $options -errorcode] 0] eq "CHILDSTATUS"} { set code [lindex [dict get $options -errorcode] 2] }
+}
 set log [read [set channel [open $work/simulation.log]]][close $channel]
 foreach line [split $log \n] { if {[string match check_xprop:* $line]} { puts $line } }
+if {$code == 124} { fail "the simulation did not end within $limit s" }
 if {![regexp -line {^check_xprop: (\d+) unknown control output samples} $log -> unknown]} {
     exec tail -20 $work/simulation.log >@ stdout
     fail "the simulation did not finish"
 }
-if {$status || $unknown} { fail "$unknown unknown samples of control outputs after reset" }
+if {$unknown} { fail "$unknown unknown samples of control outputs after reset" }
+if {$code} { fail "the simulator exited with $code" }
 puts "check_xprop: PASS, every control output is known after the minimum resets"
