@@ -168,3 +168,12 @@ netlist of ECO A and ECO B with ECO B's SPEF, came out byte for byte equal to
 those of the clone of section 1. The floorplan check and the scan shift
 simulation passed on both revisions, and the cut-chain case failed. Commit
 34b37e6 changes only a sentence of specification section 13.
+
+Commit d6dcb0b gives the base's stage figure in section 6 of the release notes
+the condition of interface section 4.2. At d6dcb0b both revisions were built
+from synthesis with ``make gds eco-gds THREADS=6`` in a new working build
+(2026-12-26, 18:51 to 18:57 UTC). The final DEF, netlist and SPEF of the base,
+and the DEF and netlist of ECO A and ECO B with ECO B's SPEF, came out byte for
+byte equal to those of the clone of section 1. Commit 9e69e4b records runs of
+the mutants check alone on that checkout, and d7ceca6 gives the four-state
+reset check a time-out and runs it in CI. Neither changes a layout.

@@ -106,9 +106,11 @@ RTL and of the stitched netlist with the synthesized one, the proof against
 the RTL failing on a netlist whose ready flop holds its own output, detailed placement
 with the early sign-off, the floorplan and scan target check with its failing
 case, the ready path check, the bank proof of two mutant survivors with its
-failing case, and the handshake reset check with its two failing cases. From
-a clean clone of commit 34b37e6 with an empty HOME it passed 9 steps, 0
-failed, in 8 minutes (2026-12-26, run `ci_34b37e6`). The commits after it
+failing case, the four-state reset simulation of the RTL and the synthesized
+netlist with its two failing cases (a flop without reset and a hung
+simulator), and the handshake reset check with its two failing cases. From
+a clean clone of commit d7ceca6 with an empty HOME it passed 11 steps, 0
+failed, in 9 minutes (2026-12-26, run `ci_d7ceca6`). The commits after it
 change only this line, the CI row of `runs/runs.csv` and the release record's
 list of later commits.
 
