@@ -5,6 +5,8 @@
 # The simulator's command comes from OPM_SIMULATE_4STATE. The crossing's
 # modules are taken from the RTL files by name.
 
+source [file join [file dirname [info script]] simulate.tcl]
+
 set work  [lindex $argv 0]
 set files [lrange $argv 1 end]
 file mkdir $work
@@ -58,13 +60,7 @@ foreach file [list [file normalize $work/revision.sv] {*}$sources $bench] { puts
 close $list
 
 set limit  100
-set status [catch {exec timeout $limit {*}$::env(OPM_SIMULATE_4STATE) -f $work/files.f --top handshake_reset_tb \
-                       > $work/simulation.log 2>@1} result options]
-set code 0
-if {$status} {
-    set code 1
-    if {[lindex [dict get $options -errorcode] 0] eq "CHILDSTATUS"} { set code [lindex [dict get $options -errorcode] 2] }
-}
+set code   [simulate $limit $work/files.f handshake_reset_tb $work/simulation.log]
 set log [read [set channel [open $work/simulation.log]]][close $channel]
 foreach line [split $log \n] { if {[string match handshake_reset_tb:* $line]} { puts $line } }
 if {$code == 124} { fail "the simulation did not end within $limit s" }

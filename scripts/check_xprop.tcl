@@ -4,6 +4,8 @@
 # tclsh scripts/check_xprop.tcl WORK_DIR FILE...
 # The simulator's command comes from OPM_SIMULATE_4STATE.
 
+source [file join [file dirname [info script]] simulate.tcl]
+
 set work  [lindex $argv 0]
 set files [lrange $argv 1 end]
 file mkdir $work
@@ -36,13 +38,7 @@ close $list
 # OPM_XPROP_LIMIT sets another, for the failing case of a hung simulator.
 set limit 300
 if {[info exists ::env(OPM_XPROP_LIMIT)]} { set limit $::env(OPM_XPROP_LIMIT) }
-set status [catch {exec timeout $limit {*}$::env(OPM_SIMULATE_4STATE) -f $work/files.f --top xprop_tb \
-                       > $work/simulation.log 2>@1} result options]
-set code 0
-if {$status} {
-    set code 1
-    if {[lindex [dict get $options -errorcode] 0] eq "CHILDSTATUS"} { set code [lindex [dict get $options -errorcode] 2] }
-}
+set code [simulate $limit $work/files.f xprop_tb $work/simulation.log]
 set log [read [set channel [open $work/simulation.log]]][close $channel]
 foreach line [split $log \n] { if {[string match check_xprop:* $line]} { puts $line } }
 if {$code == 124} { fail "the simulation did not end within $limit s" }
