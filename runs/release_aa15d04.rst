@@ -176,4 +176,5 @@ from synthesis with ``make gds eco-gds THREADS=6`` in a new working build
 and the DEF and netlist of ECO A and ECO B with ECO B's SPEF, came out byte for
 byte equal to those of the clone of section 1. Commit 9e69e4b records runs of
 the mutants check alone on that checkout, and d7ceca6 gives the four-state
-reset check a time-out and runs it in CI. Neither changes a layout.
+reset check a time-out and runs it in CI, and db944b4 gives both reset checks
+one simulation procedure with that time-out. None of them changes a layout.

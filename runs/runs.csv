@@ -110,3 +110,4 @@ ci_34b37e6,2026-12-26,c4a3d0a,CI (make ci from a clean clone with an empty HOME)
 mutants_d6dcb0b,2026-12-26,c4a3d0a,mutants alone (sign-off command 1.6d installed anew),,,,,,,,"signoff run signoff/opm.toml --only mutants -j 4 on a clean checkout of d6dcb0b, own output folder, 397 s: 25 of 30 caught (bar 26), the same five survivors 11, 17, 19, 21 and 29, control survivors 91 and 97, and again 'survivors were not tried for differences that no output uses: the design is too large'; the tool row stays"
 mutants_eco_d6dcb0b,2026-12-26,c4a3d0a,mutants alone on the patched RTL (sign-off command 1.6d installed anew),,,,,,,,"signoff run signoff/opm_eco.toml --only mutants -j 4 on a clean checkout of d6dcb0b, own output folder, 416 s: 25 of 30 caught (bar 26), the same five survivors with the base's 29 numbered 28, and again 'survivors were not tried for differences that no output uses: the design is too large'; the tool row stays"
 ci_d7ceca6,2026-12-26,c4a3d0a,CI (make ci from a clean clone with an empty HOME),,,,,,,,"11 passed, 0 failed in 9 minutes at the default thread count, the four-state reset check on the RTL and the synthesized netlist and its two failing cases among them"
+ci_db944b4,2026-12-26,c4a3d0a,CI (make ci from a clean clone with an empty HOME),,,,,,,,"11 passed, 0 failed in 10 minutes at the default thread count, after both reset checks took one simulation procedure with its time limit"

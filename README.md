@@ -109,8 +109,8 @@ case, the ready path check, the bank proof of two mutant survivors with its
 failing case, the four-state reset simulation of the RTL and the synthesized
 netlist with its two failing cases (a flop without reset and a hung
 simulator), and the handshake reset check with its two failing cases. From
-a clean clone of commit d7ceca6 with an empty HOME it passed 11 steps, 0
-failed, in 9 minutes (2026-12-26, run `ci_d7ceca6`). The commits after it
+a clean clone of commit db944b4 with an empty HOME it passed 11 steps, 0
+failed, in 10 minutes (2026-12-26, run `ci_db944b4`). The commits after it
 change only this line, the CI row of `runs/runs.csv` and the release record's
 list of later commits.
 
