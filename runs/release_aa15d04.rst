@@ -175,6 +175,6 @@ from synthesis with ``make gds eco-gds THREADS=6`` in a new working build
 (2026-12-26, 18:51 to 18:57 UTC). The final DEF, netlist and SPEF of the base,
 and the DEF and netlist of ECO A and ECO B with ECO B's SPEF, came out byte for
 byte equal to those of the clone of section 1. Commit 9e69e4b records runs of
-the mutants check alone on that checkout, and d7ceca6 gives the four-state
+the mutants check alone on that checkout. Commit d7ceca6 gives the four-state
 reset check a time-out and runs it in CI, and db944b4 gives both reset checks
 one simulation procedure with that time-out. None of them changes a layout.
